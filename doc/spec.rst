@@ -1,0 +1,464 @@
+Hsinchu-ZFP specification
+=========================
+
+Hsinchu-ZFP turns the channel estimate of one resource block (RB), 32
+antennas by 8 layers, into eight zero-forcing weight columns by coordinate
+descent. It is built in ASAP7 for a 983.04 MHz clock as a top level with four
+lane partitions and one coordinator partition. This document is the plan: the
+algorithm and its arithmetic, the pipeline, the memories, RB sequencing and
+flow control, the ring, clocks, resets and test, the floorplan and the
+budgets. The ports, registers and protocols are in the interface note
+(Hsinchu-ZFP interfaces).
+
+Algorithm
+---------
+
+Column ``k`` of the weight matrix ``W`` is kept as a running vector ``v_k``
+of 32 complex values. A coordinate step ``(l, k)`` forms::
+
+    e = d(l, k) - h_l^T v_k          d = 1 if l == k, else 0
+    v_k = v_k + rnorm_l * conj(h_l) * e,   rnorm_l = 1 / ||h_l||^2
+
+so that after the step ``h_l^T v_k = d(l, k)``. An RB is three Gauss-Seidel
+sweeps over the eight layers. Inside each layer the eight columns are
+interleaved: step ``t = 64*s + 8*l + k`` for sweep ``s``, layer ``l`` and
+column ``k``. That is 192 steps, each with 32 complex multiplies for the inner
+product and 32 for the update. The first step of each column (``s = 0``,
+``l = 0``) reads ``v_k`` as zero, so no clear pass is needed.
+
+With two complex MAC lanes in each of the four lane partitions (``LANES =
+2``), a step takes 8 cycles and an RB 1,536 cycles, which is 1.5625 us. A
+273-RB carrier then needs 426.6 us of the 427 us allowed.
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. ``rnd(x, n)`` is
+``floor((x + 2^(n-1)) / 2^n)`` for ``n >= 1`` and ``x`` for ``n = 0``
+(round half up). ``satN(x)`` clamps ``x`` to the range of an N-bit signed
+number.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - LSB
+     - Range
+     - Notes
+   * - ``H`` (channel, I and Q)
+     - 12
+     - 2^-11
+     - -1 to 1
+     - input format, full scale 1
+   * - ``V`` (running vector and weight)
+     - 16
+     - 2^-11
+     - -16 to 16
+     - output format
+   * - ``S`` (lane inner product)
+     - 32
+     - 2^-22
+     -
+     - exact, internal to the lane
+   * - ``PS`` (partial sum on ``ps_``)
+     - 24
+     - 2^-14
+     -
+     - never saturates
+   * - ``E`` (error on ``er_``)
+     - 20
+     - 2^-12
+     - -128 to 128
+     - saturates
+   * - ``NL`` (lane partial norm)
+     - 27 unsigned
+     - 2^-22
+     -
+     - exact
+   * - ``N`` (layer norm)
+     - 29 unsigned
+     - 2^-22
+     -
+     - exact
+   * - ``m``, ``p`` (reciprocal norm)
+     - 16 and 5 unsigned
+     -
+     -
+     - ``rnorm = m * 2^(6-p)``
+   * - ``G`` (gain)
+     - 18
+     - ``2^(kg-5-p)``
+     -
+     - ``kg = floor(p/2)``, never saturates
+
+Norm (lanes and coordinator)::
+
+    NL = sum over the lane's 8 antennas of (H_re^2 + H_im^2)
+    N  = NL_0 + NL_1 + NL_2 + NL_3
+    p  = floor(log2(N)),  m = min(65535, floor(2^(16+p) / N))     for N > 0
+    p  = 0,               m = 0                                   for N = 0
+
+Gain, formed in the lane at the first step of each layer, for each antenna::
+
+    G_re = rnd( m * H_re, kg),   G_im = rnd(-m * H_im, kg),   kg = floor(p/2)
+
+Inner product, lane partial sum and error::
+
+    S  = sum over the lane's 8 antennas of H * V        (complex, no conjugate)
+    PS = rnd(S, 8)                                       (each of re, im)
+    E  = sat20(rnd(D - (PS_0 + PS_1 + PS_2 + PS_3), 2)), D = 2^14 if l == k on re, else 0
+
+Update, for each antenna, with ``sh = ceil(p/2) + 6`` (6 to 20)::
+
+    P = G * E                                            (complex)
+    V = sat16(V + rnd(P, sh))                            (each of re, im)
+
+``V`` reads as zero when the step has ``stp_zero``. A layer with ``N = 0``
+gets ``m = 0``, so its steps leave ``v`` unchanged, and the coordinator sets
+``STATUS.zero_norm`` and the layer's bit of ``zero_layers``. A saturated
+``E`` sets ``STATUS.err_sat`` in the coordinator, and a saturated ``V`` sets
+``STATUS.sat`` in the lane.
+
+Ranges and sizing
+~~~~~~~~~~~~~~~~~
+
+- ``|S| <= 8 * 2 * 2^11 * 2^15 = 2^30``, so ``PS`` needs 24 bits and cannot
+  overflow.
+- ``|G| <= 2^(16+p) / sqrt(N) / 2^kg <= 2^16.5`` because every component of
+  ``H`` is at most ``sqrt(N)`` and ``N >= 2^p``, so 18 bits hold it.
+- ``E`` must hold the error of a column against a layer much stronger than
+  its own. After a sweep, ``h_A^T v_B`` is of the order of the amplitude ratio
+  of layers A and B times their correlation. ``E`` covers ratios up to 64
+  (36 dB of layer power) with headroom and resolves ``2^-12`` (-72 dB), which
+  sets the floor of the residual interference.
+- ``V`` holds weights up to 16. For a layer of RMS amplitude ``a`` (of full
+  scale), a weight is about ``1 / (32 a)`` times the conditioning of ``H``,
+  so a layer down to ``a = 2^-7`` fits with a factor of four to spare.
+
+The supported input is therefore: layer RMS amplitudes between 2^-7 and
+2^-1 of full scale, and at most 36 dB between the strongest and the weakest
+layer of an RB. Outside it the block still runs, saturates and flags it.
+
+Accuracy
+~~~~~~~~
+
+The reference model (``model/``) computes both this arithmetic and the same
+three sweeps in double precision. Its figures are given in the section
+"Reference model" below.
+
+Pipeline and the residual loop
+------------------------------
+
+The scheduler in the coordinator issues commands on ``stp_`` from a
+free-running slot counter (``slot = cycle mod 8``). A step command is issued
+in slot 0, a gather in slot 2 and a norm transfer in slot 4. Times below are
+rising ``clk`` edges counted from the edge ``S`` at which the coordinator's
+``stp_`` register takes the command. The residual loop of the plan counts
+from the first residual read, which is edge ``S + 2`` (loop edge 0).
+
+.. list-table:: Step timing
+   :header-rows: 1
+
+   * - Edge
+     - Loop edge
+     - Level
+     - Stage
+   * - S
+     - -2
+     - coordinator
+     - ``stp_`` register drives the step
+   * - S+1
+     - -1
+     - lane
+     - command registered; residual (and, for ``k = 0``, channel) read address
+       of pair 0 registered
+   * - S+2, 4, 6, 8
+     - 0, 2, 4, 6
+     - lane
+     - residual read of pairs 0 to 3; for ``k = 0`` also the channel read of
+       the same pairs
+   * - S+3, 5, 7, 9
+     - 1, 3, 5, 7
+     - lane
+     - read data registered
+   * - S+4+i, S+5+i
+     - 2+i, 3+i
+     - lane
+     - inner-product multiply, then accumulate, antenna ``i = 0..7``
+   * - S+12
+     - 10
+     - lane
+     - partial sum complete; this register drives ``ps_data``
+   * - S+13
+     - 11
+     - coordinator
+     - ``ps`` input registers
+   * - S+14
+     - 12
+     - coordinator
+     - four-way sum, subtract from ``D``, round and saturate; this register
+       drives ``er_data``
+   * - S+15
+     - 13
+     - lane
+     - ``er`` input register
+   * - S+16 to S+24
+     - 14 to 22
+     - lane
+     - update pipeline, one antenna a cycle, at most three stages
+   * - S+19, 21, 23, 25
+     - 17, 19, 21, 23
+     - lane
+     - write data registered at the macro pins
+   * - S+20, 22, 24, 26
+     - 18, 20, 22, 24
+     - lane
+     - residual write of pairs 0 to 3
+
+The loop is 24 cycles from the first read to the last write. Three columns
+are in flight at most. The read of column ``k+3`` at loop edge 24 meets the
+last write of column ``k`` on another address, and the next read of column
+``k`` comes 64 cycles after its first read, 40 after its write. No top-level
+register sits in the loop, and every SRAM input is driven from a flop. Inside
+the lane the stages between the ``er`` register and the write data register
+may be arranged freely; the read and write edges and the ``ps_data`` and
+``er`` register edges are fixed.
+
+The residual values read at loop edges 0 to 6 are held in a delay line in the
+lane until their update.
+
+Gain
+~~~~
+
+At the step with ``k = 0`` of every layer, the lane also reads the layer's
+four channel words (``{bank, l, pair}``) in the same cycles as the residual
+words, keeps them in its ``h`` registers for the eight steps of the layer,
+and forms the eight gains with one time-shared multiplier, one antenna a
+cycle, from ``h`` and the reciprocal norm ``(m, p)`` that it holds for that
+bank and layer. Gain ``i`` is written after loop edge ``6 + i``, when the
+previous layer's last update of antenna ``i`` has read it, and before loop
+edge ``12 + i``. The ``h`` register of antenna ``i`` is overwritten after the
+previous step's multiply of antenna ``i`` has read it, so neither needs a
+second copy.
+
+Norm transfer
+~~~~~~~~~~~~~
+
+A norm command (op 2) for ``(bank, l)`` issued at edge ``S`` makes every lane
+drive its partial norm ``NL`` of that bank and layer on ``ps_data`` at edge
+``S + 2`` with ``ps_valid``. Issued in slot 4, its partial norms appear in
+slot 6, clear of the step partial sums, which appear in slot 4 (``S + 12``
+for a step issued in slot 0). The coordinator sums the four, runs
+the reciprocal unit (at most 24 cycles), and broadcasts ``(bank, l, p, m)``
+on ``er_`` with ``er_kind = 1`` in any slot other than slot 6, which carries
+the step errors (``S + 14`` for a step issued in slot 0). A lane stores it
+two edges later. The scheduler issues the first step that uses the layer no
+earlier than 4 cycles after the broadcast.
+
+Lanes accumulate ``NL`` for each bank and layer as the channel words arrive
+(pair 0 starts the sum afresh), and the sum of a layer is final 3 cycles after
+the lane registers its pair 3. The top raises ``cb_layers`` for the bank no
+earlier than 4 cycles after it drives that word on ``chw_``.
+
+Gather
+~~~~~~
+
+A gather command (op 3) for ``(bank, k)`` issued at edge ``S`` in slot 2
+makes every lane read its four final words of column ``k`` at edges
+``S + 3 + 4p`` (odd cycles, which steps never use) for ``p = 0..3``, and send
+each word on ``gt_data`` in four beats at ``S + 5 + 4p`` to ``S + 8 + 4p``,
+bits 15:0 first. The four lanes run in lockstep. The top collects the four
+words of a pair and writes them to the coordinator on ``ob_`` at addresses
+``16k + 4*lane + p``, one a cycle. A column is gathered no earlier than 26
+cycles after its last step was issued, and a gather is issued every 16 cycles
+at most.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Address
+     - Word
+   * - ``fakeregfile_64x64`` (1R1W)
+     - 4
+     - channel store, one a lane
+     - ``{bank, layer, pair}``
+     - two antennas of 12-bit I/Q in bits 47:0, bits 63:48 zero
+   * - ``fakeregfile_64x64`` (1R1W)
+     - 4
+     - residual store, one a lane
+     - ``{bank, column, pair}``
+     - two antennas of 16-bit I/Q, as on ``wt_data``
+   * - ``fakeram7_128x64`` (single port)
+     - 2
+     - output ping-pong buffer
+     - ``16k + q``
+     - one weight beat
+
+Each macro sits behind a wrapper (``zfp_rf64x64``, ``zfp_ram128x64``) with a
+behavioural model of our own. Both read synchronously: the data of a read at
+an edge is valid after that edge. The 1R1W read and write ports share
+``clk``. The design never reads and writes one address of a 1R1W macro in the
+same cycle, and the model flags it. The macros have a typical view only, so
+every figure that depends on their timing is an estimate.
+
+RB sequencing and flow control
+------------------------------
+
+RB ``n`` uses channel bank and residual bank ``n mod 2``.
+
+Load
+~~~~
+
+The top registers each ``ch_`` beat at the south edge and writes it on the
+owning lane's ``chw_`` (lane ``p / 4`` for beat ``16l + p``, local pair
+``p mod 4``). It loads banks alternately, starting with bank 0 after reset,
+and starts a bank only when the scheduler has released it (both banks are
+free after reset). ``cb_layers`` counts the layers of each bank that are
+loaded and whose partial norms are final; it returns to 0 on the bank's
+``cb_release``. Framing is handled here as the interface note states. After
+an early ``ch_last`` the top writes zero words for the rest of the bank, one
+a cycle, so the norms come out right and no stale entry is read.
+
+Compute
+~~~~~~~
+
+The scheduler issues norm commands for each loaded layer whose reciprocal
+norm is not yet known, one at a time, the bank of the next RB to compute
+first. RB ``n`` starts, in the step slot after the last step of RB ``n-1`` at
+the earliest, when:
+
+- the reciprocal norm of its layer 0 has been broadcast for 4 cycles,
+- its residual bank has been gathered (the final weights of RB ``n-2``),
+- no halt holds.
+
+Inside the first sweep, the first step of each layer waits for that layer's
+reciprocal norm. The first step of RB ``n`` releases RB ``n-1``'s channel
+bank. ``RB_DONE`` counts the last step of each RB.
+
+Gather and output
+~~~~~~~~~~~~~~~~~
+
+When an output buffer is empty, the scheduler gathers the finished RB column
+by column, each column as soon as its last write has landed. The coordinator
+counts 128 ``ob_`` writes, then drains the buffer in address order on
+``od_``, with ``od_last`` on address 127, and marks it empty after the last
+beat. The top passes ``od_`` beats through a small FIFO to the ``wt_``
+registers at the south edge. ``od_ready`` comes from a top register and is
+high while the FIFO can take the beats that may already be on their way.
+
+Back-pressure runs back through the same chain: a low ``wt_ready`` holds the
+FIFO, then the drain, then the next gather, then the start of the RB that
+needs that residual bank, then the release of a channel bank, and finally
+``ch_ready``. Nothing is dropped.
+
+Latency and slot time
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill before the first step is about 60 cycles: 16 beats of layer 0, the
+norm transfer, the reciprocal and its broadcast. The drain after the last step
+is about 240: the last write-back, the gather of the last columns at 16
+cycles each, and 128 output beats. The first RB's latency is therefore about
+1,840 cycles, and a 273-RB slot about ``1,840 + 272 * 1,536 = 419,632``
+cycles against the 419,758 allowed. The testbench measures both.
+
+Register ring
+-------------
+
+Each station has an 84-bit frame shift register in the ``ring_clk`` domain
+(no reset), a request flop, and a ``clk``-domain register port reached by a
+four-phase handshake. On ``ring_upd`` the station copies ``op``, ``addr`` and
+``data`` into held request registers and raises ``req``. The ``clk`` side
+sees ``req`` through a two-flop synchronizer, performs the access on the
+held values in one cycle, holds the read data and raises ``ack``. The ring
+side sees ``ack`` through a two-flop synchronizer, loads ``data`` and the
+status bits into the frame, and drops ``req``. The ``clk`` side drops
+``ack`` when it sees ``req`` low.
+
+The ring side also sees the ``clk`` domain's synchronized reset through a
+two-flop synchronizer. While it shows reset, an update completes at once with
+``nak``, and a pending request is dropped with ``nak``. After its own reset
+the ``clk`` side performs no request until it has seen ``req`` low, and after
+the ring reset the ring side raises no request until it has seen ``ack``
+low, so a reset on either side never turns into a stray access.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` enters at the middle of the top's south edge. Insertion delay from
+  the top pin to every flop or macro clock pin stays within 590 ps and skew
+  within 100 ps, at every corner. Each partition's tree is built to 265 to
+  295 ps at SS from its ``clk`` pin with at most 35 ps of skew inside. The
+  top's trunk, at most 230 ps, taps each partition so that the partitions'
+  mean flop arrivals line up. SRAM clock pins hang on the register tree.
+- ``ring_clk`` has its own small tree in every level, held to the same
+  figures.
+- Every flop except the reset synchronizers has a synchronous reset or none.
+  Each level synchronizes ``rst_n`` and ``ring_rst_n`` with two flops
+  (``zfp_reset_sync``), bypassed in ``test_mode``.
+- Single bits cross between the domains through ``zfp_sync`` (two flops),
+  words as held data qualified by a synchronized handshake.
+- Clock gates sit behind ``zfp_clock_gate``, which passes the clock when
+  ``test_mode`` is high. The lane gates its step datapath with
+  ``stp_halted``.
+- Scan: flops are swapped for scan flops after the floorplan and stitched by
+  location after global placement, one chain for each clock domain in each
+  level, concatenated at the top with a lockup latch where a chain crosses a
+  level. In mode ``shift``, ``scan_en`` and ``test_mode`` are high and both
+  clocks run at 100 MHz.
+
+Floorplan
+---------
+
+The top outline is a rectangle of about 3:1. The partitions sit in one row
+along the north edge in the order ``u_lane0``, ``u_lane1``, ``u_coord``,
+``u_lane2``, ``u_lane3``, all in R0, with channels of at most 12 um between
+them. A spine along the south edge holds the top's logic and all east-west
+wiring, because the partitions block M1 to M6 and M7 is vertical. Every
+partition pin is on its south edge. In each lane both macros sit against the
+south edge with their pin edges facing the datapath between them. In the
+coordinator the two output buffers sit against the south edge near the
+``ob_`` and ``od_`` pins.
+
+Partition sizes come from the first synthesis: standard-cell area with scan
+over 0.54, plus the macros and their halos.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps, supply pins on M6, and
+M5 straps across their macros. The top has an M8 and M9 mesh that joins the
+partitions' M6 pins through M7, fed from a bump array with a 50 um pitch for
+each rail. The 3% IR-drop limit is shared out as 0.5% inside each partition
+and 2.5% in the top's grid. Macro power is taken as 3 mW for each 1R1W macro
+and 4 mW for each 128x64 macro.
+
+Timing budgets
+--------------
+
+- Setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV, uncertainty 30 ps
+  setup and 8 ps hold, in every mode.
+- Top ports, from the mean clock arrival at the port registers: 460 ps input
+  delay on ``ch_valid``, ``ch_last``, ``ch_data`` and ``wt_ready``; 410 ps
+  output delay on ``ch_ready``, ``wt_valid``, ``wt_last`` and ``wt_data``;
+  5 ns on the ring's data ports against ``ring_clk``. Every data port is
+  registered at its pin.
+- Partition ports: until flat timing gives them, a crossing is split 35% of
+  the period inside the launching partition, 30% in the top's wiring and 35%
+  inside the capturing one.
+- SLVT cells stay at or under 32% of all cells.
+
+Sizing
+------
+
+``LANES`` is the number of complex MAC lanes in each lane partition. The RTL
+is written for ``LANES = 2``, one inner-product lane and one update lane.
+The planned sizes are 24,000 cells for a lane, 18,000 for the coordinator and
+10,000 for the top. The counts of the first synthesis are recorded in the
+run records.
