@@ -449,6 +449,13 @@ Timing budgets
   output delay on ``ch_ready``, ``wt_valid``, ``wt_last`` and ``wt_data``;
   5 ns on the ring's data ports against ``ring_clk``. Every data port is
   registered at its pin.
+- The estimator and the applier clock their interface flops up to 590 ps
+  after the edge at the ``clk`` pin, the same insertion limit as ours. The
+  ``ch_`` and ``wt_`` ports are therefore also timed against an outside
+  clock that arrives 590 ps late at SS and at the same fraction of our FF
+  tree's latency at FF: setup at the inputs and hold at the outputs must
+  still pass. Where our port registers are clocked too early for that, the
+  trunk sets a floor on their arrival or the outputs are padded.
 - Partition ports: until flat timing gives them, a crossing is split 35% of
   the period inside the launching partition, 30% in the top's wiring and 35%
   inside the capturing one.

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second pass over the plan added cases
+S1 to S3. Each row gives the failing case, its severity, the fix taken into
+the specification, and the bench run, assertion or layout run that covers it.
+The state of each covering run is kept in the README's results table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With the next RB loaded early, its reciprocal norms arrive while the
+       current RB still forms gains, so a single copy in each lane mixes the
+       norms of two RBs. At carrier start the next RB's layer 0 restarts the
+       norm sum before the current one is sent.
+     - high
+     - Lanes keep partial norms and reciprocal norms for each channel bank,
+       and every norm transfer carries its bank.
+     - bench ``workload`` (back-to-back RBs, next RB loaded early, layer
+       powers 6 dB apart between RBs, bit-exact)
+   * - R2
+     - The slot leaves 430 cycles beyond 273 x 1,536 for fill and drain,
+       and only the steady interval was measured.
+     - high
+     - An RB starts once layer 0's reciprocal norm is in, later layers are
+       checked at their first step, and the gather starts column by column
+       in the RB's last 64 cycles.
+     - bench ``workload`` prints ``slot_cycles`` (goal 419,758); ``make
+       slot`` runs a whole 273-RB slot on the RTL
+   * - R3
+     - A halt during RB n+1 finds the channel bank of RB n already
+       refilled, so no halt point keeps a weight set with its channel.
+     - high
+     - Three halt forms. A channel bank is released only at the next RB's
+       first step, so a halt keeps the last computed RB's bank and
+       ``ch_ready`` falls once the other bank is full.
+     - bench ``halt_rb``
+   * - R4
+     - A halt in mid-RB while the next bank loads gates the ``ps_`` and
+       ``er_`` registers, so stale sums are taken as norms.
+     - medium
+     - While halted nothing is issued, norm transfers included.
+       ``stp_halted`` gates only the step datapath.
+     - bench ``halt_step``
+   * - R5
+     - An early ``ch_last`` followed by a good RB makes the next
+       resynchronization drop a whole RB, and weight sets pair with the
+       wrong RB from then on. A missing ``ch_last`` is not seen.
+     - medium
+     - One RB for each ``ch_last``. Early: the rest reads as zero. Late:
+       beats are dropped up to ``ch_last``. Both set a sticky bit and count.
+     - bench ``framing``
+   * - R6
+     - The host shifts from the first ``ring_clk`` edge after
+       ``ring_rst_n`` rises, while a station still in reset drops bits, so
+       frames land shifted and can decode a stray write.
+     - medium
+     - Frame registers have no reset. ``ring_upd`` is ignored at the first
+       two edges after the reset and performed from the third.
+     - bench ``reset_ring``
+   * - R7
+     - Partition trees of different latency tapped at equal trunk delay
+       spread the flops' arrivals past the 100 ps skew limit.
+     - medium
+     - Partition trees built to a 265 to 295 ps window, the trunk taps each
+       partition at its view's mean latency, skew checked at SS, TT and FF.
+     - own clock script across both levels (built with the clock trees)
+   * - R8
+     - The coordinator's buffers draw about 1.4 W/mm2, so the top's share of
+       the drop fails while the partitions leave theirs unused.
+     - medium
+     - 0.5% for each partition and 2.5% for the top, bumps modelled over
+       their pads, M8 and M9 widened over the coordinator.
+     - sign-off ``ir`` at each level and the own sum across levels
+   * - R9
+     - At ``LANES = 4`` a gather in one burst would lengthen the RB.
+     - none
+     - The gather at ``LANES = 4`` takes one read slot for each word. The
+       RTL is built for ``LANES = 2``.
+     - not applicable at ``LANES = 2``
+   * - S1
+     - No binary points were set. With layers of amplitude 1024 and 64 at
+       correlation 0.5, an error clipped to two units leaves
+       ``h_A^T v_B = 5.0`` where 0.5 is right, and a model written from the
+       same plan clips too.
+     - high
+     - Formats fixed for ``H``, ``V``, ``PS``, ``E``, ``m``, ``p`` and
+       ``G``. ``E`` has a range of 128 for ratios up to 64 between layers.
+       The fixed-point model is checked against a floating-point one on
+       unequal layers.
+     - bench ``vectors`` (unequal-strength case), model accuracy run
+   * - S2
+     - Port timing counts from our own mean arrival, which has no floor,
+       while the neighbours clock their interfaces at up to 590 ps. Data
+       launched early can be taken a cycle early by the applier.
+     - medium
+     - The specification adds a check of setup and hold at the ``ch_`` and
+       ``wt_`` ports against an outside clock at 590 ps (and its FF
+       equivalent), with a floor on the port registers' arrival.
+     - own port timing script (built with the clock trees)
+   * - S3
+     - A halt in the idle gap between slots finds the last RB's channel
+       bank already released, so the next slot's RBs overwrite it.
+     - medium
+     - Release at the next RB's first step, in every mode.
+     - bench ``halt_rb`` (halt while idle, then two more RBs)
