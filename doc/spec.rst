@@ -132,20 +132,22 @@ Ranges and sizing
   of layers A and B times their correlation. ``E`` covers ratios up to 64
   (36 dB of layer power) with headroom and resolves ``2^-12`` (-72 dB), which
   sets the floor of the residual interference.
-- ``V`` holds weights up to 16. For a layer of RMS amplitude ``a`` (of full
-  scale), a weight is about ``1 / (32 a)`` times the conditioning of ``H``,
-  so a layer down to ``a = 2^-7`` fits with a factor of four to spare.
+- ``V`` holds weights up to 16. The RMS weight of a layer of RMS amplitude
+  ``a`` (of full scale) is about ``1 / (32 a)``, but the largest component is
+  about five times that, and correlation between antennas raises it further.
+  Over 1,000 RBs with an antenna correlation of 0.7, the reference model's
+  largest component was 10.7 at ``a = 2^-6`` and 19.6 at ``a = 2^-7``.
 
-The supported input is therefore: layer RMS amplitudes between 2^-7 and
-2^-1 of full scale, and at most 36 dB between the strongest and the weakest
-layer of an RB. Outside it the block still runs, saturates and flags it.
+The supported input is therefore: layer RMS amplitudes between 2^-6 and
+2^-1 of full scale, which also bounds the spread between layers to 30 dB.
+Outside it the block still runs, saturates and flags it.
 
 Accuracy
 ~~~~~~~~
 
-The reference model (``model/``) computes both this arithmetic and the same
-three sweeps in double precision. Its figures are given in the section
-"Reference model" below.
+The reference model computes both this arithmetic and the same three sweeps
+in double precision. Its accuracy figures are in the note "Hsinchu-ZFP
+reference model".
 
 Pipeline and the residual loop
 ------------------------------
