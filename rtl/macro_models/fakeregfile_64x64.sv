@@ -26,8 +26,9 @@ module fakeregfile_64x64 (
   end
 
   // Read and write of one address in the same cycle is undefined in the macro.
+  // Unknown enables before the first reset edge are not a collision.
   always_ff @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
       else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
   end
 

@@ -1,0 +1,46 @@
+// Holds each residual pair from its read until its update, 14 cycles later.
+module zfp_residual_delay (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        write,
+  input  logic [63:0] word_in,
+  input  logic        read,
+  output logic [63:0] word_out
+);
+
+  // Pairs are written on every other edge at most and read back exactly 14
+  // edges later. Seven entries indexed by a free-running count modulo 7 give
+  // each pair its own entry for that time, with no tag to carry.
+  localparam int ENTRIES = 7;
+
+  logic [63:0] entry [ENTRIES];
+  logic [2:0]  index;
+  logic [63:0] selected;
+
+  always_ff @(posedge clk) begin
+    if (rst || index == 3'(ENTRIES - 1)) begin
+      index <= '0;
+    end else begin
+      index <= index + 3'd1;
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (index == 3'(i)) begin
+        selected = entry[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry[index] <= word_in;
+    end
+    if (read) begin
+      word_out <= selected;
+    end
+  end
+
+endmodule
