@@ -1,0 +1,43 @@
+# OUTLINE
+set pin_groups {{ob_*} {stp_*} {er_*} {cb_*} {clk rst_n} {ps_*} {ring_*} {scan_* test_mode} {od_*}}
+set macros [insts_of_master fakeram7_128x64]
+lassign [master_size fakeram7_128x64] macro_w macro_h
+
+# Both buffers sit in the south corners of the core, so each keeps out its halo on two sides only.
+set keepout_area [expr {[llength $macros] * ($macro_w + $macro_halo) * ($macro_h + $macro_halo)}]
+set pin_width [expr {[count_pins $pin_groups] * $min_pin_pitch + 0.5 * ([llength $pin_groups] - 1) + 2 * ($macro_w + $macro_halo + 1.0)}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set std_area [scan_cell_area]
+set die_width [expr {[outline_width $std_area $target_util $keepout_area $core_height $pin_width] + 2 * $core_margin}]
+init_outline $die_width $die_height $core_margin
+report_outline $std_area $keepout_area
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# MACROS
+# The ob_ pins enter next to the west buffer and the od_ pins leave next to the
+# east one, and both pin edges face the logic between them.
+set core_x0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+place_macro [lindex $macros 0] $core_x0 $core_margin MY $macro_halo
+place_macro [lindex $macros 1] [expr {$core_x1 - $macro_w}] $core_margin R0 $macro_halo
+
+# PINS
+set pin_lo [expr {$core_x0 + $macro_w + $macro_halo + 1.0}]
+set pin_hi [expr {$core_x1 - $macro_w - $macro_halo - 1.0}]
+place_pin_groups south $pin_lo $pin_hi $pin_layers $pin_groups
+
+# TAPS
+insert_taps $tap_distance $macro_halo
+
+# SPARE ROOM
+set strip_y1 [expr {$core_margin + $macro_h}]
+set west_edge [expr {$core_x0 + $macro_w + $macro_halo}]
+set east_edge [expr {$core_x1 - $macro_w - $macro_halo}]
+create_spare_region $west_edge $core_margin [expr {$west_edge + 6.0}] $strip_y1 $spare_density
+create_spare_region [expr {$east_edge - 6.0}] $core_margin $east_edge $strip_y1 $spare_density
+lassign [pin_span [ports_matching {ring_*}]] ring_lo ring_hi
+create_spare_region [expr {$ring_lo - 3.0}] [expr {$core_margin + 1.0}] [expr {$ring_hi + 3.0}] [expr {$core_margin + 9.0}] $spare_density
+
+# GRID
+partition_grid {fakeram7_128x64} $macro_halo

@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF to the floorplan and scan targets of its block."""
+import argparse
+import os
+import re
+import sys
+
+TARGET_UTIL = 0.54
+UTIL_TOLERANCE = (0.02, 0.06)  # below, above: placement repair adds buffers
+MAX_CHANNEL = 12.0
+SOUTH_TOP_PORTS = ("ch_", "wt_", "clk")
+PARTITION_ORDER = ["u_lane0", "u_lane1", "u_coord", "u_lane2", "u_lane3"]
+PLAN = {
+    "zfp_lane": {"macro": "fakeregfile_64x64", "orients": ["FN", "N"], "layer": "M6"},
+    "zfp_coord": {"macro": "fakeram7_128x64", "orients": ["FN", "N"], "layer": "M6"},
+    "zfp_top": {"macro": None, "orients": None, "layer": "M7"},
+}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+def read_lef_sizes(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["CLASS"]:
+                classes[macro] = " ".join(w for w in words[1:] if w != ";")
+    return sizes, classes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    comps = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", rest)
+        comps[name.replace("\\", "")] = {
+            "master": master,
+            "status": place.group(1) if place else None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [float(v) / units for v in halo.groups()] if halo else None,
+        }
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)END PINS", text, re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+        if not match or "+ USE POWER" in entry or "+ USE GROUND" in entry or "SPECIAL" in entry:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \)", entry)
+        pins[match.group(1).replace("\\", "")] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(1)) / units if place else None,
+            "y": float(place.group(2)) / units if place else None,
+        }
+    return die, comps, pins
+
+
+def read_setup(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def edge_of(pin, die):
+    x, y = pin["x"], pin["y"]
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--block", required=True, choices=sorted(PLAN))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    plan = PLAN[args.block]
+    misses = []
+    die, comps, pins = read_def(args.def_file)
+    settings = read_setup(args.setup)
+    sizes, classes = read_lef_sizes(args.lef)
+
+    # ROUTING LAYERS
+    if settings.get("max_routing_layer") != plan["layer"]:
+        misses.append(f"max routing layer is {settings.get('max_routing_layer')}, planned {plan['layer']}")
+    for name, pin in pins.items():
+        if pin["layer"] not in LAYER_ORDER or LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(plan["layer"]):
+            misses.append(f"pin {name} on {pin['layer']}, above {plan['layer']}")
+
+    # PINS
+    for name, pin in pins.items():
+        if pin["x"] is None:
+            misses.append(f"pin {name} is not placed")
+            continue
+        if args.block == "zfp_top":
+            wanted = "south" if name.startswith(SOUTH_TOP_PORTS) else "west"
+        else:
+            wanted = "south"
+        if edge_of(pin, die) != wanted:
+            misses.append(f"pin {name} on the {edge_of(pin, die)} edge, planned {wanted}")
+
+    # MACROS
+    blocks = {n: c for n, c in comps.items() if classes.get(c["master"], "").startswith("BLOCK")}
+    for name, comp in blocks.items():
+        if comp["halo"] is None or min(comp["halo"]) <= 0:
+            misses.append(f"macro {name} has no halo")
+        if comp["status"] not in ("FIXED", "FIRM"):
+            misses.append(f"macro {name} is not fixed")
+    if plan["macro"]:
+        macros = sorted((c["x"], n) for n, c in blocks.items() if c["master"] == plan["macro"])
+        if len(macros) != 2:
+            misses.append(f"{len(macros)} {plan['macro']} macros, planned 2")
+        for (x, name), orient in zip(macros, plan["orients"]):
+            comp = comps[name]
+            if comp["orient"] != orient:
+                misses.append(f"macro {name} is {comp['orient']}, planned {orient}")
+            if comp["y"] - die[1] > 1.5:
+                misses.append(f"macro {name} is not against the south edge")
+    else:
+        row = sorted((c["x"], n) for n, c in blocks.items())
+        if [n for _, n in row] != PARTITION_ORDER:
+            misses.append(f"partitions west to east are {[n for _, n in row]}, planned {PARTITION_ORDER}")
+        for (x0, left), (x1, right) in zip(row, row[1:]):
+            channel = x1 - (x0 + sizes[comps[left]["master"]][0])
+            if channel > MAX_CHANNEL:
+                misses.append(f"channel {left}-{right} is {channel:.2f} um, over {MAX_CHANNEL}")
+        for _, name in row:
+            comp = comps[name]
+            top = comp["y"] + sizes[comp["master"]][1]
+            if comp["orient"] != "N":
+                misses.append(f"partition {name} is {comp['orient']}, planned N")
+            if die[3] - top > 1.5:
+                misses.append(f"partition {name} is {die[3] - top:.2f} um below the north edge")
+
+    # UTILIZATION
+    if args.block != "zfp_top":
+        margin = float(settings["core_margin"])
+        core = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
+        keepout = 0.0
+        for comp in blocks.values():
+            width, height = sizes[comp["master"]]
+            keepout += (width + comp["halo"][0]) * (height + comp["halo"][3])
+        cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in comps.values()
+                    if c["master"] in sizes and classes.get(c["master"]) == "CORE")
+        util = cells / (core - keepout)
+        pin_bound = len(pins) * float(settings["min_pin_pitch"]) + 2 * max(
+            [sizes[c["master"]][0] + c["halo"][0] + 1.0 for c in blocks.values()] or [0]) + 8.0
+        print(f"utilization {100 * util:.1f}% of the free core, {len(pins)} pins")
+        if util > TARGET_UTIL + UTIL_TOLERANCE[1]:
+            misses.append(f"utilization {100 * util:.1f}% over {100 * (TARGET_UTIL + UTIL_TOLERANCE[1]):.0f}%")
+        if util < TARGET_UTIL - UTIL_TOLERANCE[0] and die[2] - die[0] > pin_bound + 2 * margin:
+            misses.append(f"utilization {100 * util:.1f}% under {100 * (TARGET_UTIL - UTIL_TOLERANCE[0]):.0f}% "
+                          f"and the outline is wider than its pins need")
+
+    # SCAN CHAINS
+    if not os.path.exists(args.chains):
+        misses.append(f"no chain file {args.chains}")
+    else:
+        chains = {}
+        current = None
+        for line in open(args.chains):
+            words = line.split()
+            if words[:1] == ["chain"]:
+                current = (int(words[1]), words[2])
+                chains[current] = []
+            elif words[:1] == ["end"]:
+                current = None
+            elif current and words:
+                chains[current].append(words[0])
+        if sorted(chains) != [(0, "clk"), (1, "ring_clk")]:
+            misses.append(f"chains {sorted(chains)}, planned (0, clk) and (1, ring_clk)")
+        for key, members in chains.items():
+            if not members:
+                misses.append(f"chain {key} is empty")
+            for name in members:
+                if not comps.get(name, {}).get("master", "").startswith("SDFH"):
+                    misses.append(f"chain {key} member {name} is not a placed scan flop")
+                    break
+
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"{args.block}: {len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

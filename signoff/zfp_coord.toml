@@ -1,0 +1,27 @@
+include = "signoff/zfp_coord.limits.toml"
+design = "designs/zfp_coord.json"
+
+[files]
+synth = "build/zfp_coord/synth/zfp_coord.v"
+def = "build/zfp_coord/final.def"
+gds = "build/zfp_coord/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zfp_coord.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zfp_coord.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL declares the ports only"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro_models/fakeram7_128x64.sv"]
