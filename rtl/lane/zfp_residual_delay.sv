@@ -35,8 +35,10 @@ module zfp_residual_delay (
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      entry[index] <= word_in;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (write && index == 3'(i)) begin
+        entry[i] <= word_in;
+      end
     end
     if (read) begin
       word_out <= selected;
