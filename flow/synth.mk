@@ -103,4 +103,4 @@ equiv-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(EQUIV_REF)
 endef
 $(foreach block,zfp_lane zfp_coord,$(eval $(call equiv_rules,$(block))))
 
-.SECONDARY: $(foreach block,$(SYNTH_BLOCKS),$(addprefix $(BUILD)/$(block)/synth/,inputs.sha $(block).v ref.v ref_noscan.v cells.txt))
+.PRECIOUS: $(foreach block,$(SYNTH_BLOCKS),$(addprefix $(BUILD)/$(block)/synth/,inputs.sha $(block).v ref.v ref_noscan.v cells.txt))

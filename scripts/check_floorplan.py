@@ -144,12 +144,15 @@ def main():
             channel = x1 - (x0 + sizes[comps[left]["master"]][0])
             if channel > MAX_CHANNEL:
                 misses.append(f"channel {left}-{right} is {channel:.2f} um, over {MAX_CHANNEL}")
+        south = min(comps[name]["y"] for _, name in row)
         for _, name in row:
             comp = comps[name]
             top = comp["y"] + sizes[comp["master"]][1]
             if comp["orient"] != "N":
                 misses.append(f"partition {name} is {comp['orient']}, planned N")
-            if die[3] - top > 1.5:
+            if comp["y"] - south > 0.01:
+                misses.append(f"partition {name} has its south edge {comp['y'] - south:.2f} um above the others'")
+            if comp["master"] == "zfp_lane" and die[3] - top > 1.5:
                 misses.append(f"partition {name} is {die[3] - top:.2f} um below the north edge")
 
     # UTILIZATION
@@ -163,14 +166,11 @@ def main():
         cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in comps.values()
                     if c["master"] in sizes and classes.get(c["master"]) == "CORE")
         util = cells / (core - keepout)
-        pin_bound = len(pins) * float(settings["min_pin_pitch"]) + 2 * max(
-            [sizes[c["master"]][0] + c["halo"][0] + 1.0 for c in blocks.values()] or [0]) + 8.0
         print(f"utilization {100 * util:.1f}% of the free core, {len(pins)} pins")
         if util > TARGET_UTIL + UTIL_TOLERANCE[1]:
             misses.append(f"utilization {100 * util:.1f}% over {100 * (TARGET_UTIL + UTIL_TOLERANCE[1]):.0f}%")
-        if util < TARGET_UTIL - UTIL_TOLERANCE[0] and die[2] - die[0] > pin_bound + 2 * margin:
-            misses.append(f"utilization {100 * util:.1f}% under {100 * (TARGET_UTIL - UTIL_TOLERANCE[0]):.0f}% "
-                          f"and the outline is wider than its pins need")
+        if util < TARGET_UTIL - UTIL_TOLERANCE[0]:
+            misses.append(f"utilization {100 * util:.1f}% under {100 * (TARGET_UTIL - UTIL_TOLERANCE[0]):.0f}%")
 
     # SCAN CHAINS
     if not os.path.exists(args.chains):
@@ -186,7 +186,7 @@ def main():
             elif words[:1] == ["end"]:
                 current = None
             elif current and words:
-                chains[current].append(words[0])
+                chains[current].append(words[0].replace("\\", ""))
         if sorted(chains) != [(0, "clk"), (1, "ring_clk")]:
             misses.append(f"chains {sorted(chains)}, planned (0, clk) and (1, ring_clk)")
         for key, members in chains.items():

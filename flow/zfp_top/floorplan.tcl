@@ -2,11 +2,12 @@
 # The partitions fill one row under the north edge, and the spine below them
 # takes the top's cells and every east-west wire.
 set row_width 0.0
+set partition_height 0.0
 foreach name $partition_order {
   set master [[[ord::get_db_block] findInst $name] getMaster]
   lassign [master_size [$master getName]] width height
   set row_width [expr {$row_width + $width}]
-  set partition_height $height
+  set partition_height [expr {max($partition_height, $height)}]
 }
 set row_width [expr {$row_width + $channel_width * ([llength $partition_order] - 1)}]
 set die_width [snap [expr {$row_width + 2 * $edge_width}] 0.432]
@@ -19,6 +20,8 @@ puts [format "OUTLINE die %.3f x %.3f um, partition row %.3f um, spine %.2f um, 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # PARTITIONS
+# Every partition's south edge, where all its pins are, lies on one line
+# above the spine; a shorter partition leaves room above it.
 set x [expr {($die_width - $row_width) / 2}]
 set y [expr {$die_height - $core_margin - $partition_height}]
 foreach name $partition_order {

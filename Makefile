@@ -1,0 +1,46 @@
+include tools/tools.mk
+include flow/rtl_files.mk
+include flow/synth.mk
+include flow/pnr.mk
+
+BLOCKS := zfp_lane zfp_coord zfp_top
+
+.DEFAULT_GOAL := place
+.PHONY: place bench slot xcheck test-model vectors early check-floorplan ci \
+	$(addprefix early-,$(BLOCKS)) $(addprefix signoff-,$(BLOCKS))
+
+# LAYOUT
+# The top is placed with the partitions' abstracts, so they come first.
+place: place-zfp_lane place-zfp_coord abstract-zfp_lane abstract-zfp_coord place-zfp_top
+
+check-floorplan: $(addprefix check-,$(BLOCKS))
+
+# SIMULATION
+bench:
+	sim/run_bench.sh
+
+slot:
+	sim/run_slot.sh
+
+xcheck:
+	sim/run_xcheck.sh
+
+# REFERENCE MODEL
+test-model:
+	python3 -m pytest -q tests
+
+vectors:
+	python3 model/make_vectors.py
+
+# SIGN-OFF
+# Early checks read the placed DEF of the partitions and the top.
+$(addprefix early-,$(BLOCKS)): early-%: build/%/3_place.def
+	signoff run signoff/$*.toml --early build/$*/3_place.def
+
+early: $(addprefix early-,$(BLOCKS))
+
+$(addprefix signoff-,$(BLOCKS)): signoff-%:
+	signoff run signoff/$*.toml
+
+ci:
+	bash .ci/run
