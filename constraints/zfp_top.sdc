@@ -27,10 +27,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The macros of the partitions have a typical view only, so they get twice
-# the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
+# The partitions' SRAMs have a typical view only, so they get twice the
+# derate. They are loaded only where the partitions are read flat, since
+# their timing views already hold the macros.
+set typical_only [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_128x64}]
+if {[llength $typical_only]} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+}
 
 # TEST CONTROLS
 if {$SIGNOFF_MODE eq "shift"} {

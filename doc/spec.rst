@@ -466,8 +466,47 @@ Timing budgets
 Sizing
 ------
 
-``LANES`` is the number of complex MAC lanes in each lane partition. The RTL
-is written for ``LANES = 2``, one inner-product lane and one update lane.
-The planned sizes are 24,000 cells for a lane, 18,000 for the coordinator and
-10,000 for the top. The counts of the first synthesis are recorded in the
-run records.
+``LANES`` is the number of complex MAC lanes in each lane partition: one
+inner-product lane and one update lane at ``LANES = 2``, two of each at
+``LANES = 4``. It was chosen at the first synthesis as the value whose lane
+comes nearest 24,000 cells.
+
+.. list-table:: First synthesis (SS corner, before placement)
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells
+     - Flops (all swapped for scan flops)
+   * - ``zfp_lane``, ``LANES = 2``
+     - 24,000
+     - 17,743
+     - 3,168
+   * - ``zfp_coord``
+     - 18,000
+     - 5,769
+     - 1,456
+   * - ``zfp_top`` (own logic)
+     - 10,000
+     - 6,434
+     - 2,037
+
+The swap for scan flops is one cell for one, so the counts with scan are
+the same. Only the four reset-synchronizer flops of each level keep their
+asynchronous set and stay out of the chains.
+
+At ``LANES = 4`` the lane needs a second inner-product lane (3,173 cells at
+``LANES = 2``), a second update lane (4,510), a gain unit that forms two
+gains a cycle (about 2,000 more), and a delay line of 19 words instead of 7,
+because the loop stays at 24 cycles while words arrive every cycle (about
+3,100 more). That gives about 31,000 cells, 7,000 from the plan, against
+6,300 at ``LANES = 2``. ``LANES`` therefore stays at 2. The ``LANES = 4``
+figure is an estimate from the per-module counts of a synthesis that kept
+the lane's hierarchy (18,055 cells), not a synthesis of its own. At
+``LANES = 4`` the 24-cycle loop would also hold six columns in flight, not
+the three that the plan relies on.
+
+The planned sizes are corrected to the counts above: about 17,700 cells for
+a lane, 5,800 for the coordinator and 6,400 for the top's own logic, or
+about 83,000 cells with 10 macros before placement. No logic was added or
+removed to approach the earlier plan.

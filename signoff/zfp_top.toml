@@ -6,6 +6,31 @@ synth = "build/zfp_top/synth/zfp_top.v"
 def = "build/zfp_top/final.def"
 gds = "build/zfp_top/final.gds"
 
+# Shift mode keeps the functional port budgets of the specification.
+[[timing.port]]
+name = ["ch_valid", "ch_last", "ch_data", "ch_ready", "wt_valid", "wt_last", "wt_data", "wt_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.41]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_si", "ring_en", "ring_upd", "ring_so"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and the test ports are driven like every other port.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfp_top.sdc"]

@@ -37,3 +37,4 @@ report_design_area
 
 save_stage 3_place
 write_def $build_dir/3_place.def
+write_verilog $build_dir/3_place.v
