@@ -58,6 +58,7 @@
       "rtl/top/zfp_top_registers.sv",
       "rtl/top/zfp_top.sv",
       "tb/zfp_ref_pkg.sv",
+      "tb/zfp_bench_pkg.sv",
       "tb/zfp_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,8 @@
     "instance": "dut.u_coord",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/zfp_model.py",

@@ -58,6 +58,7 @@
     "top": "zfp_tb",
     "files": [
       "tb/zfp_ref_pkg.sv",
+      "tb/zfp_bench_pkg.sv",
       "tb/zfp_tb.sv"
     ],
     "inc": [],
@@ -68,15 +69,18 @@
     "plusargs": [
       "+test=workload",
       "+test=vectors",
-      "+test=backpressure +seed=3",
+      "+test=saturation",
       "+test=framing",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=7",
       "+test=halt_step",
       "+test=halt_rb",
       "+test=halt_count",
       "+test=reset_main",
       "+test=reset_ring",
       "+test=ring_regs"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/zfp_model.py",
