@@ -31,6 +31,8 @@ module zfp_recip
   } state_t;
 
   state_t               state;
+  logic [N_W-2:0]       pair_sum [2];
+  logic [N_W-1:0]       norm_sum;
   logic [N_W-1:0]       norm;
   logic [P_W-1:0]       exponent;
   logic                 zero;
@@ -43,10 +45,14 @@ module zfp_recip
 
   // LEADING ONE
 
+  // The four partial norms are added in two steps: pairs at the start, and
+  // the layer norm with its leading one in the FIND cycle.
+  assign norm_sum = N_W'(pair_sum[0]) + N_W'(pair_sum[1]);
+
   always_comb begin
     leading = '0;
     for (int bit_index = 0; bit_index < N_W; bit_index++) begin
-      if (norm[bit_index]) begin
+      if (norm_sum[bit_index]) begin
         leading = P_W'(bit_index);
       end
     end
@@ -108,15 +114,16 @@ module zfp_recip
     case (state)
       IDLE: begin
         if (start) begin
-          norm <= N_W'(norm_parts[0 +: NL_W]) + N_W'(norm_parts[NL_W +: NL_W])
-                + N_W'(norm_parts[2*NL_W +: NL_W]) + N_W'(norm_parts[3*NL_W +: NL_W]);
+          pair_sum[0]  <= (N_W - 1)'(norm_parts[0 +: NL_W]) + (N_W - 1)'(norm_parts[NL_W +: NL_W]);
+          pair_sum[1]  <= (N_W - 1)'(norm_parts[2*NL_W +: NL_W]) + (N_W - 1)'(norm_parts[3*NL_W +: NL_W]);
           result_bank  <= start_bank;
           result_layer <= start_layer;
         end
       end
       FIND: begin
+        norm     <= norm_sum;
         exponent <= leading;
-        zero     <= norm == '0;
+        zero     <= pair_sum[0] == '0 && pair_sum[1] == '0;
       end
       ALIGN: begin
         norm      <= norm << (P_W'(N_W - 1) - exponent);

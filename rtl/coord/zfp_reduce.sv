@@ -42,22 +42,38 @@ module zfp_reduce
 
   // ERROR: D - SUM, ROUND, SATURATE
 
-  logic signed [SUM_W-1:0] diff_re;
-  logic signed [SUM_W-1:0] diff_im;
+  // Each -PS enters as ~PS + 1. The four ones, D and the rounding constant 2
+  // make up a fifth row. Two carry-save steps leave three rows for the final
+  // add.
+  logic [SUM_W-1:0]        rows_re [5];
+  logic [SUM_W-1:0]        rows_im [5];
+  logic [SUM_W-1:0]        sum_re [2];
+  logic [SUM_W-1:0]        carry_re [2];
+  logic [SUM_W-1:0]        sum_im [2];
+  logic [SUM_W-1:0]        carry_im [2];
   logic signed [E_W-1:0]   err_re;
   logic signed [E_W-1:0]   err_im;
   logic                    sat_re;
   logic                    sat_im;
 
-  // The rounding constant 2 is folded into the same adder tree as D.
   always_comb begin
-    diff_re = (diagonal ? SUM_W'(16386) : SUM_W'(2));
-    diff_im = SUM_W'(2);
     for (int lane = 0; lane < 4; lane++) begin
-      diff_re = diff_re - SUM_W'(signed'(ps_q[lane][PS_W-1:0]));
-      diff_im = diff_im - SUM_W'(signed'(ps_q[lane][2*PS_W-1:PS_W]));
+      rows_re[lane] = ~SUM_W'(signed'(ps_q[lane][PS_W-1:0]));
+      rows_im[lane] = ~SUM_W'(signed'(ps_q[lane][2*PS_W-1:PS_W]));
     end
+    rows_re[4] = diagonal ? SUM_W'(16390) : SUM_W'(6);
+    rows_im[4] = SUM_W'(6);
   end
+
+  assign sum_re[0]   = rows_re[0] ^ rows_re[1] ^ rows_re[4];
+  assign carry_re[0] = ((rows_re[0] & rows_re[1]) | (rows_re[0] & rows_re[4]) | (rows_re[1] & rows_re[4])) << 1;
+  assign sum_re[1]   = sum_re[0] ^ carry_re[0] ^ rows_re[2];
+  assign carry_re[1] = ((sum_re[0] & carry_re[0]) | (sum_re[0] & rows_re[2]) | (carry_re[0] & rows_re[2])) << 1;
+
+  assign sum_im[0]   = rows_im[0] ^ rows_im[1] ^ rows_im[4];
+  assign carry_im[0] = ((rows_im[0] & rows_im[1]) | (rows_im[0] & rows_im[4]) | (rows_im[1] & rows_im[4])) << 1;
+  assign sum_im[1]   = sum_im[0] ^ carry_im[0] ^ rows_im[2];
+  assign carry_im[1] = ((sum_im[0] & carry_im[0]) | (sum_im[0] & rows_im[2]) | (carry_im[0] & rows_im[2])) << 1;
 
   function automatic logic [E_W:0] saturate(input logic [SUM_W-3:0] value);
     logic [SUM_W-E_W-2:0] upper;
@@ -68,8 +84,8 @@ module zfp_reduce
     return {1'b1, value[SUM_W-3], {(E_W-1){!value[SUM_W-3]}}};
   endfunction
 
-  assign {sat_re, err_re} = saturate(diff_re[SUM_W-1:2]);
-  assign {sat_im, err_im} = saturate(diff_im[SUM_W-1:2]);
+  assign {sat_re, err_re} = saturate((SUM_W - 2)'((sum_re[1] + carry_re[1] + rows_re[3]) >> 2));
+  assign {sat_im, err_im} = saturate((SUM_W - 2)'((sum_im[1] + carry_im[1] + rows_im[3]) >> 2));
 
   // ER REGISTER (LOOP EDGE 12)
 

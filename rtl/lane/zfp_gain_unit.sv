@@ -8,7 +8,7 @@ module zfp_gain_unit
   input  logic [M_W-1:0]     m,
   input  logic [3:0]         kg_in,        // floor(p/2)
   input  logic [7:0]         select,
-  input  logic [7:0]         write,
+  input  logic [7:0]         write,        // gain register, two edges after the product
   output logic [8*2*G_W-1:0] gains
 );
 
@@ -16,13 +16,15 @@ module zfp_gain_unit
 
   // RECIPROCAL NORM
 
-  logic [M_W-1:0] m_q;
-  logic [3:0]     kg;
+  logic [M_W-1:0]    m_q;
+  logic [3:0]        kg;
+  logic [M_W-1:0]    half;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      m_q <= m;
-      kg  <= kg_in;
+      m_q  <= m;
+      kg   <= kg_in;
+      half <= kg_in == 4'd0 ? '0 : M_W'(1) << (kg_in - 4'd1);
     end
   end
 
@@ -41,30 +43,41 @@ module zfp_gain_unit
 
   // MULTIPLY
 
-  logic signed [M_W:0]      m_signed;
-  logic signed [H_W:0]      h_re;
-  logic signed [H_W:0]      h_im_neg;
-  logic signed [PROD_W-1:0] prod_re;
-  logic signed [PROD_W-1:0] prod_im;
+  // Each product is formed from the two halves of h, and the halves are
+  // added with the rounding constant one cycle later. The gain register
+  // is written a cycle after that, which the gain schedule leaves room for.
+  localparam int LOW_W  = H_W / 2;
+  localparam int PART_W = M_W + H_W - LOW_W + 1;
+
+  logic signed [M_W:0]       m_signed;
+  logic signed [PART_W-1:0]  high_re;
+  logic signed [PART_W-1:0]  high_im;
+  logic [M_W+LOW_W-1:0]      low_re;
+  logic [M_W+LOW_W-1:0]      low_im;
 
   assign m_signed = {1'b0, m_q};
-  assign h_re     = {h_sel[H_W-1], h_sel[H_W-1:0]};
-  assign h_im_neg = -{h_sel[2*H_W-1], h_sel[2*H_W-1:H_W]};
 
   always_ff @(posedge clk) begin
-    prod_re <= m_signed * h_re;
-    prod_im <= m_signed * h_im_neg;
+    high_re <= m_signed * signed'(h_sel[H_W-1:LOW_W]);
+    high_im <= m_signed * signed'(h_sel[2*H_W-1:H_W+LOW_W]);
+    low_re  <= m_q * h_sel[LOW_W-1:0];
+    low_im  <= m_q * h_sel[H_W+LOW_W-1:H_W];
   end
 
-  // ROUND
+  // SUM AND ROUND
 
-  logic signed [PROD_W-1:0] half;
+  logic signed [PROD_W-1:0] total_re;
+  logic signed [PROD_W-1:0] total_im;
   logic signed [G_W-1:0]    round_re;
   logic signed [G_W-1:0]    round_im;
 
-  assign half     = kg == 4'd0 ? '0 : PROD_W'(1) <<< (kg - 4'd1);
-  assign round_re = G_W'((prod_re + half) >>> kg);
-  assign round_im = G_W'((prod_im + half) >>> kg);
+  always_ff @(posedge clk) begin
+    total_re <= (PROD_W'(high_re) <<< LOW_W) + PROD_W'(low_re) + PROD_W'(half);
+    total_im <= PROD_W'(half) - (PROD_W'(high_im) <<< LOW_W) - PROD_W'(low_im);
+  end
+
+  assign round_re = G_W'(total_re >>> kg);
+  assign round_im = G_W'(total_im >>> kg);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin

@@ -7,7 +7,7 @@ module zfp_inner_product
   input  logic [47:0] channel_word,
   input  logic        k0,
   input  logic [7:0]  select,
-  input  logic        first,
+  input  logic        first,          // accumulator start on the next edge but one
   output logic [8*2*H_W-1:0] h_all,
   output logic [2*PS_W-1:0]  partial_sum
 );
@@ -38,9 +38,13 @@ module zfp_inner_product
 
   // OPERANDS
 
+  // Both operands have one copy for the real products and one for the
+  // imaginary ones, so no operand bit drives more than one multiplier.
   logic [2*H_W-1:0] h_next;
-  logic [2*H_W-1:0] h_op;
-  logic [2*V_W-1:0] v_op;
+  logic [2*H_W-1:0] h_for_re;
+  logic [2*H_W-1:0] h_for_im;
+  logic [2*V_W-1:0] v_for_re;
+  logic [2*V_W-1:0] v_for_im;
   logic [2*V_W-1:0] v_high;
 
   always_comb begin
@@ -56,59 +60,66 @@ module zfp_inner_product
   end
 
   always_ff @(posedge clk) begin
-    h_op <= h_next;
+    h_for_re <= h_next;
+    h_for_im <= h_next;
     if (word_edge) begin
-      v_op   <= vector_word[31:0];
-      v_high <= vector_word[63:32];
+      v_for_re <= vector_word[31:0];
+      v_for_im <= vector_word[31:0];
+      v_high   <= vector_word[63:32];
     end else begin
-      v_op <= v_high;
+      v_for_re <= v_high;
+      v_for_im <= v_high;
     end
   end
 
   // MULTIPLY
 
-  logic signed [H_W-1:0]    h_re;
-  logic signed [H_W-1:0]    h_im;
-  logic signed [V_W-1:0]    v_re;
-  logic signed [V_W-1:0]    v_im;
   logic signed [PROD_W-1:0] prod_rr;
   logic signed [PROD_W-1:0] prod_ii;
   logic signed [PROD_W-1:0] prod_ri;
   logic signed [PROD_W-1:0] prod_ir;
 
-  assign h_re = h_op[H_W-1:0];
-  assign h_im = h_op[2*H_W-1:H_W];
-  assign v_re = v_op[V_W-1:0];
-  assign v_im = v_op[2*V_W-1:V_W];
-
   always_ff @(posedge clk) begin
-    prod_rr <= h_re * v_re;
-    prod_ii <= h_im * v_im;
-    prod_ri <= h_re * v_im;
-    prod_ir <= h_im * v_re;
+    prod_rr <= signed'(h_for_re[H_W-1:0]) * signed'(v_for_re[V_W-1:0]);
+    prod_ii <= signed'(h_for_re[2*H_W-1:H_W]) * signed'(v_for_re[2*V_W-1:V_W]);
+    prod_ri <= signed'(h_for_im[H_W-1:0]) * signed'(v_for_im[2*V_W-1:V_W]);
+    prod_ir <= signed'(h_for_im[2*H_W-1:H_W]) * signed'(v_for_im[V_W-1:0]);
   end
 
   // ACCUMULATE
 
-  // The rounding constant of rnd(S, 8) is the start value, so the last sum
-  // needs only a bit select.
-  logic signed [S_W-1:0] acc_re;
-  logic signed [S_W-1:0] acc_im;
-  logic signed [S_W-1:0] base_re;
-  logic signed [S_W-1:0] base_im;
-  logic signed [S_W-1:0] sum_re;
-  logic signed [S_W-1:0] sum_im;
+  // The rounding constant of rnd(S, 8) is the start value, so the partial
+  // sum needs only a bit select. The start flag has four register copies
+  // because it selects every accumulator bit. The partial sum has its own
+  // adder without that select, which the last antenna never needs.
+  logic [3:0]             first_copy;
+  logic signed [S_W-1:0]  acc_re;
+  logic signed [S_W-1:0]  acc_im;
+  logic signed [S_W-1:0]  base_re;
+  logic signed [S_W-1:0]  base_im;
+  logic signed [S_W-1:0]  sum_re;
+  logic signed [S_W-1:0]  sum_im;
+  logic signed [PS_W-1:0] last_re;
+  logic signed [PS_W-1:0] last_im;
 
-  assign base_re = first ? S_W'(128) : acc_re;
-  assign base_im = first ? S_W'(128) : acc_im;
-  assign sum_re  = base_re + S_W'(prod_rr) - S_W'(prod_ii);
-  assign sum_im  = base_im + S_W'(prod_ri) + S_W'(prod_ir);
+  always_ff @(posedge clk) begin
+    first_copy <= {4{first}};
+  end
+
+  assign base_re[15:0]  = first_copy[0] ? 16'd128 : acc_re[15:0];
+  assign base_re[31:16] = first_copy[1] ? 16'd0 : acc_re[31:16];
+  assign base_im[15:0]  = first_copy[2] ? 16'd128 : acc_im[15:0];
+  assign base_im[31:16] = first_copy[3] ? 16'd0 : acc_im[31:16];
+  assign sum_re = base_re + S_W'(prod_rr) - S_W'(prod_ii);
+  assign sum_im = base_im + S_W'(prod_ri) + S_W'(prod_ir);
 
   always_ff @(posedge clk) begin
     acc_re <= sum_re;
     acc_im <= sum_im;
   end
 
-  assign partial_sum = {sum_im[S_W-1:8], sum_re[S_W-1:8]};
+  assign last_re     = PS_W'((acc_re + S_W'(prod_rr) - S_W'(prod_ii)) >>> 8);
+  assign last_im     = PS_W'((acc_im + S_W'(prod_ri) + S_W'(prod_ir)) >>> 8);
+  assign partial_sum = {last_im, last_re};
 
 endmodule

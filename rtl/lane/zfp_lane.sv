@@ -101,7 +101,8 @@ module zfp_lane
 
   // BROADCAST
 
-  logic [2*E_W-1:0] error;
+  logic [2*E_W-1:0] error_re;     // copy for the real products
+  logic [2*E_W-1:0] error_im;     // copy for the imaginary products
   logic             rnorm_valid;
   logic [24:0]      rnorm_data;
 
@@ -115,7 +116,8 @@ module zfp_lane
 
   always_ff @(posedge clk) begin
     if (er_valid && er_kind == ER_ERROR) begin
-      error <= er_data;
+      error_re <= er_data;
+      error_im <= er_data;
     end
     if (er_valid && er_kind == ER_RNORM) begin
       rnorm_data <= er_data[24:0];
@@ -250,7 +252,8 @@ module zfp_lane
   logic [8*2*H_W-1:0] h_all;
   logic [8*2*G_W-1:0] gains;
   logic [2*PS_W-1:0]  partial_sum;
-  logic [63:0]        delayed_word;
+  logic [31:0]        delayed_pair;
+  logic               update_clip;
   logic               sat_set;
 
   assign vector_word = step_zero ? '0 : res_rdata;
@@ -278,26 +281,35 @@ module zfp_lane
   );
 
   zfp_residual_delay u_delay (
-    .clk      (gclk),
-    .rst      (rst),
-    .write    (delay_write),
-    .word_in  (vector_word),
-    .read     (delay_read),
-    .word_out (delayed_word)
+    .clk         (gclk),
+    .rst         (rst),
+    .write       (delay_write),
+    .word_in     (vector_word),
+    .read        (delay_read),
+    .antenna_out (delayed_pair)
   );
 
   zfp_update_lane u_update (
-    .clk         (gclk),
-    .gains       (gains),
-    .error       (error),
-    .shift       (update_shift),
-    .select      (update_select),
-    .vector_word (delayed_word),
-    .even        (update_even),
-    .odd         (update_odd),
-    .write_data  (res_wdata),
-    .sat         (sat_set)
+    .clk          (gclk),
+    .gains        (gains),
+    .error_for_re (error_re),
+    .error_for_im (error_im),
+    .shift        (update_shift),
+    .select       (update_select),
+    .vector_pair  (delayed_pair),
+    .write_data   (res_wdata),
+    .clip         (update_clip)
   );
+
+  // A saturation is registered on the free-running clock, so the flag drops
+  // again even when the step clock stops right after the last update.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sat_set <= 1'b0;
+    end else begin
+      sat_set <= (update_even || update_odd) && update_clip;
+    end
+  end
 
   // PARTIAL SUM AND NORM OUT
 

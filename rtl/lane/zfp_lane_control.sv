@@ -38,13 +38,13 @@ module zfp_lane_control
   output logic        step_zero,
   output logic        step_k0,
   output logic [7:0]  ip_select,     // antenna operand load, S+3+i
-  output logic        ip_first,      // accumulator start, S+5
+  output logic        ip_first,      // accumulator start, one cycle ahead of S+5
   output logic        ip_last,       // partial sum to ps_data, S+12
   output logic        delay_write,
   output logic        delay_read,
   output logic        gain_load,     // m and kg, S+9
   output logic [7:0]  gain_select,   // h operand, S+9+i
-  output logic [7:0]  gain_write,    // gain register, S+11+i
+  output logic [7:0]  gain_write,    // gain register, S+12+i
   output logic [7:0]  update_select, // gain operand, S+15+i
   output logic [4:0]  update_shift,
   output logic        update_even,
@@ -107,7 +107,7 @@ module zfp_lane_control
 
   // step_pipe[n] is high in the cycle before edge S+2+n
   logic [STEP_DEPTH:1] step_pipe;
-  logic [16:1]         k0_pipe;
+  logic [17:1]         k0_pipe;
   logic [STEP_DEPTH:0] step_at;
 
   always_ff @(posedge clk) begin
@@ -116,7 +116,7 @@ module zfp_lane_control
       k0_pipe   <= '0;
     end else begin
       step_pipe <= {step_pipe[STEP_DEPTH-1:1], step_start};
-      k0_pipe   <= {k0_pipe[15:1], step_start && cmd_col == 3'd0};
+      k0_pipe   <= {k0_pipe[16:1], step_start && cmd_col == 3'd0};
     end
   end
 
@@ -137,14 +137,14 @@ module zfp_lane_control
   end
 
   assign ip_select   = step_at[8:1];
-  assign ip_first    = step_at[3];
+  assign ip_first    = step_at[2];
   assign ip_last     = step_at[10];
   assign delay_write = step_at[1] || step_at[3] || step_at[5] || step_at[7];
   assign delay_read  = step_at[15] || step_at[17] || step_at[19] || step_at[21];
 
   assign gain_load   = k0_pipe[7];
   assign gain_select = k0_pipe[14:7];
-  assign gain_write  = k0_pipe[16:9];
+  assign gain_write  = k0_pipe[17:10];
 
   assign update_select = step_at[20:13];
   assign update_even   = step_at[16] || step_at[18] || step_at[20] || step_at[22];

@@ -17,9 +17,14 @@ module zfp_norm_accumulator
 
   // SQUARES
 
+  // The squares are summed in pairs and registered first. A layer's sum is
+  // then final 3 edges after its last word is registered, which is the
+  // latest the norm transfer allows.
   logic signed [H_W-1:0]  part [4];
   logic signed [SQ_W-1:0] square [4];
-  logic [SUM_W-1:0]      power;
+  logic [SUM_W-1:0]      pair_sum [2];
+  logic                  pair_valid;
+  logic [5:0]            pair_addr;
   logic [SUM_W-1:0]      power_q;
   logic                  power_valid;
   logic [5:0]            power_addr;
@@ -31,24 +36,23 @@ module zfp_norm_accumulator
     end
   end
 
-  always_comb begin
-    power = '0;
-    for (int i = 0; i < 4; i++) begin
-      power = power + SUM_W'(unsigned'(square[i]));
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
+      pair_valid  <= 1'b0;
       power_valid <= 1'b0;
     end else begin
-      power_valid <= word_valid;
+      pair_valid  <= word_valid;
+      power_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    power_q    <= power;
-    power_addr <= word_addr;
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_sum[pair] <= SUM_W'(unsigned'(square[2*pair])) + SUM_W'(unsigned'(square[2*pair+1]));
+    end
+    pair_addr  <= word_addr;
+    power_q    <= pair_sum[0] + pair_sum[1];
+    power_addr <= pair_addr;
   end
 
   // ACCUMULATE

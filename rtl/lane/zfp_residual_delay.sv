@@ -5,7 +5,7 @@ module zfp_residual_delay (
   input  logic        write,
   input  logic [63:0] word_in,
   input  logic        read,
-  output logic [63:0] word_out
+  output logic [31:0] antenna_out   // low antenna after a read, high one the cycle after
 );
 
   // Pairs are written on every other edge at most and read back exactly 14
@@ -16,6 +16,7 @@ module zfp_residual_delay (
   logic [63:0] entry [ENTRIES];
   logic [2:0]  index;
   logic [63:0] selected;
+  logic [31:0] high;
 
   always_ff @(posedge clk) begin
     if (rst || index == 3'(ENTRIES - 1)) begin
@@ -41,7 +42,10 @@ module zfp_residual_delay (
       end
     end
     if (read) begin
-      word_out <= selected;
+      antenna_out <= selected[31:0];
+      high        <= selected[63:32];
+    end else begin
+      antenna_out <= high;
     end
   end
 

@@ -4,14 +4,13 @@ module zfp_update_lane
 (
   input  logic               clk,
   input  logic [8*2*G_W-1:0] gains,
-  input  logic [2*E_W-1:0]   error,
+  input  logic [2*E_W-1:0]   error_for_re, // copy for the real part
+  input  logic [2*E_W-1:0]   error_for_im, // copy for the imaginary part
   input  logic [4:0]         shift,
   input  logic [7:0]         select,
-  input  logic [63:0]        vector_word,
-  input  logic               even,
-  input  logic               odd,
+  input  logic [31:0]        vector_pair,  // V of the antenna, one cycle ahead
   output logic [63:0]        write_data,
-  output logic               sat
+  output logic               clip          // V + t of this cycle saturates
 );
 
   localparam int PROD_W = G_W + E_W;
@@ -20,38 +19,34 @@ module zfp_update_lane
 
   // GAIN OPERAND
 
-  logic [2*G_W-1:0] g_sel;
+  // The gain and the error each have one copy for the real products and one
+  // for the imaginary ones, so no operand bit drives more than one multiplier.
+  logic [2*G_W-1:0] gain_for_re;
+  logic [2*G_W-1:0] gain_for_im;
 
   always_ff @(posedge clk) begin
-    g_sel <= '0;
+    gain_for_re <= '0;
+    gain_for_im <= '0;
     for (int i = 0; i < 8; i++) begin
       if (select[i]) begin
-        g_sel <= gains[i*2*G_W +: 2*G_W];
+        gain_for_re <= gains[i*2*G_W +: 2*G_W];
+        gain_for_im <= gains[i*2*G_W +: 2*G_W];
       end
     end
   end
 
   // MULTIPLY
 
-  logic signed [G_W-1:0]    g_re;
-  logic signed [G_W-1:0]    g_im;
-  logic signed [E_W-1:0]    e_re;
-  logic signed [E_W-1:0]    e_im;
   logic signed [PROD_W-1:0] prod_rr;
   logic signed [PROD_W-1:0] prod_ii;
   logic signed [PROD_W-1:0] prod_ri;
   logic signed [PROD_W-1:0] prod_ir;
 
-  assign g_re = g_sel[G_W-1:0];
-  assign g_im = g_sel[2*G_W-1:G_W];
-  assign e_re = error[E_W-1:0];
-  assign e_im = error[2*E_W-1:E_W];
-
   always_ff @(posedge clk) begin
-    prod_rr <= g_re * e_re;
-    prod_ii <= g_im * e_im;
-    prod_ri <= g_re * e_im;
-    prod_ir <= g_im * e_re;
+    prod_rr <= signed'(gain_for_re[G_W-1:0]) * signed'(error_for_re[E_W-1:0]);
+    prod_ii <= signed'(gain_for_re[2*G_W-1:G_W]) * signed'(error_for_re[2*E_W-1:E_W]);
+    prod_ri <= signed'(gain_for_im[G_W-1:0]) * signed'(error_for_im[2*E_W-1:E_W]);
+    prod_ir <= signed'(gain_for_im[2*G_W-1:G_W]) * signed'(error_for_im[E_W-1:0]);
   end
 
   // ROUND AND CLAMP
@@ -84,12 +79,9 @@ module zfp_update_lane
 
   // ADD AND SATURATE
 
-  logic [31:0] v_pair;
   logic [31:0] v_new;
   logic [1:0]  v_clip;
   logic [31:0] v_even;
-
-  assign v_pair = odd ? vector_word[63:32] : vector_word[31:0];
 
   function automatic logic [V_W:0] add_sat(input logic signed [V_W-1:0] v, input logic signed [T_W-1:0] t);
     logic signed [T_W:0] total;
@@ -102,17 +94,15 @@ module zfp_update_lane
     return {1'b0, total[V_W-1:0]};
   endfunction
 
-  assign {v_clip[0], v_new[15:0]}  = add_sat(v_pair[15:0], step_re);
-  assign {v_clip[1], v_new[31:16]} = add_sat(v_pair[31:16], step_im);
-  assign sat = (even || odd) && |v_clip;
+  assign {v_clip[0], v_new[15:0]}  = add_sat(vector_pair[15:0], step_re);
+  assign {v_clip[1], v_new[31:16]} = add_sat(vector_pair[31:16], step_im);
+  assign clip = |v_clip;
 
+  // Both registers load on every edge. The store writes only the words
+  // formed at odd antennas, so the others are never used.
   always_ff @(posedge clk) begin
-    if (even) begin
-      v_even <= v_new;
-    end
-    if (odd) begin
-      write_data <= {v_new, v_even};
-    end
+    v_even     <= v_new;
+    write_data <= {v_new, v_even};
   end
 
 endmodule
