@@ -41,6 +41,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # ports are timed against ideal clocks rather than an estimated tree.
 set_clock_latency 0 [all_clocks]
 
+# Synthesis aims tighter than the SDC on clk, because placement adds the scan
+# flops' clock-to-output and setup and wire delay that the estimate misses,
+# about 100 ps at SS on the first placements.
+set_clock_uncertainty -setup [expr {30 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk]
+
 # BUILD
 synthesize -stages $out/stages
 

@@ -11,7 +11,7 @@ EQCHECK_WALL ?= 3600
 synth_run = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_FILES='$(4)' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_THREADS='$(SYNTH_THREADS)' $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
+	SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_SETUP_MARGIN='$(SYNTH_SETUP_MARGIN)' $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # Reference of the RTL for the equivalence check, without the ports listed in
