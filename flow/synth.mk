@@ -27,6 +27,10 @@ SYNTH_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
+# Setup margin on clk for synthesis alone, in ps: what the first placements
+# lost to scan flops and wires against the synthesis estimate
+SYNTH_SETUP_MARGIN := 100
+
 # Each reset synchronizer is built as its own module, so that the test-mode
 # bypass stays one gate that case analysis on test_mode can block.
 SYNTH_KEEP_MODULES := zfp_reset_sync
@@ -65,7 +69,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/ref.v $(BUILD)/$(1)/s
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
 	$$(call content_stamp,$(SYNTH_FILES_$(1)) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk \
 		flow/synth.mk,$(SYNTH_BOXES_$(1)) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) \
-		$(SYNTH_KEEP_MODULES) $(SYNTH_THREADS))
+		$(SYNTH_KEEP_MODULES) $(SYNTH_THREADS) $(SYNTH_SETUP_MARGIN))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"

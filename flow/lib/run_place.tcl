@@ -18,6 +18,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 connect_supplies
