@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/rtl_files.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/scan_shift.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
 

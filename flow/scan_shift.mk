@@ -1,0 +1,10 @@
+# SCAN SHIFT
+# Shifts a pattern through both chains of each placed netlist.
+SCAN_SHIFT_LEVELS := zfp_lane zfp_coord zfp_top
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+
+scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
+	python3 scripts/scan_shift.py $*

@@ -1,0 +1,668 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import os
+import re
+import signal
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PARTITIONS = ("zfp_lane", "zfp_coord")
+MACRO_MODELS = ("fakeram7_128x64.sv", "fakeregfile_64x64.sv")
+HELD_HIGH = ("scan_en", "test_mode", "rst_n", "ring_rst_n")
+PERIOD_NS = 10
+RING_CLOCK_OFFSET_NS = 2  # keeps the two domains' edges apart
+EXTRA_BITS = 64
+VT_TAGS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+LIB_GROUPS = ("INVBUF_{vt}_SS_nldm_220122.lib.gz", "SEQ_{vt}_SS_nldm_220123.lib",
+              "SIMPLE_{vt}_SS_nldm_211120.lib.gz", "AO_{vt}_SS_nldm_211120.lib.gz",
+              "OA_{vt}_SS_nldm_211120.lib.gz")
+CELL_RE = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def plain(name):
+    return name.strip().replace("\\", "")
+
+
+# CHAIN FILE
+def read_chains(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no chain file {path}")
+    chains = []
+    current = None
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if current is None:
+            if len(words) != 6 or words[0] != "chain" or not words[1].isdigit() or not words[5].isdigit():
+                raise CheckError(f"{path}:{number}: expected 'chain N CLOCK IN OUT LENGTH', got '{line.strip()}'")
+            current = {"index": int(words[1]), "clock": words[2], "in": words[3], "out": words[4],
+                       "length": int(words[5]), "flops": []}
+        elif words == ["end"]:
+            if len(current["flops"]) != current["length"]:
+                raise CheckError(f"{path}: chain {current['index']} lists {len(current['flops'])} flops, "
+                                 f"header says {current['length']}")
+            chains.append(current)
+            current = None
+        elif len(words) == 1:
+            current["flops"].append(plain(words[0]))
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+    if current is not None:
+        raise CheckError(f"{path}: chain {current['index']} has no 'end'")
+    if not chains:
+        raise CheckError(f"{path}: no chains")
+    return chains
+
+
+# NETLIST
+def split_statements(body):
+    # Escaped names end at white space, so a plain split on ';' is safe here.
+    return [s.strip() for s in body.split(";") if s.strip()]
+
+
+def read_module(path, top):
+    if not os.path.isfile(path):
+        raise CheckError(f"no netlist {path}")
+    text = open(path).read()
+    head = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\(", text)
+    if not head:
+        raise CheckError(f"no module {top} in {path}")
+    end = text.find("endmodule", head.end())
+    header_end = text.find(";", head.end())
+    ports = {}
+    instances = []
+    assigns = {}
+    for statement in split_statements(text[header_end + 1:end]):
+        words = statement.split(None, 1)
+        if words[0] in ("input", "output", "inout"):
+            match = re.match(r"(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(.+)$", statement, re.S)
+            direction, msb, lsb, names = match.groups()
+            for name in names.split(","):
+                ports[plain(name)] = (direction, int(msb) if msb else None, int(lsb) if lsb else None)
+        elif words[0] == "wire":
+            continue
+        elif words[0] == "assign":
+            match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
+            if not match:
+                raise CheckError(f"{path}: unparsed assignment '{statement}'")
+            assigns[plain(match.group(1))] = plain(match.group(2))
+        else:
+            match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+            if not match:
+                raise CheckError(f"{path}: unparsed statement '{statement[:80]}'")
+            cell, name, body = match.groups()
+            pins = {}
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S):
+                if net.startswith("{"):
+                    bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                    for offset, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{offset}]"] = bit
+                elif net:
+                    pins[pin] = plain(net)
+            instances.append((cell, plain(name), pins))
+    return {"ports": ports, "instances": instances, "assigns": assigns, "text": text}
+
+
+# CELL MODELS
+def kit_dir():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise CheckError("FLOW_HOME is not set")
+    return os.path.join(home, "platforms", "asap7")
+
+
+def kit_model_files():
+    folder = os.path.join(kit_dir(), "verilog", "stdcell")
+    files = sorted(os.path.join(folder, name) for name in os.listdir(folder)
+                   if name.startswith("asap7sc7p5t_") and name.endswith(".v"))
+    files.append(os.path.join(folder, "empty.v"))
+    for path in files:
+        if not os.path.isfile(path):
+            raise CheckError(f"no cell models {path}")
+    return files
+
+
+def read_model_ports(paths):
+    models = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"\bmodule\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)\bendmodule", text, re.S):
+            name, order, body = match.groups()
+            order = [p.strip() for p in (order or "").split(",") if p.strip()]
+            directions = {}
+            for kind, names in re.findall(r"^\s*(input|output|inout)\s+([^;]*);", body, re.M):
+                for port in names.split(","):
+                    directions[port.strip()] = kind
+            models[name] = (order, directions)
+    return models
+
+
+def read_ansi_ports(path):
+    text = open(path).read()
+    name = re.search(r"\bmodule\s+(\w+)", text).group(1)
+    directions = {}
+    for kind, port in re.findall(r"\b(input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", text):
+        directions[port] = kind
+    return name, directions
+
+
+def vt_wrappers(cells, models):
+    lines = []
+    for cell in sorted(cells):
+        match = CELL_RE.match(cell)
+        if not match or match.group(2) == "R" or cell in models:
+            continue
+        base = f"{match.group(1)}_ASAP7_75t_R"
+        if base not in models:
+            raise CheckError(f"no model for {cell} or {base}")
+        order, directions = models[base]
+        lines.append(f"module {cell} ({', '.join(order)});")
+        for port in order:
+            lines.append(f"  {directions[port]} {port};")
+        connections = ", ".join(f".{port}({port})" for port in order)
+        lines.append(f"  {base} inner ({connections});")
+        lines.append("endmodule")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def stand_in(path, top):
+    module = read_module(path, top)
+    ports = module["ports"]
+    lines = [f"module {top} ({', '.join(ports)});"]
+    for name, (direction, msb, lsb) in ports.items():
+        width = f" [{msb}:{lsb}]" if msb is not None else ""
+        lines.append(f"  {direction}{width} {name};")
+    for name, (direction, msb, lsb) in ports.items():
+        if direction == "output":
+            lines.append(f"  assign {name} = 'x;")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", ports
+
+
+# LIBERTY FUNCTIONS
+class Liberty:
+    def __init__(self):
+        self.texts = {}
+        self.cells = {}
+
+    def text(self, path):
+        if path not in self.texts:
+            if not os.path.isfile(path):
+                raise CheckError(f"no library {path}")
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as handle:
+                self.texts[path] = handle.read()
+        return self.texts[path]
+
+    def cell(self, name):
+        if name in self.cells:
+            return self.cells[name]
+        match = CELL_RE.match(name)
+        if not match:
+            raise CheckError(f"{name} is not a library cell")
+        vt = VT_TAGS[match.group(2)]
+        for group in LIB_GROUPS:
+            path = os.path.join(kit_dir(), "lib", "NLDM", "asap7sc7p5t_" + group.format(vt=vt))
+            text = self.text(path)
+            start = text.find(f"cell ({name})")
+            if start < 0:
+                continue
+            following = text.find("\n  cell (", start + 1)
+            body = text[start:following if following > 0 else len(text)]
+            pins = {}
+            for pin in re.finditer(r"\bpin\s*\((\w+)\)\s*\{([^{}]*)", body):
+                direction = re.search(r"direction\s*:\s*(\w+)", pin.group(2))
+                function = re.search(r'function\s*:\s*"([^"]*)"', pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                      function.group(1) if function else None)
+            ff = re.search(r"\bff\s*\((\w+)\s*,\s*(\w+)\)\s*\{[^{}]*next_state\s*:\s*\"([^\"]*)\"", body)
+            self.cells[name] = {"pins": pins, "ff": ff.groups() if ff else None}
+            return self.cells[name]
+        raise CheckError(f"cell {name} is in no {vt} library")
+
+
+def evaluate(expression, values):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def atom():
+        token = take()
+        if token == "(":
+            value = disjunction()
+            if take() != ")":
+                raise CheckError(f"unbalanced function '{expression}'")
+        elif token in ("0", "1"):
+            value = token == "1"
+        elif token in values:
+            value = values[token]
+        else:
+            raise CheckError(f"function '{expression}' names {token}")
+        while peek() == "'":
+            take()
+            value = not value
+        return value
+
+    def unary():
+        if peek() == "!":
+            take()
+            return not unary()
+        return atom()
+
+    def exclusive():
+        value = unary()
+        while peek() == "^":
+            take()
+            value = value != unary()
+        return value
+
+    def conjunction():
+        value = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            value = exclusive() and value
+        return value
+
+    def disjunction():
+        value = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            value = conjunction() or value
+        return value
+
+    result = disjunction()
+    if position != len(tokens):
+        raise CheckError(f"unparsed function '{expression}'")
+    return result
+
+
+def shift_inversion(liberty, cell, pin):
+    info = liberty.cell(cell)
+    if not info["ff"] or "SI" not in info["pins"] or "SE" not in info["pins"]:
+        raise CheckError(f"{cell} is not a scan flop")
+    state, inverse, next_state = info["ff"]
+    function = info["pins"].get(pin, (None, None))[1]
+    if function is None:
+        raise CheckError(f"{cell} pin {pin} has no function")
+    seen = set()
+    for scan_in in (False, True):
+        for data in (False, True):
+            stored = evaluate(next_state, {"SE": True, "SI": scan_in, "D": data})
+            out = evaluate(function, {state: stored, inverse: not stored})
+            seen.add((scan_in, out))
+    if seen == {(False, True), (True, False)}:
+        return True
+    if seen == {(False, False), (True, True)}:
+        return False
+    raise CheckError(f"{cell} pin {pin} does not follow SI under scan_en")
+
+
+def repeater_inversion(liberty, cell, pin):
+    info = liberty.cell(cell)
+    inputs = [name for name, (direction, _) in info["pins"].items() if direction == "input"]
+    function = info["pins"].get(pin, (None, None))[1]
+    if info["ff"] or len(inputs) != 1 or function is None:
+        raise CheckError(f"{cell} on a scan path is neither a buffer nor an inverter")
+    low = evaluate(function, {inputs[0]: False})
+    high = evaluate(function, {inputs[0]: True})
+    if low == high:
+        raise CheckError(f"{cell} output {pin} is constant")
+    return inputs[0], low
+
+
+# PATH TRACE
+def trace_chain(chain, module, liberty, directions):
+    # Walk back from the chain output to its input, counting inverting stages
+    drivers = {}
+    cells = {}
+    for cell, name, pins in module["instances"]:
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if directions(cell, pin) == "output":
+                drivers.setdefault(net, []).append((name, pin))
+
+    problems = []
+    found = []
+    inversions = 0
+    repeaters = 0
+    inverters = 0
+    net = chain["out"]
+    for _ in range(4 * chain["length"] + 100):
+        if net == chain["in"]:
+            break
+        if net in module["assigns"]:
+            net = module["assigns"][net]
+            continue
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            problems.append(f"net {net} has {len(sources)} drivers")
+            break
+        name, pin = sources[0]
+        cell, pins = cells[name]
+        if liberty.cell(cell)["ff"]:
+            inversions += shift_inversion(liberty, cell, pin)
+            found.append(name)
+            net = pins.get("SI")
+            if net is None:
+                problems.append(f"{name} has no SI connection")
+                break
+        else:
+            source_pin, inverting = repeater_inversion(liberty, cell, pin)
+            inversions += inverting
+            inverters += inverting
+            repeaters += 1
+            net = pins.get(source_pin)
+            if net is None:
+                problems.append(f"{name} has no {source_pin} connection")
+                break
+    else:
+        problems.append("path does not end at the chain input")
+
+    found.reverse()
+    if not problems and found != chain["flops"]:
+        for position, (want, got) in enumerate(zip(chain["flops"], found)):
+            if want != got:
+                problems.append(f"stage {position}: chain file has {want}, netlist has {got}")
+                break
+        else:
+            problems.append(f"netlist path has {len(found)} flops, chain file {len(chain['flops'])}")
+    return {"inversions": inversions, "repeaters": repeaters, "inverters": inverters, "problems": problems}
+
+
+def file_polarity(chain, module, liberty):
+    by_name = {name: (cell, pins) for cell, name, pins in module["instances"]}
+    inversions = 0
+    for flop in chain["flops"]:
+        if flop not in by_name:
+            raise CheckError(f"chain {chain['index']}: no instance {flop} in the netlist")
+        cell, pins = by_name[flop]
+        output = next((pin for pin in ("QN", "Q") if pin in pins), None)
+        if output is None:
+            raise CheckError(f"{flop} has no connected output")
+        inversions += shift_inversion(liberty, cell, output)
+    return inversions
+
+
+# PATTERN
+def pattern(length, seed):
+    bits = [1] * 20 + [0] * 20
+    state = seed & 0xFFFF or 1
+    while len(bits) < length:
+        feedback = ((state >> 15) ^ (state >> 13) ^ (state >> 12) ^ (state >> 10)) & 1
+        state = ((state << 1) | feedback) & 0xFFFF
+        bits.append(feedback)
+    return bits[:length]
+
+
+def port_reference(name, ports):
+    match = re.match(r"(\w+)(?:\[(\d+)\])?$", name)
+    if not match or match.group(1) not in ports:
+        raise CheckError(f"the netlist has no port {name}")
+    return match.group(1), match.group(2)
+
+
+# TESTBENCH
+def write_testbench(path, level, module, chains, patterns, expected):
+    ports = module["ports"]
+    for port in HELD_HIGH:
+        if port not in ports:
+            raise CheckError(f"{level} has no port {port}")
+    clocks = sorted({chain["clock"] for chain in chains})
+    for clock in clocks:
+        if clock not in ports:
+            raise CheckError(f"{level} has no clock port {clock}")
+
+    lines = ["`timescale 1ns/1ps", "", "module scan_tb;", ""]
+    lines.append("  // PORTS")
+    for name, (direction, msb, lsb) in ports.items():
+        width = f" [{msb}:{lsb}]" if msb is not None else ""
+        lines.append(f"  logic{width} {name};")
+    lines.append("")
+    lines.append("  // HELD INPUTS")
+    lines.append("  initial begin")
+    for name, (direction, msb, lsb) in ports.items():
+        if direction != "input" or name in clocks:
+            continue
+        lines.append(f"    {name} = {'1' if name in HELD_HIGH else '0'};")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  // CLOCKS")
+    for number, clock in enumerate(clocks):
+        delay = f"#{RING_CLOCK_OFFSET_NS * number}; " if number else ""
+        lines.append(f"  initial begin {clock} = 0; {delay}forever #{PERIOD_NS // 2} {clock} = ~{clock}; end")
+    lines.append("")
+    connections = ",\n".join(f"    .{name}({name})" for name in ports)
+    lines.append(f"  {level} dut (\n{connections}\n  );")
+    lines.append("")
+
+    lines.append("  // Macro inputs follow the shifted data, so the macro models' collision checks are off.")
+    lines.append("  initial $assertoff(0, dut);")
+    lines.append("")
+    lines.append("  // SHIFT")
+    for chain in chains:
+        index = chain["index"]
+        bits = patterns[index]
+        count = len(bits)
+        value = int("".join(str(bit) for bit in reversed(bits)), 2)
+        invert = expected[index] % 2
+        cycles = count + chain["length"]
+        port_in = chain["in"]
+        port_out = chain["out"]
+        lines += [
+            f"  localparam bit [{count - 1}:0] PATTERN_{index} = {count}'h{value:x};",
+            f"  int errors_{index} = 0;",
+            f"  int checked_{index} = 0;",
+            f"  bit done_{index} = 0;",
+            "  initial begin",
+            "    logic observed;",
+            f"    {port_in} = 0;",
+            "    #1;",
+            f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
+            f"      observed = {port_out};",
+            f"      if (cycle >= {chain['length']}) begin",
+            "        logic want;",
+            f"        want = PATTERN_{index}[cycle - {chain['length']}] ^ 1'b{invert};",
+            f"        checked_{index}++;",
+            "        if (observed !== want) begin",
+            f"          if (errors_{index} < 5)",
+            f"            $display(\"SCAN MISMATCH chain {index} cycle %0d: {port_out} = %b, expected %b\", "
+            "cycle, observed, want);",
+            f"          errors_{index}++;",
+            "        end",
+            "      end",
+            f"      {port_in} = cycle < {count} ? PATTERN_{index}[cycle] : 1'b0;",
+            f"      @(posedge {chain['clock']});",
+            f"      @(negedge {chain['clock']});",
+            "    end",
+            f"    $display(\"SCAN RESULT chain {index} checked %0d errors %0d\", checked_{index}, errors_{index});",
+            f"    done_{index} = 1;",
+            "  end",
+            "",
+        ]
+    finished = " && ".join(f"done_{chain['index']}" for chain in chains)
+    lines += ["  initial begin", f"    wait ({finished});", "    $display(\"SCAN DONE\");", "    $finish;",
+              "  end", "", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+# SIMULATION
+def simulate(work, top, cell_list, design_list, timeout):
+    script = os.path.join(ROOT, "tools", "scan_sim.sh")
+    if not os.access(script, os.X_OK):
+        raise CheckError(f"{script} is missing or not executable")
+    log_path = os.path.join(work, "sim.log")
+    with open(log_path, "w") as log:
+        process = subprocess.Popen([script, work, top, cell_list, design_list], stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"simulation timed out after {timeout} s, see {log_path}")
+    return status, open(log_path, errors="replace").read(), log_path
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed netlist.")
+    parser.add_argument("level", choices=("zfp_lane", "zfp_coord", "zfp_top"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--netlist", help="netlist to simulate (default build/LEVEL/3_place.v)")
+    parser.add_argument("--chains", help="chain file (default build/LEVEL/scan_chains.txt)")
+    parser.add_argument("--work", help="folder for the bench (default build/scan/LEVEL)")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    args = parser.parse_args()
+
+    level = args.level
+    netlist = args.netlist or os.path.join(args.build, level, "3_place.v")
+    chain_file = args.chains or os.path.join(args.build, level, "scan_chains.txt")
+    work = args.work or os.path.join(args.build, "scan", level)
+    start = time.time()
+    try:
+        chains = read_chains(chain_file)
+        module = read_module(netlist, level)
+        os.makedirs(work, exist_ok=True)
+
+        # Cell, macro and partition models
+        kit_files = kit_model_files()
+        models = read_model_ports(kit_files)
+        macro_files = [os.path.join(ROOT, "rtl", "macro_models", name) for name in MACRO_MODELS]
+        for path in macro_files:
+            if not os.path.isfile(path):
+                raise CheckError(f"no macro model {path}")
+        block_ports = {}
+        for path in macro_files:
+            name, directions = read_ansi_ports(path)
+            block_ports[name] = directions
+        design_files = list(macro_files)
+        used = {cell for cell, _, _ in module["instances"]}
+        if level == "zfp_top":
+            for partition in PARTITIONS:
+                text, ports = stand_in(os.path.join(args.build, partition, "3_place.v"), partition)
+                path = os.path.join(work, f"{partition}_stand_in.v")
+                with open(path, "w") as handle:
+                    handle.write(text)
+                design_files.append(path)
+                block_ports[partition] = {name: direction for name, (direction, _, _) in ports.items()}
+        wrapper_path = os.path.join(work, "vt_cells.v")
+        with open(wrapper_path, "w") as handle:
+            handle.write(vt_wrappers(used, models))
+        design_files.append(wrapper_path)
+
+        def directions(cell, pin):
+            base = pin.split("[")[0]
+            if cell in block_ports:
+                return block_ports[cell].get(base)
+            match = CELL_RE.match(cell)
+            if match:
+                model = models.get(f"{match.group(1)}_ASAP7_75t_R")
+                if model:
+                    return model[1].get(base)
+            return None
+
+        unknown = sorted(cell for cell in used if cell not in block_ports and not CELL_RE.match(cell))
+        if unknown:
+            raise CheckError(f"no model for {', '.join(unknown)}")
+
+        # Every scan flop in exactly one chain
+        scan_cells = set()
+        for cell in used:
+            match = CELL_RE.match(cell)
+            model = models.get(f"{match.group(1)}_ASAP7_75t_R") if match else None
+            if model and {"SI", "SE"} <= set(model[1]):
+                scan_cells.add(cell)
+        chained = [flop for chain in chains for flop in chain["flops"]]
+        members = set(chained)
+        repeated = len(chained) - len(members)
+        unchained = [name for cell, name, _ in module["instances"] if cell in scan_cells and name not in members]
+        coverage = []
+        if repeated:
+            coverage.append(f"{repeated} flops listed twice")
+        if unchained:
+            coverage.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
+
+        # Polarity of every chain
+        liberty = Liberty()
+        expected = {}
+        traces = {}
+        for chain in chains:
+            port_reference(chain["in"], module["ports"])
+            port_reference(chain["out"], module["ports"])
+            trace = trace_chain(chain, module, liberty, directions)
+            traces[chain["index"]] = trace
+            if trace["problems"]:
+                expected[chain["index"]] = file_polarity(chain, module, liberty)
+            else:
+                expected[chain["index"]] = trace["inversions"]
+
+        patterns = {chain["index"]: pattern(chain["length"] + EXTRA_BITS, 0xACE1 + 977 * chain["index"])
+                    for chain in chains}
+        bench = os.path.join(work, "scan_tb.sv")
+        write_testbench(bench, level, module, chains, patterns, expected)
+        design_files += [os.path.abspath(netlist), bench]
+
+        cell_list = os.path.join(work, "cells.f")
+        design_list = os.path.join(work, "design.f")
+        with open(cell_list, "w") as handle:
+            handle.write("\n".join(kit_files) + "\n")
+        with open(design_list, "w") as handle:
+            handle.write("\n".join(design_files) + "\n")
+
+        status, log, log_path = simulate(work, "scan_tb", cell_list, design_list, args.timeout)
+    except CheckError as error:
+        print(f"scan {level}: FAIL ({error})")
+        return 1
+
+    results = {int(m.group(1)): (int(m.group(2)), int(m.group(3)))
+               for m in re.finditer(r"SCAN RESULT chain (\d+) checked (\d+) errors (\d+)", log)}
+    simulator_failed = status != 0 or "SCAN DONE" not in log
+    failed = simulator_failed or bool(coverage)
+    for problem in coverage:
+        print(f"scan {level}: FAIL ({problem})")
+    if simulator_failed:
+        print(f"scan {level}: simulator exit {status}, {'finished' if 'SCAN DONE' in log else 'no SCAN DONE'}, "
+              f"see {log_path}")
+    for chain in chains:
+        index = chain["index"]
+        trace = traces[index]
+        checked, errors = results.get(index, (0, None))
+        notes = list(trace["problems"])
+        if errors is None:
+            notes.append("no result from the simulator")
+        elif errors:
+            notes.append(f"{errors} of {checked} bits wrong")
+        elif checked != chain["length"] + EXTRA_BITS:
+            notes.append(f"{checked} bits checked")
+        polarity = "inverted" if expected[index] % 2 else "true"
+        verdict = "FAIL" if notes or simulator_failed else "PASS"
+        detail = f" ({'; '.join(notes)})" if notes else ""
+        print(f"scan {level} chain {index} {chain['clock']} length {chain['length']} "
+              f"inversions {expected[index]} (inverters {trace['inverters']} of {trace['repeaters']} repeaters) "
+              f"output {polarity} {verdict}{detail}")
+        failed = failed or verdict == "FAIL"
+    for line in re.findall(r"^SCAN MISMATCH.*$", log, re.M)[:10]:
+        print("  " + line)
+    print(f"scan {level}: {'FAIL' if failed else 'PASS'} in {time.time() - start:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
