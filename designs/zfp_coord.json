@@ -5,7 +5,6 @@
     "rtl/common/zfp_sync.sv",
     "rtl/common/zfp_reset_sync.sv",
     "rtl/common/zfp_clock_gate.sv",
-    "rtl/common/zfp_rf64x64.sv",
     "rtl/common/zfp_ram128x64.sv",
     "rtl/common/zfp_ring_station.sv",
     "rtl/coord/zfp_reduce.sv",
@@ -43,6 +42,7 @@
   "bench": {
     "top": "zfp_tb",
     "files": [
+      "rtl/common/zfp_rf64x64.sv",
       "rtl/lane/zfp_lane_control.sv",
       "rtl/lane/zfp_norm_accumulator.sv",
       "rtl/lane/zfp_rnorm_table.sv",

@@ -6,7 +6,6 @@
     "rtl/common/zfp_reset_sync.sv",
     "rtl/common/zfp_clock_gate.sv",
     "rtl/common/zfp_rf64x64.sv",
-    "rtl/common/zfp_ram128x64.sv",
     "rtl/common/zfp_ring_station.sv",
     "rtl/lane/zfp_lane_control.sv",
     "rtl/lane/zfp_norm_accumulator.sv",
@@ -46,6 +45,7 @@
   "bench": {
     "top": "zfp_tb",
     "files": [
+      "rtl/common/zfp_ram128x64.sv",
       "rtl/coord/zfp_reduce.sv",
       "rtl/coord/zfp_recip.sv",
       "rtl/coord/zfp_scheduler.sv",

@@ -62,4 +62,4 @@ $(addprefix check-,$(PNR_LEVELS)): check-%: build/%/3_place.def
 	python3 scripts/check_floorplan.py --block $* --def build/$*/3_place.def --setup flow/$*/setup.tcl \
 		--chains build/$*/scan_chains.txt $(foreach lef,$(wildcard $(PNR_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
 		$(PNR_LEF_DIR)/fakeregfile_64x64.lef $(PNR_LEF_DIR)/fakeram7_128x64.lef \
-		$(foreach p,$(PNR_PARTITIONS),build/$(p)/abstract/$(p).lef),--lef $(lef))
+		$(if $(filter zfp_top,$*),$(foreach p,$(PNR_PARTITIONS),build/$(p)/abstract/$(p).lef)),--lef $(lef))

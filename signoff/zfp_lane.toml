@@ -34,3 +34,8 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL declar
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+# The bench runs the whole top, so the other partition's memory needs its model too.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro_models/fakeram7_128x64.sv"]
