@@ -170,9 +170,11 @@ module zfp_ring_station
   end
 
   // A request still standing from before the clk-side reset is answered with
-  // nak and not performed, so that neither side waits for the other.
+  // nak and not performed, so that neither side waits for the other. The
+  // result words hold during the reset, because the ring side may still be
+  // taking an answer given just before it.
   always_ff @(posedge clk) begin
-    if (!ack && req_main) begin
+    if (!ack && req_main && !rst) begin
       result_nak <= !armed;
       if (!op_valid) begin
         result_err  <= 1'b1;
