@@ -321,6 +321,23 @@ module zfp_tb;
     end
   end
 
+  // ch_ready rising after a bank stall marks a channel bank release
+  localparam int STALL_CYCLES = 64;
+
+  int     ready_low = 0;
+  longint stall_rise_q[$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_low = 0;
+    end else if (ch_ready !== 1'b1) begin
+      ready_low++;
+    end else begin
+      if (ready_low > STALL_CYCLES) stall_rise_q.push_back(cycle);
+      ready_low = 0;
+    end
+  end
+
   // outputs low from the first edge of rst_n low
   always @(negedge clk) begin
     if (x_armed && rst_seen_low && (ch_ready !== 1'b0 || wt_valid !== 1'b0 || wt_last !== 1'b0))
@@ -794,6 +811,35 @@ module zfp_tb;
     check_registers("after the idle halt");
   endtask
 
+  // With the stream ahead of the steps, the second bank release after a stall
+  // is the first step of the third RB, and its last step comes 191 slots
+  // later. The update is placed so that the clk side performs the access
+  // between 8 and 20 cycles after that last step, before its write-back at
+  // S+26, so STATUS.halted must still read 0.
+  localparam int RELEASE_TO_READY = 5;    // first step to ch_ready high, in the top's registers
+  localparam int UPDATE_TO_ACCESS = 17;   // ring_upd set to the clk-side access, sync included
+
+  task automatic read_in_write_back(int rise, string what);
+    longint last_step;
+    longint update_cycle;
+    wait (stall_rise_q.size() > rise);
+    last_step = stall_rise_q[rise] - RELEASE_TO_READY + 8 * (8 * LAYERS * SWEEPS - 1);
+    while (cycle < last_step + 14 - UPDATE_TO_ACCESS - 5) @(posedge clk);
+    @(negedge ring_clk);
+    update_cycle = cycle;
+    ring_upd = 1;
+    @(negedge ring_clk);
+    ring_upd = 0;
+    repeat (16) @(negedge ring_clk);
+    foreach (ring_tx[s]) ring_tx[s] = '0;
+    ring_shift();
+    $display("timed STATUS read: update %0d cycles after the %s's last step", update_cycle - last_step, what);
+    ring.check(COORD, 0, 0, "timed STATUS read");
+    if (ring.data(COORD) !== 64'h0)
+      fail($sformatf("STATUS %h read before the %s's last write-back, halted or a flag already set",
+                     ring.data(COORD), what));
+  endtask
+
   task automatic test_halt_count();
     logic [63:0] value;
     logic [63:0] done_halted;
@@ -804,7 +850,16 @@ module zfp_tb;
     reg_write(COORD, A_CONTROL, 64'h3);
     reg_read(COORD, A_CONTROL, value);
     if (value !== 64'h3) fail($sformatf("CONTROL reads %h", value));
+
+    // STATUS read shifted in now, performed later while the last steps write back
+    ring.clear();
+    ring.set(COORD, OP_READ, A_COORD_STATUS);
+    ring_tx = ring.req;
+    ring_shift();
+    stall_rise_q.delete();
+
     for (int n = 0; n < 7; n++) send_rb(gen.random_rb((n % 2 == 1) ? 0.5 : 1.0));
+    read_in_write_back(1, "third RB");
     wait (m_rb_in >= 4);
     wait_cycles(6000);
     wait_halted(3, done_halted);
@@ -895,6 +950,32 @@ module zfp_tb;
     for (int n = 0; n < 2; n++) send_rb(gen.random_rb(1.0));
     wait_idle("after the second reset");
     check_registers("at the end");
+
+    // rst_n falls 3 ns before the edge that takes an update, so the update
+    // is taken before the synchronized reset reaches the ring side and the
+    // pending request must then be dropped with nak
+    ring.set_all(OP_WRITE, A_SCRATCH, 64'h0F0F_5A5A_0000_0042);
+    ring_tx = ring.req;
+    ring_shift();
+    @(negedge ring_clk);
+    ring_upd = 1;
+    #2.0;
+    rst_n = 0;
+    @(negedge ring_clk);
+    ring_upd = 0;
+    repeat (16) @(negedge ring_clk);
+    foreach (ring_tx[s]) ring_tx[s] = '0;
+    ring_shift();
+    for (int s = 0; s < STATIONS; s++) ring.check(s, 0, 1, "update at the reset edge");
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(10);
+    ring.set_all(OP_READ, A_SCRATCH);
+    ring_go();
+    for (int s = 0; s < STATIONS; s++) ring.expect_read(s, '0, "SCRATCH after the dropped write");
+    send_rb(gen.random_rb(1.0));
+    wait_idle("after the third reset");
+    check_registers("after the third reset");
   endtask
 
   task automatic test_reset_ring();
