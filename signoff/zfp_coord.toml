@@ -39,3 +39,37 @@ model = ["rtl/macro_models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_rst_sync.stage", "u_ring_rst_sync.stage"]
+modes = ["func"]
+reason = "rst_n and ring_rst_n are asynchronous and reach only their two-flop reset synchronizers while test_mode is low"
+
+# RING HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.req"]
+to = ["u_station.u_to_main.meta"]
+reason = "request of the four-phase ring handshake, through a two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.ack", "u_rst_sync.stage[1]"]
+to = ["u_station.u_to_ring.meta"]
+reason = "acknowledge of the ring handshake and the synchronized clk-domain reset, each through a two-flop synchronizer into ring_clk"
+
+# RING HELD WORDS
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.held_op", "u_station.held_addr", "u_station.held_data"]
+to = ["u_station.result_data", "u_station.result_err", "u_station.scratch", "u_registers.err_sat", "u_registers.halt_after_rb", "u_registers.halt_count", "u_registers.halt_mode", "u_registers.rbs_since_write", "u_registers.zero_layers", "u_registers.zero_norm"]
+reason = "request words are loaded only while req is low, and clk reads them only while the synchronized req is high and ack is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.result_data", "u_station.result_err", "u_station.result_nak"]
+to = ["u_station.frame"]
+reason = "result words are loaded only while ack is low, and the frame takes them only once the synchronized ack is high"

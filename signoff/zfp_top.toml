@@ -66,3 +66,50 @@ name = "zfp_coord"
 lef = "build/zfp_coord/views/zfp_coord.lef"
 gds = "build/zfp_coord/final.gds"
 lib = { slow = "build/zfp_coord/views/zfp_coord_SS.lib", typical = "build/zfp_coord/views/zfp_coord_TT.lib", fast = "build/zfp_coord/views/zfp_coord_FF.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_rst_sync.stage", "u_ring_rst_sync.stage"]
+modes = ["func"]
+reason = "rst_n and ring_rst_n are asynchronous and reach only the top's two-flop reset synchronizers while test_mode is low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_coord.rst_n", "u_coord.ring_rst_n", "u_lane*.rst_n", "u_lane*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw resets only into its own two-flop reset synchronizers, which the partition's own run checks as a reset crossing"
+
+# RING HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_station.req"]
+to = ["u_registers.u_station.u_to_main.meta"]
+reason = "request of the four-phase ring handshake, through a two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_station.ack", "u_rst_sync.stage[1]"]
+to = ["u_registers.u_station.u_to_ring.meta"]
+reason = "acknowledge of the ring handshake and the synchronized clk-domain reset, each through a two-flop synchronizer into ring_clk"
+
+# RING HELD WORDS
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_station.held_op", "u_registers.u_station.held_addr", "u_registers.u_station.held_data"]
+to = ["u_registers.u_station.result_data", "u_registers.u_station.result_err", "u_registers.u_station.scratch", "u_registers.frame_errors", "u_registers.status"]
+reason = "request words are loaded only while req is low, and clk reads them only while the synchronized req is high and ack is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_station.result_data", "u_registers.u_station.result_err", "u_registers.u_station.result_nak"]
+to = ["u_registers.u_station.frame"]
+reason = "result words are loaded only while ack is low, and the frame takes them only once the synchronized ack is high"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "zfp_recip"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only ever loaded with the five named codes, so the three spare codes of the 3-bit state never occur and neither default item of the control and datapath cases can be reached"
