@@ -52,10 +52,15 @@ proc clock_root {iterm} {
   return ""
 }
 
-# A flop whose data comes straight from a flop of another domain is a synchronizer's first stage.
+# A synchronizer's first stage is the meta register of a zfp_sync wrapper, or
+# any flop whose data comes straight from a flop of another domain.
 proc first_sync_stages {domain_of} {
   set first {}
   dict for {name root} $domain_of {
+    if {[regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?\$} $name]} {
+      lappend first $name
+      continue
+    }
     set inst [[ord::get_db_block] findInst $name]
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} continue
@@ -95,19 +100,40 @@ proc port_net {name} {
 }
 
 # Let the last flop drive the scan output port in place of the constant that the RTL ties it to.
+# The RTL ties each scan output low, and synthesis may put buffers between the
+# tie cell and the port. Once the port moves to the chain's end, that whole
+# cone drives nothing and is removed, so no net keeps the port's name twice.
+proc remove_dead_cone {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads > 0} return
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} return
+    set input "NULL"
+    set pin [$inst findITerm A]
+    if {$pin ne "NULL"} { set input [$pin getNet] }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc drive_scan_out {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    remove_dead_cone $old
   }
   $bterm connect $net
 }
