@@ -7,7 +7,8 @@ include flow/scan_shift.mk
 BLOCKS := zfp_lane zfp_coord zfp_top
 
 .DEFAULT_GOAL := place
-.PHONY: place bench slot xcheck test-model vectors early check-floorplan ci \
+shift_targets := $(addprefix shift-,$(BLOCKS))
+.PHONY: $(shift_targets) place bench slot xcheck test-model vectors early check-floorplan ci \
 	$(addprefix early-,$(BLOCKS)) $(addprefix signoff-,$(BLOCKS))
 
 # LAYOUT
@@ -15,6 +16,11 @@ BLOCKS := zfp_lane zfp_coord zfp_top
 place: place-zfp_lane place-zfp_coord abstract-zfp_lane abstract-zfp_coord place-zfp_top
 
 check-floorplan: $(addprefix check-,$(BLOCKS))
+
+# Placed timing in shift mode, before the clock tree
+$(addprefix shift-,$(BLOCKS)): shift-%: build/%/3_place.def flow/lib/run_mode_report.tcl
+	$(call pnr_step,$*,run_mode_report,3_shift,SIGNOFF_MODE=shift)
+	@grep SLACK build/$*/reports/3_slack_shift.rpt
 
 # SIMULATION
 bench:
