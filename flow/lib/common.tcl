@@ -12,17 +12,44 @@ proc read_timing {corner} {
   foreach lib [dict get $macro_libs $corner] { read_liberty $lib }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners SS}} {
   global build_dir
   read_physical
-  read_timing SS
+  if {[llength $corners] == 1} {
+    read_timing $corners
+  } else {
+    read_timing_corners $corners
+  }
   read_db $build_dir/$name.odb
+}
+
+# Every corner's cells and macros, each library tied to its own corner.
+proc read_timing_corners {corners} {
+  global macro_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    foreach lib [dict get $macro_libs $corner] { read_liberty -corner $corner $lib }
+  }
 }
 
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# STEP HOOKS
+# Plain versions of the steps that a router may do better on its own. The
+# hooks file can replace each of them.
+proc keep_port_buffers {} {}
+
+proc clock_tree_options {skew} {
+  return {}
+}
+
+proc use_extraction_rules {file} {}
+
+proc repair_routed {hold_margin rules} {}
 
 proc source_hooks {} {
   if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
@@ -138,6 +165,22 @@ proc report_slack_by_clock {file} {
     puts $out $line
   }
   close $out
+}
+
+proc capture_report {command} {
+  with_output_to_variable text $command
+  return $text
+}
+
+# Violations in the checker's report, or a failure if it wrote none.
+proc count_drc {file} {
+  file delete $file
+  drt::check_drc -output_file $file
+  if {![file exists $file]} { fail "no report from the design rule check" }
+  set in [open $file]
+  set count [llength [regexp -all -inline -line {^violation type} [read $in]]]
+  close $in
+  return $count
 }
 
 proc check_grid {} {

@@ -24,8 +24,9 @@ proc report_outline {std_area keepout_area} {
 }
 
 # MACROS
-proc place_macro {inst x y orient halo} {
-  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+proc place_block {inst x y orient halo} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
   # The halo box holds distances from the macro edges, not coordinates.
   odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
 }

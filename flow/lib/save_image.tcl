@@ -5,6 +5,9 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/common.tcl
 source $flow_dir/$design/setup.tcl
 
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "place.png"}]
+
 read_physical
-read_def $build_dir/3_place.def
-save_image -width 1200 $build_dir/place.png
+read_def $build_dir/$stage.def
+save_image -width 1200 $build_dir/$image

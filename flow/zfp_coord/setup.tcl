@@ -1,7 +1,7 @@
 # DESIGN
 set design zfp_coord
 set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef]
-set macro_libs [dict create SS [list $lib_dir/fakeram7_128x64.lib] FF [list $lib_dir/fakeram7_128x64.lib]]
+set macro_libs [dict create SS [list $lib_dir/fakeram7_128x64.lib] TT [list $lib_dir/fakeram7_128x64.lib] FF [list $lib_dir/fakeram7_128x64.lib]]
 set typical_only_macros {fakeram7_128x64}
 
 # FLOORPLAN

@@ -18,8 +18,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set core_x0 $core_margin
 set core_x1 [expr {$die_width - $core_margin}]
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
-place_macro [lindex $macros 0] $core_x0 $core_margin MY $macro_halo
-place_macro [lindex $macros 1] [expr {$core_x1 - $macro_w}] $core_margin R0 $macro_halo
+place_block [lindex $macros 0] $core_x0 $core_margin MY $macro_halo
+place_block [lindex $macros 1] [expr {$core_x1 - $macro_w}] $core_margin R0 $macro_halo
 
 # PINS
 set pin_lo [expr {$core_x0 + $macro_w + $macro_halo + 1.0}]

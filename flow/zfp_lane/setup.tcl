@@ -1,7 +1,7 @@
 # DESIGN
 set design zfp_lane
 set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
-set macro_libs [dict create SS [list $lib_dir/fakeregfile_64x64.lib] FF [list $lib_dir/fakeregfile_64x64.lib]]
+set macro_libs [dict create SS [list $lib_dir/fakeregfile_64x64.lib] TT [list $lib_dir/fakeregfile_64x64.lib] FF [list $lib_dir/fakeregfile_64x64.lib]]
 set typical_only_macros {fakeregfile_64x64}
 
 # FLOORPLAN

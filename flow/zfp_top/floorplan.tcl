@@ -26,7 +26,7 @@ set x [expr {($die_width - $row_width) / 2}]
 set y [expr {$die_height - $core_margin - $partition_height}]
 foreach name $partition_order {
   set inst [[ord::get_db_block] findInst $name]
-  place_macro $inst [snap $x 0.432] $y R0 $partition_halo
+  place_block $inst [snap $x 0.432] $y R0 $partition_halo
   set x [expr {[snap $x 0.432] + [lindex [master_size [[$inst getMaster] getName]] 0] + $channel_width}]
 }
 
@@ -58,8 +58,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

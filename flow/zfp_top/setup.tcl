@@ -1,10 +1,12 @@
 # DESIGN
 set design zfp_top
-set abstract_root [file normalize $build_dir/..]
-set macro_lefs [list $abstract_root/zfp_lane/abstract/zfp_lane.lef $abstract_root/zfp_coord/abstract/zfp_coord.lef]
-set macro_libs [dict create \
-  SS [list $abstract_root/zfp_lane/abstract/zfp_lane_ss.lib $abstract_root/zfp_coord/abstract/zfp_coord_ss.lib] \
-  FF [list $abstract_root/zfp_lane/abstract/zfp_lane_ff.lib $abstract_root/zfp_coord/abstract/zfp_coord_ff.lib]]
+# The partitions come in as their routed views, one Liberty file a corner.
+set view_root [file normalize $build_dir/..]
+set macro_lefs [list $view_root/zfp_lane/views/zfp_lane.lef $view_root/zfp_coord/views/zfp_coord.lef]
+set macro_libs {}
+foreach view {SS TT FF} {
+  dict set macro_libs $view [list $view_root/zfp_lane/views/zfp_lane_$view.lib $view_root/zfp_coord/views/zfp_coord_$view.lib]
+}
 set typical_only_macros {}
 
 # FLOORPLAN
