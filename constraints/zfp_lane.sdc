@@ -87,8 +87,10 @@ set_output_delay {*}$ring_ref -min 0 $ring_outputs
 # the bypass behind them). They are bounded to the capturing partition's 35%
 # share of a clk period instead of a clocked budget, and hold is not checked.
 set reset_bound [expr {0.35 * $clk_period}]
-set_input_delay {*}$clk_ref 0 [get_ports rst_n]
-set_input_delay {*}$ring_ref 0 [get_ports ring_rst_n]
+# The resets' input delay names the clock alone: with the mean arrival's
+# reference pin, the tree's latency would be counted into the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $reset_bound
 # Removal and hold from the resets
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
