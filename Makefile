@@ -3,6 +3,7 @@ include flow/rtl_files.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/scan_shift.mk
+include flow/checks.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
 

@@ -1,0 +1,38 @@
+# OWN SIGN-OFF CHECKS
+# make -f flow/checks.mk own-checks BUILD=build (check-slvt, check-channels, clock-figures, flat-timing, ir-sum)
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+BUILD         ?= build
+FLAT_OUT      ?= build/flat
+SIGNOFF_RUNS  ?= build/signoff
+CHECK_THREADS ?= 8
+# The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
+CHECK_TIMER   ?= $(PNR)
+
+.PHONY: own-checks check-slvt check-channels clock-figures flat-timing ir-sum
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=; \
+	for check in check-slvt check-channels clock-figures flat-timing ir-sum; do \
+		$(MAKE) --no-print-directory -f flow/checks.mk $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+check-slvt:
+	python3 scripts/check_slvt.py $(BUILD)
+
+check-channels:
+	python3 scripts/check_channels.py $(BUILD)
+
+clock-figures:
+	python3 scripts/clock_figures.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+
+flat-timing:
+	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+
+ir-sum:
+	python3 scripts/ir_sum.py $(SIGNOFF_RUNS)

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Time the assembled design flat across both levels, and propose partition port budgets."""
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from timer_session import ROOT, CheckError, prepare_netlists, run_timer, session_env, verdict  # noqa: E402
+
+SCRIPT = os.path.join(ROOT, "flow", "lib", "flat_timing.tcl")
+CHECKS = {"SS": ("setup", "hold"), "TT": ("hold",), "FF": ("hold",)}
+MODES = ("func", "shift")
+SETUP_UNCERTAINTY = 30.0
+PLAN_OUTSIDE = 0.65
+WORST_SHOWN = 3
+# Clocks, resets and test controls have no clocked budget.
+NOT_BUDGETED = {"clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode"}
+
+
+def read_figures(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no timing summary {path}")
+    figures = {}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "FIGURE" and len(words) == 3:
+            try:
+                figures[words[1]] = float(words[2])
+            except ValueError:
+                raise CheckError(f"{path}: unparsed figure '{line.strip()}'")
+        elif words[0] != "GROUP":
+            raise CheckError(f"{path}: unparsed line '{line.strip()}'")
+    for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "setup_endpoints_failing",
+                 "hold_endpoints_failing", "unannotated_loaded"):
+        if name not in figures:
+            raise CheckError(f"{path}: no figure {name}")
+    return figures
+
+
+def worst_paths(path):
+    """(slack, startpoint, endpoint, group) for each path of a report_checks report."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no path report {path}")
+    found = []
+    start = end = group = None
+    for line in open(path):
+        if line.startswith("Startpoint:"):
+            start = line.split(None, 1)[1].strip()
+        elif line.startswith("Endpoint:"):
+            end = line.split(None, 1)[1].strip()
+        elif line.startswith("Path Group:"):
+            group = line.split(None, 2)[2].strip()
+        else:
+            match = re.match(r"\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", line)
+            if match:
+                if start is None or end is None:
+                    raise CheckError(f"{path}: slack without its path")
+                found.append((float(match.group(1)), start, end, group))
+                start = end = group = None
+    return sorted(found)
+
+
+def judge(out, corner, mode):
+    tag = f"{corner}_{mode}"
+    figures = read_figures(os.path.join(out, f"timing_{tag}.txt"))
+    ok = True
+    if figures["unannotated_loaded"] != 0:
+        print(f"{corner} {mode} loaded drivers without parasitics {figures['unannotated_loaded']:.0f} limit 0 FAIL")
+        ok = False
+    for side in CHECKS[corner]:
+        wns = figures[f"{side}_wns"]
+        good = wns >= 0
+        print(f"{corner} {mode} {side} WNS {wns:.1f} ps TNS {figures[f'{side}_tns']:.1f} ps "
+              f"failing endpoints {figures[f'{side}_endpoints_failing']:.0f} limit 0 {verdict(good)}")
+        ok &= good
+        for slack, start, end, group in worst_paths(os.path.join(out, f"paths_{side}_{tag}.rpt"))[:WORST_SHOWN]:
+            print(f"    {slack:8.1f} ps  {start} -> {end}  [{group}]")
+    return ok
+
+
+def port_clock(port):
+    return "ring_clk" if port.startswith("ring_") or re.match(r"scan_(in|out)\[1\]$", port) else "clk"
+
+
+def bus_of(port):
+    return re.sub(r"\[\d+\]$", "[*]", port)
+
+
+def read_ports(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no port arrivals {path}")
+    rows, means, periods, ended = [], {}, {}, False
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        words = line.split()
+        if line == "# end":
+            ended = True
+        elif line.startswith("# mean "):
+            if words[4] == "-":
+                raise CheckError(f"{path}:{number}: no flops of {words[2]} on {words[3]}")
+            means[(words[2], words[3])] = float(words[4])
+        elif line.startswith("# period "):
+            periods[words[2]] = float(words[3])
+        elif line.startswith("#"):
+            continue
+        else:
+            fields = line.split("\t")
+            if len(fields) != 7:
+                raise CheckError(f"{path}:{number}: unparsed line '{line}'")
+            rows.append(fields)
+    if not ended:
+        raise CheckError(f"{path} is cut short")
+    return rows, means, periods
+
+
+def budgets(out, instances):
+    """{module: {(direction, bus): [fraction, ps, instance, port]}} and the untimed ports."""
+    rows, means, periods = read_ports(os.path.join(out, "ports_SS_func.tsv"))
+    found, untimed = {}, {}
+    timed = set()
+    for instance, port, direction, clock, late, slack, cells in rows:
+        module = instances[instance]
+        if port in NOT_BUDGETED or clock != port_clock(port):
+            continue
+        if late == "-" or not re.match(r"-?\d", slack):
+            continue
+        period = periods[clock]
+        mean = means[(instance, clock)]
+        if direction == "input":
+            outside = float(late) - mean
+        else:
+            outside = period + mean - SETUP_UNCERTAINTY - (float(late) + float(slack))
+        timed.add((module, port))
+        key = (direction, bus_of(port))
+        entry = found.setdefault(module, {}).get(key)
+        if entry is None or outside / period > entry[0]:
+            found[module][key] = [outside / period, outside, instance, port]
+    for instance, port, direction, clock, late, slack, cells in rows:
+        module = instances[instance]
+        if port not in NOT_BUDGETED and (module, port) not in timed:
+            untimed.setdefault(module, set()).add((direction, port))
+    return found, untimed, means
+
+
+def write_budgets(out, module, entries, untimed):
+    path = os.path.join(out, f"budgets_{module}.sdc")
+    with open(path, "w") as sdc:
+        sdc.write("# PORT BUDGETS FROM FLAT TIMING\n")
+        sdc.write("# Worst share of the period used outside the partition at SS in the functional mode, over every\n")
+        sdc.write("# position of the partition, rounded up to a whole percent.\n")
+        for (direction, bus), (fraction, outside, instance, port) in sorted(entries.items()):
+            clock = port_clock(port)
+            reference = "clk_ref" if clock == "clk" else "ring_ref"
+            period = "clk_period" if clock == "clk" else "ring_period"
+            command = "set_input_delay " if direction == "input" else "set_output_delay"
+            share = max(0.0, math.ceil(fraction * 100 - 1e-9) / 100)
+            sdc.write(f"{command} {{*}}${reference} -max [expr {{{share:.2f} * ${period}}}] [get_ports {{{bus}}}]\n")
+        if untimed:
+            sdc.write("# Not timed at SS in the functional mode, so they keep the planned budget:\n")
+            sdc.write("# " + " ".join(sorted(port for _, port in untimed)) + "\n")
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("build", nargs="?", default="build", help="folder with one folder a level")
+    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--timer", default=os.environ.get("TIMER", "sta"))
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--reuse", action="store_true", help="judge the reports already in --out")
+    args = parser.parse_args()
+
+    instances = {"u_lane0": "zfp_lane", "u_lane1": "zfp_lane", "u_lane2": "zfp_lane", "u_lane3": "zfp_lane",
+                 "u_coord": "zfp_coord"}
+    ok = True
+    try:
+        if not args.reuse:
+            netlists = prepare_netlists(args.build, args.out)
+
+        # SLACK
+        for corner in CHECKS:
+            for mode in MODES:
+                if not args.reuse:
+                    env = session_env("zfp_top", args.build, netlists, corner, mode, args.out)
+                    run_timer(args.timer, args.threads, SCRIPT, env,
+                              os.path.join(args.out, f"timing_{corner}_{mode}.log"), args.timeout)
+                ok &= judge(args.out, corner, mode)
+
+        # BUDGETS
+        found, untimed, means = budgets(args.out, instances)
+        for instance, module in instances.items():
+            print(f"budget reference {instance} mean flop arrival clk {means[(instance, 'clk')]:.1f} ps "
+                  f"ring_clk {means[(instance, 'ring_clk')]:.1f} ps")
+        for module in ("zfp_lane", "zfp_coord"):
+            if module not in found:
+                raise CheckError(f"no timed port of {module}")
+            for (direction, bus), (fraction, outside, instance, port) in sorted(found[module].items()):
+                note = "within plan" if fraction <= PLAN_OUTSIDE else "over plan"
+                print(f"budget {module} {direction} {bus} outside {fraction:.3f} of the period ({outside:.1f} ps, "
+                      f"worst {instance} {port}) plan {PLAN_OUTSIDE:.2f} {note}")
+            print(f"budget {module} written to {write_budgets(args.out, module, found[module], untimed.get(module, set()))}")
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        return 1
+    print(f"flat timing {verdict(ok)}")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

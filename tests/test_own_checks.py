@@ -1,0 +1,258 @@
+"""Each own sign-off script on small generated inputs: passing, missing its limit, and unreadable."""
+import json
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", script), *map(str, args)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+# SLVT SHARE
+def write_netlist(path, module, masters):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    lines = [f"module {module} (a);", " input a;"]
+    for number, master in enumerate(masters):
+        lines.append(f" {master} \\cell{number}$x  (.A(a));")
+    lines += [" FILLER_ASAP7_75t_SL FILLER_1 ();", " TAPCELL_ASAP7_75t_SL TAP_1 ();", "endmodule"]
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def slvt_build(tmp_path, top_masters):
+    for level in ("zfp_lane", "zfp_coord"):
+        write_netlist(tmp_path / level / "final.v", level, ["INVx1_ASAP7_75t_R"] * 3 + ["INVx1_ASAP7_75t_SL"])
+    write_netlist(tmp_path / "zfp_top" / "final.v", "zfp_top", top_masters + ["zfp_lane", "zfp_coord"])
+    return tmp_path
+
+
+def test_slvt_passes_at_a_quarter(tmp_path):
+    code, text = run("check_slvt.py", slvt_build(tmp_path, ["BUFx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_L"]))
+    assert code == 0, text
+    assert "25.0%" in text
+
+
+def test_slvt_fails_over_the_limit(tmp_path):
+    code, text = run("check_slvt.py", slvt_build(tmp_path, ["BUFx2_ASAP7_75t_SL", "BUFx2_ASAP7_75t_R"]))
+    assert code != 0
+    assert "zfp_top: SLVT 1 of 2 cells" in text and "FAIL" in text
+
+
+def test_slvt_fails_on_an_unknown_master(tmp_path):
+    code, text = run("check_slvt.py", slvt_build(tmp_path, ["MYSTERY_CELL"]))
+    assert code != 0 and "unknown master" in text
+
+
+def test_slvt_fails_without_a_netlist(tmp_path):
+    code, text = run("check_slvt.py", tmp_path)
+    assert code != 0 and "no netlist" in text
+
+
+# CHANNELS
+def channel_build(tmp_path, gaps, drop=None):
+    for name, width, height in (("zfp_lane", 66.528, 95.04), ("zfp_coord", 66.528, 44.28)):
+        os.makedirs(tmp_path / name / "views", exist_ok=True)
+        (tmp_path / name / "views" / f"{name}.lef").write_text(
+            f"MACRO {name}\n  CLASS BLOCK ;\n  SIZE {width} BY {height} ;\nEND {name}\n")
+    os.makedirs(tmp_path / "zfp_top", exist_ok=True)
+    x = 6.48
+    rows = []
+    for index, (name, master) in enumerate((("u_lane0", "zfp_lane"), ("u_lane1", "zfp_lane"), ("u_coord", "zfp_coord"),
+                                            ("u_lane2", "zfp_lane"), ("u_lane3", "zfp_lane"))):
+        if name != drop:
+            rows.append(f"    - {name} {master} + FIXED ( {round(x * 1000)} 37800 ) N ;")
+        x += 66.528 + (gaps[index] if index < len(gaps) else 0)
+    (tmp_path / "zfp_top" / "final.def").write_text(
+        "VERSION 5.8 ;\nDESIGN zfp_top ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 377136 133920 ) ;\n"
+        f"COMPONENTS {len(rows)} ;\n" + "\n".join(rows) + "\nEND COMPONENTS\nEND DESIGN\n")
+    return tmp_path
+
+
+def test_channels_pass_at_eight(tmp_path):
+    code, text = run("check_channels.py", channel_build(tmp_path, [8.208] * 4))
+    assert code == 0, text
+    assert text.count("PASS") == 4
+
+
+def test_channels_fail_when_wide(tmp_path):
+    code, text = run("check_channels.py", channel_build(tmp_path, [8.208, 14.0, 8.208, 8.208]))
+    assert code != 0
+    assert "u_lane1 to u_coord: 14.000 um" in text and "FAIL" in text
+
+
+def test_channels_fail_on_overlap(tmp_path):
+    code, text = run("check_channels.py", channel_build(tmp_path, [-1.0, 8.0, 8.0, 8.0]))
+    assert code != 0 and "-1.000 um" in text
+
+
+def test_channels_fail_without_a_partition(tmp_path):
+    code, text = run("check_channels.py", channel_build(tmp_path, [8.0] * 4, drop="u_coord"))
+    assert code != 0 and "no partition instance u_coord" in text
+
+
+# CLOCK FIGURES
+def arrivals(path, clk, ring, tail="# end\n"):
+    lines = ["# pin\tclock\tkind\tearly_ps\tlate_ps"]
+    lines += [f"u_lane0/r{number}/CLK\tclk\tflop\t{value - 10}\t{value + 10}" for number, value in enumerate(clk)]
+    lines += [f"u_coord/q{number}/CLK\tring_clk\tflop\t{value - 10}\t{value + 10}" for number, value in enumerate(ring)]
+    lines.append("u_lane0/u_macro/clk\tclk\tmacro\t%s\t%s" % (clk[0] - 10, clk[0] + 10))
+    lines.append("# unannotated_loaded 0 unannotated_free 3 missing 0")
+    open(path, "w").write("\n".join(lines) + "\n" + tail)
+
+
+def clock_reports(tmp_path, flat=(430, 440), ring=(500, 510), partition=(280, 290), tail="# end\n"):
+    for corner in ("SS", "TT", "FF"):
+        for mode in ("func", "shift"):
+            arrivals(tmp_path / f"clock_zfp_top_{corner}_{mode}.tsv", flat, ring, tail)
+    for level in ("zfp_lane", "zfp_coord"):
+        arrivals(tmp_path / f"clock_{level}_SS_func.tsv", partition, partition)
+    return ["clock_figures.py", "--reuse", "--out", tmp_path]
+
+
+def test_clock_figures_pass(tmp_path):
+    code, text = run(*clock_reports(tmp_path))
+    assert code == 0, text
+
+
+def test_clock_insertion_fails_past_590(tmp_path):
+    code, text = run(*clock_reports(tmp_path, flat=(560, 600)))
+    assert code != 0 and "clk insertion 600.0 ps" in text
+
+
+def test_clock_skew_fails_past_100(tmp_path):
+    code, text = run(*clock_reports(tmp_path, ring=(400, 520)))
+    assert code != 0 and "ring_clk skew 120.0 ps" in text
+
+
+def test_partition_window_fails(tmp_path):
+    code, text = run(*clock_reports(tmp_path, partition=(300, 310)))
+    assert code != 0 and "mean flop arrival 305.0 ps" in text
+
+
+def test_clock_figures_fail_on_a_missing_arrival(tmp_path):
+    command = clock_reports(tmp_path)
+    with open(tmp_path / "clock_zfp_top_TT_shift.tsv", "a") as stream:
+        stream.write("u_top/r9/CLK\tclk\tflop\t-\t-\n")
+    code, text = run(*command)
+    assert code != 0 and "no arrival at u_top/r9/CLK" in text
+
+
+def test_clock_figures_fail_on_a_short_file(tmp_path):
+    code, text = run(*clock_reports(tmp_path, tail=""))
+    assert code != 0 and "cut short" in text
+
+
+def test_clock_figures_fail_without_a_timer(tmp_path):
+    build = slvt_build(tmp_path / "build", ["BUFx2_ASAP7_75t_R"])
+    code, text = run("clock_figures.py", build, "--out", tmp_path / "out", "--timer", "no-such-timer")
+    assert code != 0 and "not found" in text
+
+
+# FLAT TIMING
+def flat_reports(tmp_path, hold_ff=12.0, skip=None):
+    for corner in ("SS", "TT", "FF"):
+        for mode in ("func", "shift"):
+            tag = f"{corner}_{mode}"
+            hold = hold_ff if corner == "FF" else 20.0
+            figures = {"setup_wns": 5.0, "setup_tns": 0.0, "hold_wns": hold, "hold_tns": min(hold, 0.0),
+                       "setup_endpoints_failing": 0, "hold_endpoints_failing": int(hold < 0), "unannotated_loaded": 0}
+            if f"timing_{tag}.txt" != skip:
+                (tmp_path / f"timing_{tag}.txt").write_text(
+                    "".join(f"FIGURE {name} {value}\n" for name, value in figures.items()))
+            for side, slack in (("setup", 5.0), ("hold", hold)):
+                (tmp_path / f"paths_{side}_{tag}.rpt").write_text(
+                    "Startpoint: a\nEndpoint: b\nPath Group: clk\n"
+                    f"  {slack:.1f}   slack ({'MET' if slack >= 0 else 'VIOLATED'})\n")
+    rows = ["# instance\tport\tdirection\tclock\tlate_ps\tslack_ps\tcells"]
+    for instance in ("u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_coord"):
+        rows.append(f"{instance}\tstp_valid\tinput\tclk\t900.0\t100.0\t{instance}/in1/A")
+        rows.append(f"{instance}\tps_valid\toutput\tclk\t600.0\t300.0\t{instance}/out1/Y")
+    for instance in ("u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_coord"):
+        rows += [f"# mean {instance} clk 430.0 3000", f"# mean {instance} ring_clk 510.0 170"]
+    rows += ["# period clk 1017.25", "# period ring_clk 10000.0", "# end"]
+    (tmp_path / "ports_SS_func.tsv").write_text("\n".join(rows) + "\n")
+    return ["flat_timing.py", "--reuse", "--out", tmp_path]
+
+
+def test_flat_timing_passes_and_writes_budgets(tmp_path):
+    code, text = run(*flat_reports(tmp_path))
+    assert code == 0, text
+    # (900 - 430) / 1017.25 outside an input; 1017.25 + 430 - 30 - 900 outside an output
+    assert "input stp_valid outside 0.462" in text
+    assert "output ps_valid outside 0.508" in text
+    assert "0.47 * $clk_period" in (tmp_path / "budgets_zfp_lane.sdc").read_text()
+
+
+def test_flat_timing_fails_on_hold_at_ff(tmp_path):
+    code, text = run(*flat_reports(tmp_path, hold_ff=-4.0))
+    assert code != 0 and "FF func hold WNS -4.0 ps" in text and "FAIL" in text
+
+
+def test_flat_timing_fails_without_a_corner(tmp_path):
+    code, text = run(*flat_reports(tmp_path, skip="timing_TT_shift.txt"))
+    assert code != 0 and "no timing summary" in text
+
+
+# IR SUM
+def ir_report(path, vdd, vss, figure=None, checks=True):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    items = []
+    if vdd is not None:
+        items.append({"name": "drop/VDD", "status": "pass", "text": f"{vdd:.5g} % (at most 5), 1 mV at x (0, 0)"})
+    if vss is not None:
+        items.append({"name": "drop/VSS", "status": "pass", "text": f"{vss:.5g} % (at most 5), 1 mV at x (0, 0)"})
+    worst = figure if figure is not None else max(v for v in (vdd, vss, 0) if v is not None)
+    report = {"checks": {"ir": {"status": "pass", "items": items,
+                                "figures": {"ir_drop_pct": {"value": worst}}}} if checks else {}}
+    open(path, "w").write(json.dumps(report))
+
+
+def ir_runs(tmp_path, top=(2.0, 1.8), **changes):
+    ir_report(tmp_path / "zfp_lane" / "report.json", 0.3, 0.25)
+    ir_report(tmp_path / "zfp_coord" / "report.json", 0.4, 0.35, **changes)
+    ir_report(tmp_path / "zfp_top" / "report.json", *top)
+    return tmp_path
+
+
+def test_ir_sum_passes(tmp_path):
+    code, text = run("ir_sum.py", ir_runs(tmp_path))
+    assert code == 0, text
+    assert "VDD sum of levels 2.700%" in text
+
+
+def test_ir_sum_fails_past_three(tmp_path):
+    code, text = run("ir_sum.py", ir_runs(tmp_path, top=(2.4, 2.45)))
+    assert code != 0 and "VSS sum of levels 3.050%" in text
+
+
+def test_ir_sum_fails_past_the_top_share(tmp_path):
+    code, text = run("ir_sum.py", ir_runs(tmp_path, top=(2.6, 1.0)))
+    assert code != 0 and "VDD zfp_top 2.600% limit 2.5% FAIL" in text
+
+
+@pytest.mark.parametrize("changes, message", [
+    ({"vss": None}, "no drop for VSS"),
+    ({"figure": 0.9}, "is not the worst rail"),
+    ({"checks": False}, "no ir check"),
+])
+def test_ir_sum_fails_on_a_broken_report(tmp_path, changes, message):
+    runs = tmp_path
+    ir_report(runs / "zfp_lane" / "report.json", 0.3, 0.25)
+    ir_report(runs / "zfp_top" / "report.json", 2.0, 1.8)
+    arguments = {"vdd": 0.4, "vss": 0.35}
+    arguments.update(changes)
+    ir_report(runs / "zfp_coord" / "report.json", arguments.pop("vdd"), arguments.pop("vss"), **arguments)
+    code, text = run("ir_sum.py", runs)
+    assert code != 0 and message in text
+
+
+def test_ir_sum_fails_without_a_run(tmp_path):
+    ir_report(tmp_path / "zfp_lane" / "report.json", 0.3, 0.25)
+    code, text = run("ir_sum.py", tmp_path)
+    assert code != 0 and "no sign-off report" in text
