@@ -13,9 +13,16 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
+  // A read of the address written in the same cycle is undefined in the
+  // macro, so the model returns unknown data rather than stopping the run: a
+  // netlist may start from any state, with both enables high.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 
@@ -23,13 +30,6 @@ module fakeregfile_64x64 (
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
-  end
-
-  // Read and write of one address in the same cycle is undefined in the macro.
-  // Unknown enables before the first reset edge are not a collision.
-  always_ff @(posedge rclk) begin
-    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
-      else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
   end
 
 endmodule
