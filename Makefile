@@ -47,6 +47,11 @@ $(addprefix early-,$(BLOCKS)): early-%: build/%/3_place.def
 
 early: $(addprefix early-,$(BLOCKS))
 
+# The top's supply feed points follow its M9 straps, so they are generated
+# from the routed DEF and committed with the configuration.
+signoff/zfp_top_bumps.toml: build/zfp_top/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< --out $@
+
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	signoff run signoff/$*.toml
 

@@ -1,4 +1,4 @@
-include = "signoff/zfp_top.limits.toml"
+include = ["signoff/zfp_top.limits.toml", "signoff/zfp_top_bumps.toml"]
 design = "designs/zfp_top.json"
 
 [files]
