@@ -68,7 +68,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=saturation",
+      "+test=framing",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=7",
+      "+test=halt_step",
+      "+test=halt_rb",
+      "+test=halt_count",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=ring_regs"
     ],
     "timescale": "1ns/1ps"
   },

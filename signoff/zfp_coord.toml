@@ -73,3 +73,9 @@ scheme = "qualified"
 from = ["u_station.result_data", "u_station.result_err", "u_station.result_nak"]
 to = ["u_station.frame"]
 reason = "result words are loaded only while ack is low, and the frame takes them only once the synchronized ack is high"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "zfp_recip"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only ever loaded with the five named codes, so the three spare codes of the 3-bit state never occur and neither default item of the control and datapath cases can be reached"
