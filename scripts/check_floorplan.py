@@ -182,20 +182,53 @@ def main():
             words = line.split()
             if words[:1] == ["chain"]:
                 current = (int(words[1]), words[2])
-                chains[current] = []
+                chains[current] = {"length": int(words[5]), "stages": []}
             elif words[:1] == ["end"]:
                 current = None
             elif current and words:
-                chains[current].append(words[0].replace("\\", ""))
+                chains[current]["stages"].append([word.replace("\\", "") for word in words])
         if sorted(chains) != [(0, "clk"), (1, "ring_clk")]:
             misses.append(f"chains {sorted(chains)}, planned (0, clk) and (1, ring_clk)")
-        for key, members in chains.items():
-            if not members:
+        chain_dir = os.path.dirname(os.path.dirname(os.path.abspath(args.chains)))
+        for key, chain in chains.items():
+            stages = chain["stages"]
+            if not stages:
                 misses.append(f"chain {key} is empty")
-            for name in members:
-                if not comps.get(name, {}).get("master", "").startswith("SDFH"):
-                    misses.append(f"chain {key} member {name} is not a placed scan flop")
-                    break
+            length = 0
+            visited = []
+            for position, stage in enumerate(stages):
+                if len(stage) == 1:
+                    length += 1
+                    if not comps.get(stage[0], {}).get("master", "").startswith("SDFH"):
+                        misses.append(f"chain {key} member {stage[0]} is not a placed scan flop")
+                        break
+                elif stage[0] == "latch":
+                    # The segments start and end on rising-edge flops, so the lockup is open while the clock is low.
+                    if not comps.get(stage[1], {}).get("master", "").startswith("DLL"):
+                        misses.append(f"chain {key} lockup {stage[1]} is not a placed low-level latch")
+                elif stage[0] == "segment":
+                    _, name, master, index, count = stage
+                    length += int(count)
+                    visited.append(name)
+                    if comps.get(name, {}).get("master") != master:
+                        misses.append(f"chain {key} segment {name} is not a placed {master}")
+                    if position == 0 or stages[position - 1][0] != "latch":
+                        misses.append(f"chain {key} enters {name} without a lockup latch")
+                    own = os.path.join(chain_dir, master, "scan_chains.txt")
+                    counts = {}
+                    if os.path.exists(own):
+                        for own_line in open(own):
+                            own_words = own_line.split()
+                            if own_words[:1] == ["chain"]:
+                                counts[own_words[1]] = int(own_words[5])
+                    if counts.get(index) != int(count):
+                        misses.append(f"chain {key} segment {name} has {count} flops, {own} chain {index} has {counts.get(index)}")
+                else:
+                    misses.append(f"chain {key} has an unknown stage {' '.join(stage)}")
+            if length != chain["length"]:
+                misses.append(f"chain {key} holds {length} flops, its header says {chain['length']}")
+            if args.block == "zfp_top" and sorted(visited) != sorted(blocks):
+                misses.append(f"chain {key} passes {sorted(visited)}, the partitions are {sorted(blocks)}")
 
     for miss in misses:
         print(f"MISS {miss}")

@@ -31,6 +31,8 @@ def plain(name):
 
 
 # CHAIN FILE
+# Besides one flop a line, a chain may hold a lockup latch ('latch NAME') and a
+# block instance's own chain ('segment INSTANCE MASTER INDEX LENGTH').
 def read_chains(path):
     if not os.path.isfile(path):
         raise CheckError(f"no chain file {path}")
@@ -44,15 +46,21 @@ def read_chains(path):
             if len(words) != 6 or words[0] != "chain" or not words[1].isdigit() or not words[5].isdigit():
                 raise CheckError(f"{path}:{number}: expected 'chain N CLOCK IN OUT LENGTH', got '{line.strip()}'")
             current = {"index": int(words[1]), "clock": words[2], "in": words[3], "out": words[4],
-                       "length": int(words[5]), "flops": []}
+                       "length": int(words[5]), "flops": [], "stages": []}
         elif words == ["end"]:
-            if len(current["flops"]) != current["length"]:
-                raise CheckError(f"{path}: chain {current['index']} lists {len(current['flops'])} flops, "
+            held = len(current["flops"]) + sum(stage[4] for stage in current["stages"] if stage[0] == "segment")
+            if held != current["length"]:
+                raise CheckError(f"{path}: chain {current['index']} holds {held} flops, "
                                  f"header says {current['length']}")
             chains.append(current)
             current = None
         elif len(words) == 1:
             current["flops"].append(plain(words[0]))
+            current["stages"].append(("flop", plain(words[0])))
+        elif words[0] == "latch" and len(words) == 2:
+            current["stages"].append(("latch", plain(words[1])))
+        elif words[0] == "segment" and len(words) == 5 and words[3].isdigit() and words[4].isdigit():
+            current["stages"].append(("segment", plain(words[1]), words[2], int(words[3]), int(words[4])))
         else:
             raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
     if current is not None:
@@ -174,20 +182,6 @@ def vt_wrappers(cells, models):
     return "\n".join(lines)
 
 
-def stand_in(path, top):
-    module = read_module(path, top)
-    ports = module["ports"]
-    lines = [f"module {top} ({', '.join(ports)});"]
-    for name, (direction, msb, lsb) in ports.items():
-        width = f" [{msb}:{lsb}]" if msb is not None else ""
-        lines.append(f"  {direction}{width} {name};")
-    for name, (direction, msb, lsb) in ports.items():
-        if direction == "output":
-            lines.append(f"  assign {name} = 'x;")
-    lines.append("endmodule")
-    return "\n".join(lines) + "\n", ports
-
-
 # LIBERTY FUNCTIONS
 class Liberty:
     def __init__(self):
@@ -225,7 +219,14 @@ class Liberty:
                 pins[pin.group(1)] = (direction.group(1) if direction else None,
                                       function.group(1) if function else None)
             ff = re.search(r"\bff\s*\((\w+)\s*,\s*(\w+)\)\s*\{[^{}]*next_state\s*:\s*\"([^\"]*)\"", body)
-            self.cells[name] = {"pins": pins, "ff": ff.groups() if ff else None}
+            latch = None
+            group = re.search(r"\blatch\s*\((\w+)\s*,\s*(\w+)\)\s*\{([^{}]*)", body)
+            if group:
+                data = re.search(r'data_in\s*:\s*"([^"]*)"', group.group(3))
+                enable = re.search(r'enable\s*:\s*"([^"]*)"', group.group(3))
+                if data and enable:
+                    latch = (group.group(1), group.group(2), data.group(1), enable.group(1))
+            self.cells[name] = {"pins": pins, "ff": ff.groups() if ff else None, "latch": latch}
             return self.cells[name]
         raise CheckError(f"cell {name} is in no {vt} library")
 
@@ -327,8 +328,46 @@ def repeater_inversion(liberty, cell, pin):
     return inputs[0], low
 
 
+def latch_inversion(liberty, cell, pin):
+    info = liberty.cell(cell)
+    if not info["latch"]:
+        raise CheckError(f"{cell} is not a latch")
+    state, inverse, data, _ = info["latch"]
+    function = info["pins"].get(pin, (None, None))[1]
+    if function is None or not re.fullmatch(r"\w+", data):
+        raise CheckError(f"{cell} pin {pin} does not follow the latch's data input")
+    return evaluate(function, {state: False, inverse: True}) is True
+
+
+def latch_open_low(liberty, cell):
+    # The enable is a function of the clock pin alone
+    _, _, _, enable = liberty.cell(cell)["latch"]
+    names = set(re.findall(r"[A-Za-z_]\w*", enable))
+    if len(names) != 1:
+        raise CheckError(f"{cell} enable '{enable}' is not a single clock pin")
+    clock = names.pop()
+    return clock, evaluate(enable, {clock: False}) and not evaluate(enable, {clock: True})
+
+
 # PATH TRACE
-def trace_chain(chain, module, liberty, directions):
+def clock_polarity(net, ports, drivers, cells, liberty):
+    # Follow a latch's clock back through the tree to its port, counting inverters
+    inversions = 0
+    for _ in range(200):
+        if ports.get(net, ("",))[0] == "input":
+            return net, inversions
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            raise CheckError(f"clock net {net} has {len(sources)} drivers")
+        name, pin = sources[0]
+        cell, pins = cells[name]
+        source_pin, inverting = repeater_inversion(liberty, cell, pin)
+        inversions += inverting
+        net = pins.get(source_pin)
+    raise CheckError(f"clock net {net} does not reach a port")
+
+
+def trace_chain(chain, module, liberty, directions, segment=None):
     # Walk back from the chain output to its input, counting inverting stages
     drivers = {}
     cells = {}
@@ -356,46 +395,79 @@ def trace_chain(chain, module, liberty, directions):
             break
         name, pin = sources[0]
         cell, pins = cells[name]
-        if liberty.cell(cell)["ff"]:
-            inversions += shift_inversion(liberty, cell, pin)
-            found.append(name)
-            net = pins.get("SI")
-            if net is None:
-                problems.append(f"{name} has no SI connection")
+        index = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+        if segment and index and not CELL_RE.match(cell):
+            # A block's own chain counts as one stage of the walk
+            inner = segment(cell, int(index.group(1)))
+            if inner["trace"]["problems"]:
+                problems.append(f"{name}: {inner['trace']['problems'][0]}")
                 break
+            found.append(("segment", name, cell, int(index.group(1)), inner["chain"]["length"]))
+            inversions += inner["trace"]["inversions"]
+            net = pins.get(f"scan_in[{index.group(1)}]")
+        elif liberty.cell(cell)["ff"]:
+            inversions += shift_inversion(liberty, cell, pin)
+            found.append(("flop", name))
+            net = pins.get("SI")
+        elif liberty.cell(cell)["latch"]:
+            inversions += latch_inversion(liberty, cell, pin)
+            found.append(("latch", name))
+            clock_pin, open_low = latch_open_low(liberty, cell)
+            try:
+                clock, flips = clock_polarity(pins.get(clock_pin), module["ports"], drivers, cells, liberty)
+            except CheckError as error:
+                problems.append(f"lockup {name}: {error}")
+                break
+            if clock != chain["clock"]:
+                problems.append(f"lockup {name} is clocked by {clock}, the chain by {chain['clock']}")
+            # The chain's flops take data on the rising edge, so the lockup must be open while the clock is low
+            if open_low == bool(flips % 2):
+                problems.append(f"lockup {name} is open while {clock} is high")
+            net = pins.get(liberty.cell(cell)["latch"][2])
         else:
             source_pin, inverting = repeater_inversion(liberty, cell, pin)
             inversions += inverting
             inverters += inverting
             repeaters += 1
             net = pins.get(source_pin)
-            if net is None:
-                problems.append(f"{name} has no {source_pin} connection")
-                break
+        if net is None:
+            problems.append(f"{name} has no scan input connection")
+            break
     else:
         problems.append("path does not end at the chain input")
 
     found.reverse()
-    if not problems and found != chain["flops"]:
-        for position, (want, got) in enumerate(zip(chain["flops"], found)):
+    if not problems and found != chain["stages"]:
+        for position, (want, got) in enumerate(zip(chain["stages"], found)):
             if want != got:
-                problems.append(f"stage {position}: chain file has {want}, netlist has {got}")
+                problems.append(f"stage {position}: chain file has {' '.join(map(str, want))}, "
+                                f"netlist has {' '.join(map(str, got))}")
                 break
         else:
-            problems.append(f"netlist path has {len(found)} flops, chain file {len(chain['flops'])}")
+            problems.append(f"netlist path has {len(found)} stages, chain file {len(chain['stages'])}")
     return {"inversions": inversions, "repeaters": repeaters, "inverters": inverters, "problems": problems}
 
 
-def file_polarity(chain, module, liberty):
+def file_polarity(chain, module, liberty, segment=None):
     by_name = {name: (cell, pins) for cell, name, pins in module["instances"]}
     inversions = 0
-    for flop in chain["flops"]:
-        if flop not in by_name:
-            raise CheckError(f"chain {chain['index']}: no instance {flop} in the netlist")
-        cell, pins = by_name[flop]
+    for stage in chain["stages"]:
+        if stage[0] == "segment":
+            if segment is None:
+                raise CheckError(f"chain {chain['index']}: no netlist for {stage[1]}")
+            inner = segment(stage[2], stage[3])
+            inversions += file_polarity(inner["chain"], inner["module"], liberty)
+            continue
+        if stage[1] not in by_name:
+            raise CheckError(f"chain {chain['index']}: no instance {stage[1]} in the netlist")
+        cell, pins = by_name[stage[1]]
+        if stage[0] == "latch":
+            output = next(pin for pin, (direction, _) in liberty.cell(cell)["pins"].items() if direction == "output")
+            inversions += latch_inversion(liberty, cell, output)
+            continue
         output = next((pin for pin in ("QN", "Q") if pin in pins), None)
         if output is None:
-            raise CheckError(f"{flop} has no connected output")
+            raise CheckError(f"{stage[1]} has no connected output")
         inversions += shift_inversion(liberty, cell, output)
     return inversions
 
@@ -527,6 +599,9 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--netlist", help="netlist to simulate (default build/LEVEL/3_place.v)")
     parser.add_argument("--chains", help="chain file (default build/LEVEL/scan_chains.txt)")
+    parser.add_argument("--partition-netlist", action="append", default=[], metavar="PARTITION=FILE",
+                        help="a partition's netlist for zfp_top (default the file of the same name in "
+                             "build/PARTITION)")
     parser.add_argument("--work", help="folder for the bench (default build/scan/LEVEL)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     args = parser.parse_args()
@@ -554,14 +629,21 @@ def main():
             block_ports[name] = directions
         design_files = list(macro_files)
         used = {cell for cell, _, _ in module["instances"]}
+        # The partitions go in as their own netlists, so the shift runs through their chains.
+        partitions = {}
         if level == "zfp_top":
+            chosen = dict(item.split("=", 1) for item in args.partition_netlist)
             for partition in PARTITIONS:
-                text, ports = stand_in(os.path.join(args.build, partition, "3_place.v"), partition)
-                path = os.path.join(work, f"{partition}_stand_in.v")
-                with open(path, "w") as handle:
-                    handle.write(text)
-                design_files.append(path)
-                block_ports[partition] = {name: direction for name, (direction, _, _) in ports.items()}
+                path = chosen.get(partition, os.path.join(args.build, partition, os.path.basename(netlist)))
+                inner = read_module(path, partition)
+                partitions[partition] = {
+                    "module": inner,
+                    "chains": {chain["index"]: chain for chain in
+                               read_chains(os.path.join(args.build, partition, "scan_chains.txt"))},
+                }
+                design_files.append(os.path.abspath(path))
+                block_ports[partition] = {name: direction for name, (direction, _, _) in inner["ports"].items()}
+                used |= {cell for cell, _, _ in inner["instances"]}
         wrapper_path = os.path.join(work, "vt_cells.v")
         with open(wrapper_path, "w") as handle:
             handle.write(vt_wrappers(used, models))
@@ -598,18 +680,37 @@ def main():
             coverage.append(f"{repeated} flops listed twice")
         if unchained:
             coverage.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
+        for chain in chains:
+            passed = sorted(stage[1] for stage in chain["stages"] if stage[0] == "segment")
+            wanted = sorted(name for cell, name, _ in module["instances"] if cell in partitions)
+            if passed != wanted:
+                coverage.append(f"chain {chain['index']} passes {passed or 'no partition'}, the partitions are "
+                                f"{wanted}")
 
         # Polarity of every chain
         liberty = Liberty()
         expected = {}
         traces = {}
+        segments = {}
+
+        def segment(partition, index):
+            if partition not in partitions or index not in partitions[partition]["chains"]:
+                raise CheckError(f"no chain {index} of {partition}")
+            if (partition, index) not in segments:
+                inner = partitions[partition]
+                chain = inner["chains"][index]
+                segments[partition, index] = {
+                    "chain": chain, "module": inner["module"],
+                    "trace": trace_chain(chain, inner["module"], liberty, directions)}
+            return segments[partition, index]
+
         for chain in chains:
             port_reference(chain["in"], module["ports"])
             port_reference(chain["out"], module["ports"])
-            trace = trace_chain(chain, module, liberty, directions)
+            trace = trace_chain(chain, module, liberty, directions, segment)
             traces[chain["index"]] = trace
             if trace["problems"]:
-                expected[chain["index"]] = file_polarity(chain, module, liberty)
+                expected[chain["index"]] = file_polarity(chain, module, liberty, segment)
             else:
                 expected[chain["index"]] = trace["inversions"]
 

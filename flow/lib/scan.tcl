@@ -138,8 +138,99 @@ proc drive_scan_out {port net} {
   $bterm connect $net
 }
 
+# BLOCK SEGMENTS
+# Block instances that carry chains of their own, found by their scan pins.
+proc scan_blocks {index} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm "scan_in\[$index\]"] eq "NULL"} continue
+    if {[$inst findITerm "scan_out\[$index\]"] eq "NULL"} continue
+    lappend blocks $inst
+  }
+  return $blocks
+}
+
+proc block_chain_length {chain_dir master index} {
+  set path [file join $chain_dir $master scan_chains.txt]
+  if {![file exists $path]} { fail "no chain file $path for $master" }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[lindex $line 0] eq "chain" && [lindex $line 1] == $index} { return [lindex $line 5] }
+  }
+  fail "$path has no chain $index"
+}
+
+proc pin_xy {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# The blocks sit in one row, so the chain visits them in row order. It starts
+# from the row's end that lies nearer the last flop and the scan output port.
+proc block_order {blocks index start_xy} {
+  if {[llength $blocks] == 0} { return {} }
+  set keyed {}
+  foreach inst $blocks { lappend keyed [list [lindex [$inst getLocation] 0] $inst] }
+  set row {}
+  foreach item [lsort -integer -index 0 $keyed] { lappend row [lindex $item 1] }
+  set out_xy [pin_xy [[ord::get_db_block] findBTerm "scan_out\[$index\]"]]
+  set tried {}
+  foreach order [list $row [lreverse $row]] {
+    set length [expr {[distance $start_xy [pin_xy [[lindex $order 0] findITerm "scan_in\[$index\]"]]] +
+      [distance [pin_xy [[lindex $order end] findITerm "scan_out\[$index\]"]] $out_xy]}]
+    lappend tried [list $length $order]
+  }
+  set tried [lsort -integer -index 0 $tried]
+  lassign [lindex $tried 0] best order
+  puts [format "SCAN chain %d enters the row at %s: %.1f um to and from the row, %.1f um the other way" $index \
+    [[lindex $order 0] getName] [ord::dbu_to_microns $best] [ord::dbu_to_microns [lindex $tried 1 0]]]
+  return $order
+}
+
+proc unhook {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} return
+  $iterm disconnect
+  remove_dead_cone $net
+}
+
+# A latch open while the clock is low holds the last flop's new value until
+# the falling edge, so the next level's first flop keeps half a period of
+# hold margin against any skew between the levels.
+proc add_lockup {name clock_net data_net from_xy to_xy} {
+  global scan_lockup_cell
+  if {![info exists scan_lockup_cell]} { fail "scan_lockup_cell is not set" }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_lockup_cell]
+  if {$master eq "NULL"} { fail "no cell $scan_lockup_cell" }
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  lassign $from_xy x0 y0
+  lassign $to_xy x1 y1
+  $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $latch setPlacementStatus PLACED
+
+  # Repair would otherwise size the lockup up to a low-Vt latch to drive the
+  # wire to the next level. The wire gets buffers instead.
+  $latch setDoNotTouch 1
+  return $out
+}
+
 proc stitch_scan_chains {domains band chain_file} {
   set block [ord::get_db_block]
+  set chain_dir [file dirname [file dirname [file normalize $chain_file]]]
   set domain_of {}
   foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} { dict set domain_of [$inst getName] [clock_root [$inst findITerm CLK]] }
@@ -172,12 +263,36 @@ proc stitch_scan_chains {domains band chain_file} {
         [$inst findITerm QN] connect $previous
       }
     }
+    set lines [lmap inst $order { $inst getName }]
+    set length [llength $order]
+
+    # Block segments, each behind a lockup latch
+    set blocks [scan_blocks $index]
+    set from_xy [pin_xy [[lindex $order end] findITerm QN]]
+    set clock_net [port_net $root]
+    foreach inst [block_order $blocks $index $from_xy] {
+      set scan_in [$inst findITerm "scan_in\[$index\]"]
+      set scan_out [$inst findITerm "scan_out\[$index\]"]
+      set name "scan_lockup_${index}_[$inst getName]"
+      set to_xy [pin_xy $scan_in]
+      unhook $scan_in
+      $scan_in connect [add_lockup $name $clock_net $previous $from_xy $to_xy]
+      unhook $scan_out
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_out_$index"]
+      $scan_out connect $previous
+      set master [[$inst getMaster] getName]
+      set segment [block_chain_length $chain_dir $master $index]
+      lappend lines "latch $name" "segment [$inst getName] $master $index $segment"
+      incr length $segment
+      set from_xy [pin_xy $scan_out]
+      puts "SCAN chain $index: lockup $name, [$inst getName] with $segment flops"
+    }
     drive_scan_out "scan_out\[$index\]" $previous
 
-    puts $out "chain $index $root scan_in\[$index\] scan_out\[$index\] [llength $order]"
-    foreach inst $order { puts $out [$inst getName] }
+    puts $out "chain $index $root scan_in\[$index\] scan_out\[$index\] $length"
+    foreach line $lines { puts $out $line }
     puts $out "end"
-    puts "SCAN chain $index on $root: [llength $order] flops"
+    puts "SCAN chain $index on $root: [llength $order] own flops, $length in all"
   }
   close $out
 

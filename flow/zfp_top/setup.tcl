@@ -28,6 +28,7 @@ set max_routing_layer M7
 # SCAN
 set scan_domains {clk 0 ring_clk 1}
 set scan_band 5.4
+set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.62
