@@ -120,11 +120,12 @@ proc partition_grid {macro_masters halo} {
   add_pdn_connect -grid core -layers {M5 M6}
 
   # Straps stay 2 um clear of the pin edge so that the M4 signal pins keep their access.
-  # They are dense and wide because each SRAM's current enters through its M4
-  # rails, whose resistance set most of the lane's first drop (0.61% of 0.5%).
+  # They are dense because each SRAM's current enters through its M4 rails,
+  # whose resistance set most of the lane's first drop (0.61% of 0.5%). Wider
+  # straps take a two-cut via whose 0.096 um M4 landing breaks M4.W.3.
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $halo $halo $halo $halo]
-  add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 2.0
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 2.0
   add_pdn_connect -grid macros -layers {M4 M5}
   add_pdn_connect -grid macros -layers {M5 M6}
   pdngen
