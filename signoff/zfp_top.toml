@@ -42,10 +42,10 @@ sdc = ["constraints/zfp_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "zfp_lane/scan_in" = 0, "zfp_coord/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan; the RTL declares the ports only"
+reason = "scan flops and chains are inserted after the floorplan, and the top joins the partitions' chains, so the partitions' scan inputs that the RTL ties low are driven by the chain; the RTL declares the ports only"
 
 [[allow]]
 what = "latch"
@@ -64,12 +64,14 @@ model = ["rtl/macro_models/fakeram7_128x64.sv"]
 name = "zfp_lane"
 lef = "build/zfp_lane/views/zfp_lane.lef"
 gds = "build/zfp_lane/final.gds"
+report = "build/signoff/zfp_lane/report.json"
 lib = { slow = "build/zfp_lane/views/zfp_lane_SS.lib", typical = "build/zfp_lane/views/zfp_lane_TT.lib", fast = "build/zfp_lane/views/zfp_lane_FF.lib" }
 
 [[macro]]
 name = "zfp_coord"
 lef = "build/zfp_coord/views/zfp_coord.lef"
 gds = "build/zfp_coord/final.gds"
+report = "build/signoff/zfp_coord/report.json"
 lib = { slow = "build/zfp_coord/views/zfp_coord_SS.lib", typical = "build/zfp_coord/views/zfp_coord_TT.lib", fast = "build/zfp_coord/views/zfp_coord_FF.lib" }
 
 # RESETS

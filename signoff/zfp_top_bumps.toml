@@ -1,3 +1,3 @@
 [power.sources]
-VDD = [["M9", 34.680, 17.000], ["M9", 34.680, 19.000], ["M9", 34.680, 21.000], ["M9", 34.680, 23.000], ["M9", 34.680, 25.000], ["M9", 34.680, 27.000], ["M9", 34.680, 29.000], ["M9", 34.680, 31.000], ["M9", 34.680, 33.000], ["M9", 34.680, 67.000], ["M9", 34.680, 69.000], ["M9", 34.680, 71.000], ["M9", 34.680, 73.000], ["M9", 34.680, 75.000], ["M9", 34.680, 77.000], ["M9", 34.680, 79.000], ["M9", 34.680, 81.000], ["M9", 34.680, 83.000], ["M9", 34.680, 117.000], ["M9", 34.680, 119.000], ["M9", 34.680, 121.000], ["M9", 34.680, 123.000], ["M9", 34.680, 125.000], ["M9", 34.680, 127.000], ["M9", 34.680, 129.000], ["M9", 34.680, 131.000], ["M9", 84.680, 17.000], ["M9", 84.680, 19.000], ["M9", 84.680, 21.000], ["M9", 84.680, 23.000], ["M9", 84.680, 25.000], ["M9", 84.680, 27.000], ["M9", 84.680, 29.000], ["M9", 84.680, 31.000], ["M9", 84.680, 33.000], ["M9", 84.680, 67.000], ["M9", 84.680, 69.000], ["M9", 84.680, 71.000], ["M9", 84.680, 73.000], ["M9", 84.680, 75.000], ["M9", 84.680, 77.000], ["M9", 84.680, 79.000], ["M9", 84.680, 81.000], ["M9", 84.680, 83.000], ["M9", 84.680, 117.000], ["M9", 84.680, 119.000], ["M9", 84.680, 121.000], ["M9", 84.680, 123.000], ["M9", 84.680, 125.000], ["M9", 84.680, 127.000], ["M9", 84.680, 129.000], ["M9", 84.680, 131.000], ["M9", 134.680, 17.000], ["M9", 134.680, 19.000], ["M9", 134.680, 21.000], ["M9", 134.680, 23.000], ["M9", 134.680, 25.000], ["M9", 134.680, 27.000], ["M9", 134.680, 29.000], ["M9", 134.680, 31.000], ["M9", 134.680, 33.000], ["M9", 134.680, 67.000], ["M9", 134.680, 69.000], ["M9", 134.680, 71.000], ["M9", 134.680, 73.000], ["M9", 134.680, 75.000], ["M9", 134.680, 77.000], ["M9", 134.680, 79.000], ["M9", 134.680, 81.000], ["M9", 134.680, 83.000], ["M9", 134.680, 117.000], ["M9", 134.680, 119.000], ["M9", 134.680, 121.000], ["M9", 134.680, 123.000], ["M9", 134.680, 125.000], ["M9", 134.680, 127.000], ["M9", 134.680, 129.000], ["M9", 134.680, 131.000], ["M9", 184.680, 17.000], ["M9", 184.680, 19.000], ["M9", 184.680, 21.000], ["M9", 184.680, 23.000], ["M9", 184.680, 25.000], ["M9", 184.680, 27.000], ["M9", 184.680, 29.000], ["M9", 184.680, 31.000], ["M9", 184.680, 33.000], ["M9", 184.680, 67.000], ["M9", 184.680, 69.000], ["M9", 184.680, 71.000], ["M9", 184.680, 73.000], ["M9", 184.680, 75.000], ["M9", 184.680, 77.000], ["M9", 184.680, 79.000], ["M9", 184.680, 81.000], ["M9", 184.680, 83.000], ["M9", 184.680, 117.000], ["M9", 184.680, 119.000], ["M9", 184.680, 121.000], ["M9", 184.680, 123.000], ["M9", 184.680, 125.000], ["M9", 184.680, 127.000], ["M9", 184.680, 129.000], ["M9", 184.680, 131.000], ["M9", 234.680, 17.000], ["M9", 234.680, 19.000], ["M9", 234.680, 21.000], ["M9", 234.680, 23.000], ["M9", 234.680, 25.000], ["M9", 234.680, 27.000], ["M9", 234.680, 29.000], ["M9", 234.680, 31.000], ["M9", 234.680, 33.000], ["M9", 234.680, 67.000], ["M9", 234.680, 69.000], ["M9", 234.680, 71.000], ["M9", 234.680, 73.000], ["M9", 234.680, 75.000], ["M9", 234.680, 77.000], ["M9", 234.680, 79.000], ["M9", 234.680, 81.000], ["M9", 234.680, 83.000], ["M9", 234.680, 117.000], ["M9", 234.680, 119.000], ["M9", 234.680, 121.000], ["M9", 234.680, 123.000], ["M9", 234.680, 125.000], ["M9", 234.680, 127.000], ["M9", 234.680, 129.000], ["M9", 234.680, 131.000], ["M9", 284.680, 17.000], ["M9", 284.680, 19.000], ["M9", 284.680, 21.000], ["M9", 284.680, 23.000], ["M9", 284.680, 25.000], ["M9", 284.680, 27.000], ["M9", 284.680, 29.000], ["M9", 284.680, 31.000], ["M9", 284.680, 33.000], ["M9", 284.680, 67.000], ["M9", 284.680, 69.000], ["M9", 284.680, 71.000], ["M9", 284.680, 73.000], ["M9", 284.680, 75.000], ["M9", 284.680, 77.000], ["M9", 284.680, 79.000], ["M9", 284.680, 81.000], ["M9", 284.680, 83.000], ["M9", 284.680, 117.000], ["M9", 284.680, 119.000], ["M9", 284.680, 121.000], ["M9", 284.680, 123.000], ["M9", 284.680, 125.000], ["M9", 284.680, 127.000], ["M9", 284.680, 129.000], ["M9", 284.680, 131.000], ["M9", 334.680, 17.000], ["M9", 334.680, 19.000], ["M9", 334.680, 21.000], ["M9", 334.680, 23.000], ["M9", 334.680, 25.000], ["M9", 334.680, 27.000], ["M9", 334.680, 29.000], ["M9", 334.680, 31.000], ["M9", 334.680, 33.000], ["M9", 334.680, 67.000], ["M9", 334.680, 69.000], ["M9", 334.680, 71.000], ["M9", 334.680, 73.000], ["M9", 334.680, 75.000], ["M9", 334.680, 77.000], ["M9", 334.680, 79.000], ["M9", 334.680, 81.000], ["M9", 334.680, 83.000], ["M9", 334.680, 117.000], ["M9", 334.680, 119.000], ["M9", 334.680, 121.000], ["M9", 334.680, 123.000], ["M9", 334.680, 125.000], ["M9", 334.680, 127.000], ["M9", 334.680, 129.000], ["M9", 334.680, 131.000]]
-VSS = [["M9", 57.080, 42.000], ["M9", 57.080, 44.000], ["M9", 57.080, 46.000], ["M9", 57.080, 48.000], ["M9", 57.080, 50.000], ["M9", 57.080, 52.000], ["M9", 57.080, 54.000], ["M9", 57.080, 56.000], ["M9", 57.080, 58.000], ["M9", 57.080, 92.000], ["M9", 57.080, 94.000], ["M9", 57.080, 96.000], ["M9", 57.080, 98.000], ["M9", 57.080, 100.000], ["M9", 57.080, 102.000], ["M9", 57.080, 104.000], ["M9", 57.080, 106.000], ["M9", 57.080, 108.000], ["M9", 107.080, 42.000], ["M9", 107.080, 44.000], ["M9", 107.080, 46.000], ["M9", 107.080, 48.000], ["M9", 107.080, 50.000], ["M9", 107.080, 52.000], ["M9", 107.080, 54.000], ["M9", 107.080, 56.000], ["M9", 107.080, 58.000], ["M9", 107.080, 92.000], ["M9", 107.080, 94.000], ["M9", 107.080, 96.000], ["M9", 107.080, 98.000], ["M9", 107.080, 100.000], ["M9", 107.080, 102.000], ["M9", 107.080, 104.000], ["M9", 107.080, 106.000], ["M9", 107.080, 108.000], ["M9", 157.080, 42.000], ["M9", 157.080, 44.000], ["M9", 157.080, 46.000], ["M9", 157.080, 48.000], ["M9", 157.080, 50.000], ["M9", 157.080, 52.000], ["M9", 157.080, 54.000], ["M9", 157.080, 56.000], ["M9", 157.080, 58.000], ["M9", 157.080, 92.000], ["M9", 157.080, 94.000], ["M9", 157.080, 96.000], ["M9", 157.080, 98.000], ["M9", 157.080, 100.000], ["M9", 157.080, 102.000], ["M9", 157.080, 104.000], ["M9", 157.080, 106.000], ["M9", 157.080, 108.000], ["M9", 207.080, 42.000], ["M9", 207.080, 44.000], ["M9", 207.080, 46.000], ["M9", 207.080, 48.000], ["M9", 207.080, 50.000], ["M9", 207.080, 52.000], ["M9", 207.080, 54.000], ["M9", 207.080, 56.000], ["M9", 207.080, 58.000], ["M9", 207.080, 92.000], ["M9", 207.080, 94.000], ["M9", 207.080, 96.000], ["M9", 207.080, 98.000], ["M9", 207.080, 100.000], ["M9", 207.080, 102.000], ["M9", 207.080, 104.000], ["M9", 207.080, 106.000], ["M9", 207.080, 108.000], ["M9", 257.080, 42.000], ["M9", 257.080, 44.000], ["M9", 257.080, 46.000], ["M9", 257.080, 48.000], ["M9", 257.080, 50.000], ["M9", 257.080, 52.000], ["M9", 257.080, 54.000], ["M9", 257.080, 56.000], ["M9", 257.080, 58.000], ["M9", 257.080, 92.000], ["M9", 257.080, 94.000], ["M9", 257.080, 96.000], ["M9", 257.080, 98.000], ["M9", 257.080, 100.000], ["M9", 257.080, 102.000], ["M9", 257.080, 104.000], ["M9", 257.080, 106.000], ["M9", 257.080, 108.000], ["M9", 307.080, 42.000], ["M9", 307.080, 44.000], ["M9", 307.080, 46.000], ["M9", 307.080, 48.000], ["M9", 307.080, 50.000], ["M9", 307.080, 52.000], ["M9", 307.080, 54.000], ["M9", 307.080, 56.000], ["M9", 307.080, 58.000], ["M9", 307.080, 92.000], ["M9", 307.080, 94.000], ["M9", 307.080, 96.000], ["M9", 307.080, 98.000], ["M9", 307.080, 100.000], ["M9", 307.080, 102.000], ["M9", 307.080, 104.000], ["M9", 307.080, 106.000], ["M9", 307.080, 108.000], ["M9", 357.080, 42.000], ["M9", 357.080, 44.000], ["M9", 357.080, 46.000], ["M9", 357.080, 48.000], ["M9", 357.080, 50.000], ["M9", 357.080, 52.000], ["M9", 357.080, 54.000], ["M9", 357.080, 56.000], ["M9", 357.080, 58.000], ["M9", 357.080, 92.000], ["M9", 357.080, 94.000], ["M9", 357.080, 96.000], ["M9", 357.080, 98.000], ["M9", 357.080, 100.000], ["M9", 357.080, 102.000], ["M9", 357.080, 104.000], ["M9", 357.080, 106.000], ["M9", 357.080, 108.000]]
+VDD = [["M9", 22.180, 17.000], ["M9", 22.180, 19.000], ["M9", 22.180, 21.000], ["M9", 22.180, 23.000], ["M9", 22.180, 25.000], ["M9", 22.180, 27.000], ["M9", 22.180, 29.000], ["M9", 22.180, 31.000], ["M9", 22.180, 33.000], ["M9", 22.180, 67.000], ["M9", 22.180, 69.000], ["M9", 22.180, 71.000], ["M9", 22.180, 73.000], ["M9", 22.180, 75.000], ["M9", 22.180, 77.000], ["M9", 22.180, 79.000], ["M9", 22.180, 81.000], ["M9", 22.180, 83.000], ["M9", 22.180, 117.000], ["M9", 22.180, 119.000], ["M9", 22.180, 121.000], ["M9", 22.180, 123.000], ["M9", 22.180, 125.000], ["M9", 22.180, 127.000], ["M9", 22.180, 129.000], ["M9", 22.180, 131.000], ["M9", 72.180, 17.000], ["M9", 72.180, 19.000], ["M9", 72.180, 21.000], ["M9", 72.180, 23.000], ["M9", 72.180, 25.000], ["M9", 72.180, 27.000], ["M9", 72.180, 29.000], ["M9", 72.180, 31.000], ["M9", 72.180, 33.000], ["M9", 72.180, 67.000], ["M9", 72.180, 69.000], ["M9", 72.180, 71.000], ["M9", 72.180, 73.000], ["M9", 72.180, 75.000], ["M9", 72.180, 77.000], ["M9", 72.180, 79.000], ["M9", 72.180, 81.000], ["M9", 72.180, 83.000], ["M9", 72.180, 117.000], ["M9", 72.180, 119.000], ["M9", 72.180, 121.000], ["M9", 72.180, 123.000], ["M9", 72.180, 125.000], ["M9", 72.180, 127.000], ["M9", 72.180, 129.000], ["M9", 72.180, 131.000], ["M9", 122.180, 17.000], ["M9", 122.180, 19.000], ["M9", 122.180, 21.000], ["M9", 122.180, 23.000], ["M9", 122.180, 25.000], ["M9", 122.180, 27.000], ["M9", 122.180, 29.000], ["M9", 122.180, 31.000], ["M9", 122.180, 33.000], ["M9", 122.180, 67.000], ["M9", 122.180, 69.000], ["M9", 122.180, 71.000], ["M9", 122.180, 73.000], ["M9", 122.180, 75.000], ["M9", 122.180, 77.000], ["M9", 122.180, 79.000], ["M9", 122.180, 81.000], ["M9", 122.180, 83.000], ["M9", 122.180, 117.000], ["M9", 122.180, 119.000], ["M9", 122.180, 121.000], ["M9", 122.180, 123.000], ["M9", 122.180, 125.000], ["M9", 122.180, 127.000], ["M9", 122.180, 129.000], ["M9", 122.180, 131.000], ["M9", 172.180, 17.000], ["M9", 172.180, 19.000], ["M9", 172.180, 21.000], ["M9", 172.180, 23.000], ["M9", 172.180, 25.000], ["M9", 172.180, 27.000], ["M9", 172.180, 29.000], ["M9", 172.180, 31.000], ["M9", 172.180, 33.000], ["M9", 172.180, 67.000], ["M9", 172.180, 69.000], ["M9", 172.180, 71.000], ["M9", 172.180, 73.000], ["M9", 172.180, 75.000], ["M9", 172.180, 77.000], ["M9", 172.180, 79.000], ["M9", 172.180, 81.000], ["M9", 172.180, 83.000], ["M9", 172.180, 117.000], ["M9", 172.180, 119.000], ["M9", 172.180, 121.000], ["M9", 172.180, 123.000], ["M9", 172.180, 125.000], ["M9", 172.180, 127.000], ["M9", 172.180, 129.000], ["M9", 172.180, 131.000], ["M9", 222.180, 17.000], ["M9", 222.180, 19.000], ["M9", 222.180, 21.000], ["M9", 222.180, 23.000], ["M9", 222.180, 25.000], ["M9", 222.180, 27.000], ["M9", 222.180, 29.000], ["M9", 222.180, 31.000], ["M9", 222.180, 33.000], ["M9", 222.180, 67.000], ["M9", 222.180, 69.000], ["M9", 222.180, 71.000], ["M9", 222.180, 73.000], ["M9", 222.180, 75.000], ["M9", 222.180, 77.000], ["M9", 222.180, 79.000], ["M9", 222.180, 81.000], ["M9", 222.180, 83.000], ["M9", 222.180, 117.000], ["M9", 222.180, 119.000], ["M9", 222.180, 121.000], ["M9", 222.180, 123.000], ["M9", 222.180, 125.000], ["M9", 222.180, 127.000], ["M9", 222.180, 129.000], ["M9", 222.180, 131.000], ["M9", 272.180, 17.000], ["M9", 272.180, 19.000], ["M9", 272.180, 21.000], ["M9", 272.180, 23.000], ["M9", 272.180, 25.000], ["M9", 272.180, 27.000], ["M9", 272.180, 29.000], ["M9", 272.180, 31.000], ["M9", 272.180, 33.000], ["M9", 272.180, 67.000], ["M9", 272.180, 69.000], ["M9", 272.180, 71.000], ["M9", 272.180, 73.000], ["M9", 272.180, 75.000], ["M9", 272.180, 77.000], ["M9", 272.180, 79.000], ["M9", 272.180, 81.000], ["M9", 272.180, 83.000], ["M9", 272.180, 117.000], ["M9", 272.180, 119.000], ["M9", 272.180, 121.000], ["M9", 272.180, 123.000], ["M9", 272.180, 125.000], ["M9", 272.180, 127.000], ["M9", 272.180, 129.000], ["M9", 272.180, 131.000], ["M9", 322.180, 17.000], ["M9", 322.180, 19.000], ["M9", 322.180, 21.000], ["M9", 322.180, 23.000], ["M9", 322.180, 25.000], ["M9", 322.180, 27.000], ["M9", 322.180, 29.000], ["M9", 322.180, 31.000], ["M9", 322.180, 33.000], ["M9", 322.180, 67.000], ["M9", 322.180, 69.000], ["M9", 322.180, 71.000], ["M9", 322.180, 73.000], ["M9", 322.180, 75.000], ["M9", 322.180, 77.000], ["M9", 322.180, 79.000], ["M9", 322.180, 81.000], ["M9", 322.180, 83.000], ["M9", 322.180, 117.000], ["M9", 322.180, 119.000], ["M9", 322.180, 121.000], ["M9", 322.180, 123.000], ["M9", 322.180, 125.000], ["M9", 322.180, 127.000], ["M9", 322.180, 129.000], ["M9", 322.180, 131.000], ["M9", 372.180, 17.000], ["M9", 372.180, 19.000], ["M9", 372.180, 21.000], ["M9", 372.180, 23.000], ["M9", 372.180, 25.000], ["M9", 372.180, 27.000], ["M9", 372.180, 29.000], ["M9", 372.180, 31.000], ["M9", 372.180, 33.000], ["M9", 372.180, 67.000], ["M9", 372.180, 69.000], ["M9", 372.180, 71.000], ["M9", 372.180, 73.000], ["M9", 372.180, 75.000], ["M9", 372.180, 77.000], ["M9", 372.180, 79.000], ["M9", 372.180, 81.000], ["M9", 372.180, 83.000], ["M9", 372.180, 117.000], ["M9", 372.180, 119.000], ["M9", 372.180, 121.000], ["M9", 372.180, 123.000], ["M9", 372.180, 125.000], ["M9", 372.180, 127.000], ["M9", 372.180, 129.000], ["M9", 372.180, 131.000]]
+VSS = [["M9", 44.580, 42.000], ["M9", 44.580, 44.000], ["M9", 44.580, 46.000], ["M9", 44.580, 48.000], ["M9", 44.580, 50.000], ["M9", 44.580, 52.000], ["M9", 44.580, 54.000], ["M9", 44.580, 56.000], ["M9", 44.580, 58.000], ["M9", 44.580, 92.000], ["M9", 44.580, 94.000], ["M9", 44.580, 96.000], ["M9", 44.580, 98.000], ["M9", 44.580, 100.000], ["M9", 44.580, 102.000], ["M9", 44.580, 104.000], ["M9", 44.580, 106.000], ["M9", 44.580, 108.000], ["M9", 94.580, 42.000], ["M9", 94.580, 44.000], ["M9", 94.580, 46.000], ["M9", 94.580, 48.000], ["M9", 94.580, 50.000], ["M9", 94.580, 52.000], ["M9", 94.580, 54.000], ["M9", 94.580, 56.000], ["M9", 94.580, 58.000], ["M9", 94.580, 92.000], ["M9", 94.580, 94.000], ["M9", 94.580, 96.000], ["M9", 94.580, 98.000], ["M9", 94.580, 100.000], ["M9", 94.580, 102.000], ["M9", 94.580, 104.000], ["M9", 94.580, 106.000], ["M9", 94.580, 108.000], ["M9", 144.580, 42.000], ["M9", 144.580, 44.000], ["M9", 144.580, 46.000], ["M9", 144.580, 48.000], ["M9", 144.580, 50.000], ["M9", 144.580, 52.000], ["M9", 144.580, 54.000], ["M9", 144.580, 56.000], ["M9", 144.580, 58.000], ["M9", 144.580, 92.000], ["M9", 144.580, 94.000], ["M9", 144.580, 96.000], ["M9", 144.580, 98.000], ["M9", 144.580, 100.000], ["M9", 144.580, 102.000], ["M9", 144.580, 104.000], ["M9", 144.580, 106.000], ["M9", 144.580, 108.000], ["M9", 194.580, 42.000], ["M9", 194.580, 44.000], ["M9", 194.580, 46.000], ["M9", 194.580, 48.000], ["M9", 194.580, 50.000], ["M9", 194.580, 52.000], ["M9", 194.580, 54.000], ["M9", 194.580, 56.000], ["M9", 194.580, 58.000], ["M9", 194.580, 92.000], ["M9", 194.580, 94.000], ["M9", 194.580, 96.000], ["M9", 194.580, 98.000], ["M9", 194.580, 100.000], ["M9", 194.580, 102.000], ["M9", 194.580, 104.000], ["M9", 194.580, 106.000], ["M9", 194.580, 108.000], ["M9", 244.580, 42.000], ["M9", 244.580, 44.000], ["M9", 244.580, 46.000], ["M9", 244.580, 48.000], ["M9", 244.580, 50.000], ["M9", 244.580, 52.000], ["M9", 244.580, 54.000], ["M9", 244.580, 56.000], ["M9", 244.580, 58.000], ["M9", 244.580, 92.000], ["M9", 244.580, 94.000], ["M9", 244.580, 96.000], ["M9", 244.580, 98.000], ["M9", 244.580, 100.000], ["M9", 244.580, 102.000], ["M9", 244.580, 104.000], ["M9", 244.580, 106.000], ["M9", 244.580, 108.000], ["M9", 294.580, 42.000], ["M9", 294.580, 44.000], ["M9", 294.580, 46.000], ["M9", 294.580, 48.000], ["M9", 294.580, 50.000], ["M9", 294.580, 52.000], ["M9", 294.580, 54.000], ["M9", 294.580, 56.000], ["M9", 294.580, 58.000], ["M9", 294.580, 92.000], ["M9", 294.580, 94.000], ["M9", 294.580, 96.000], ["M9", 294.580, 98.000], ["M9", 294.580, 100.000], ["M9", 294.580, 102.000], ["M9", 294.580, 104.000], ["M9", 294.580, 106.000], ["M9", 294.580, 108.000], ["M9", 344.580, 42.000], ["M9", 344.580, 44.000], ["M9", 344.580, 46.000], ["M9", 344.580, 48.000], ["M9", 344.580, 50.000], ["M9", 344.580, 52.000], ["M9", 344.580, 54.000], ["M9", 344.580, 56.000], ["M9", 344.580, 58.000], ["M9", 344.580, 92.000], ["M9", 344.580, 94.000], ["M9", 344.580, 96.000], ["M9", 344.580, 98.000], ["M9", 344.580, 100.000], ["M9", 344.580, 102.000], ["M9", 344.580, 104.000], ["M9", 344.580, 106.000], ["M9", 344.580, 108.000]]
