@@ -9,7 +9,7 @@ BLOCKS := zfp_lane zfp_coord zfp_top
 
 .DEFAULT_GOAL := place
 shift_targets := $(addprefix shift-,$(BLOCKS))
-.PHONY: $(shift_targets) place bench slot xcheck test-model vectors early check-floorplan ci \
+.PHONY: $(shift_targets) layout signoff place bench slot xcheck test-model vectors early check-floorplan ci \
 	$(addprefix early-,$(BLOCKS)) $(addprefix signoff-,$(BLOCKS))
 
 # LAYOUT
@@ -54,6 +54,18 @@ signoff/zfp_top_bumps.toml: build/zfp_top/final.def scripts/bump_sources.py
 
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	signoff run signoff/$*.toml
+
+# Every level from the netlists to GDS, then the sign-off command at each
+# level and the project's own checks. A failing level does not stop the
+# others; the target fails at the end if any did.
+layout: place final-zfp_lane final-zfp_coord views-zfp_lane views-zfp_coord gds-zfp_lane gds-zfp_coord \
+	final-zfp_top gds-zfp_top
+
+signoff: layout signoff/zfp_top_bumps.toml
+	@failed=""; \
+	for block in $(BLOCKS); do signoff run signoff/$$block.toml || failed="$$failed $$block"; done; \
+	$(MAKE) own-checks scan-shift xcheck slot || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:
 	bash .ci/run

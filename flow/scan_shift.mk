@@ -1,5 +1,6 @@
 # SCAN SHIFT
-# Shifts a pattern through both chains of each placed netlist.
+# Shifts a pattern through both chains of each level's last netlist: the
+# routed one where it exists, else the placed one.
 SCAN_SHIFT_LEVELS := zfp_lane zfp_coord zfp_top
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
@@ -7,4 +8,4 @@ SCAN_SHIFT_LEVELS := zfp_lane zfp_coord zfp_top
 scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
 
 $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
-	python3 scripts/scan_shift.py $*
+	python3 scripts/scan_shift.py $* --netlist $(firstword $(wildcard build/$*/final.v) build/$*/3_place.v)
