@@ -441,6 +441,31 @@ each rail. The 3% IR-drop limit is shared out as 0.5% inside each partition
 and 2.5% in the top's grid. Macro power is taken as 3 mW for each 1R1W macro
 and 4 mW for each 128x64 macro.
 
+.. list-table:: Grid as built
+   :header-rows: 1
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails on every row
+     - rails on the spine's rows
+   * - M5
+     - 0.12 um at 5.4 um; over the SRAMs 0.12 um at 1.08 um
+     - 0.12 um at 5.4 um
+   * - M6
+     - 0.288 um at 5.4 um (supply pins)
+     - 0.288 um at 5.4 um
+   * - M7
+     - \-
+     - 0.544 um at 5.4 um
+   * - M8, M9
+     - \-
+     - 1.6 um at 10.8 um (M8) and 12.5 um (M9)
+
+Each bump is modelled as feed points along its rail's M9 straps under its
+16 um pad, VDD and VSS bumps half a pitch apart in both directions.
+
 Timing budgets
 --------------
 
@@ -510,3 +535,10 @@ The planned sizes are corrected to the counts above: about 17,700 cells for
 a lane, 5,800 for the coordinator and 6,400 for the top's own logic, or
 about 83,000 cells with 10 macros before placement. No logic was added or
 removed to approach the earlier plan.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``66f7e71``. Every later change of ``rtl/``
+needs a reason from a report, a review or a failing test, and names it in
+its commit.
