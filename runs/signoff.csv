@@ -4,34 +4,52 @@ zfp_coord,bench_rb_cycles,1536
 zfp_coord,bench_slot_cycles,419624
 zfp_coord,bench_stream_end_ns,31900
 zfp_coord,bench_stream_start_ns,18
-zfp_coord,cell_area_um2,1113.37
+zfp_coord,cell_area_um2,1112.77
 zfp_coord,core_area_um2,2745.94
 zfp_coord,die_area_um2,2981.78
 zfp_coord,excepted_endpoints,2028
 zfp_coord,exceptions,8
-zfp_coord,hold_slack_ns,0.009061
+zfp_coord,hold_slack_ns,0.009192
 zfp_coord,max_delays_ns,14.8733
 zfp_coord,period_ns,1.01725
-zfp_coord,power_mw,15.9572
-zfp_coord,setup_slack_ns,0.03
+zfp_coord,power_mw,15.961
+zfp_coord,setup_slack_ns,0.020768
 zfp_coord,synth_cells,6202
 zfp_coord,timed_endpoints,6586
-zfp_coord,wire_length_um,39428.6
+zfp_coord,wire_length_um,40310.6
 zfp_lane,bench_first_rb_cycles,1832
 zfp_lane,bench_rb_cycles,1536
 zfp_lane,bench_slot_cycles,419624
 zfp_lane,bench_stream_end_ns,31900
 zfp_lane,bench_stream_start_ns,18
-zfp_lane,cell_area_um2,3121.88
+zfp_lane,cell_area_um2,3127.37
 zfp_lane,core_area_um2,6098.87
 zfp_lane,die_area_um2,6445.99
 zfp_lane,excepted_endpoints,1534
 zfp_lane,exceptions,8
-zfp_lane,hold_slack_ns,0.010165
+zfp_lane,hold_slack_ns,0.009967
 zfp_lane,max_delays_ns,14.8733
 zfp_lane,period_ns,1.01725
-zfp_lane,power_mw,24.4794
-zfp_lane,setup_slack_ns,0.020887
+zfp_lane,power_mw,24.4866
+zfp_lane,setup_slack_ns,0.028174
 zfp_lane,synth_cells,19164
 zfp_lane,timed_endpoints,14288
-zfp_lane,wire_length_um,93555.9
+zfp_lane,wire_length_um,93486.6
+zfp_top,bench_first_rb_cycles,1832
+zfp_top,bench_rb_cycles,1536
+zfp_top,bench_slot_cycles,419624
+zfp_top,bench_stream_end_ns,31900
+zfp_top,bench_stream_start_ns,18
+zfp_top,cell_area_um2,1483.44
+zfp_top,core_area_um2,13548.9
+zfp_top,die_area_um2,51200.3
+zfp_top,excepted_endpoints,2842
+zfp_top,exceptions,8
+zfp_top,hold_slack_ns,0.014384
+zfp_top,max_delays_ns,11.0173
+zfp_top,period_ns,1.01725
+zfp_top,power_mw,117.371
+zfp_top,setup_slack_ns,0.100666
+zfp_top,synth_cells,6399
+zfp_top,timed_endpoints,9800
+zfp_top,wire_length_um,104278
