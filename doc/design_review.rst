@@ -105,7 +105,9 @@ The state of each covering run is kept in the README's results table.
      - The specification adds a check of setup and hold at the ``ch_`` and
        ``wt_`` ports against an outside clock at 590 ps (and its FF
        equivalent), with a floor on the port registers' arrival.
-     - own port timing script (built with the clock trees)
+     - own check ``neighbor_ports``: fails, earliest ``wt_data`` change
+       43.7 ps before the neighbour's clock plus hold at SS and 34.0 ps at
+       FF (run R05); the floor or padding is not built yet
    * - S3
      - A halt in the idle gap between slots finds the last RB's channel
        bank already released, so the next slot's RBs overwrite it.

@@ -44,8 +44,8 @@ Clocks and resets
 
 - ``clk`` enters at the middle of the south edge, ``ring_clk`` at the west
   edge. The neighbours close their synchronous interfaces against an
-  insertion delay of at most 590 ps. The built trees reach 441 ps at SS
-  with 34 ps of skew across both levels (run R04).
+  insertion delay of at most 590 ps. The built trees reach 463 ps at SS
+  with 38 ps of skew across both levels (run R05).
 - Both resets are asynchronous and active low, and each level synchronizes
   them with two flops. ``rst_n`` and ``ring_rst_n`` may be asserted and
   released independently; the interface note gives each one's effect.
@@ -72,6 +72,7 @@ Timing at the ports
 The stream ports are registered at their pins, with 460 ps of input delay
 and 410 ps of output delay counted from the mean clock arrival at the port
 registers, driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The ring
-ports have 5 ns against ``ring_clk``. The check of the ``ch_`` and ``wt_``
-ports against a neighbour clock arriving at 590 ps (review case S2) is not
-built yet.
+ports have 5 ns against ``ring_clk``. Against a neighbour clock arriving at
+590 ps at SS, the ``wt_`` outputs change up to 43.7 ps too early for hold
+(34.0 ps at FF, run R05), so an applier that really clocks its flops that
+late needs the floor on our port registers' clock that is not built yet.

@@ -1,5 +1,6 @@
 # OWN SIGN-OFF CHECKS
-# make -f flow/checks.mk own-checks BUILD=build (check-slvt, check-channels, clock-figures, flat-timing, ir-sum)
+# make -f flow/checks.mk own-checks BUILD=build (check-slvt, check-channels, clock-figures, neighbor-ports,
+# flat-timing, ir-sum)
 
 ifndef PNR
 include tools/tools.mk
@@ -12,12 +13,12 @@ CHECK_THREADS ?= 8
 # The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
 CHECK_TIMER   ?= $(PNR)
 
-.PHONY: own-checks check-slvt check-channels clock-figures flat-timing ir-sum
+.PHONY: own-checks check-slvt check-channels clock-figures neighbor-ports flat-timing ir-sum
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
 	@failed=; \
-	for check in check-slvt check-channels clock-figures flat-timing ir-sum; do \
+	for check in check-slvt check-channels clock-figures neighbor-ports flat-timing ir-sum; do \
 		$(MAKE) --no-print-directory -f flow/checks.mk $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -30,6 +31,10 @@ check-channels:
 
 clock-figures:
 	python3 scripts/clock_figures.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+
+# Reads the clock figures' arrivals, so it runs after them
+neighbor-ports:
+	python3 scripts/neighbor_ports.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
 
 flat-timing:
 	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
