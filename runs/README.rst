@@ -49,4 +49,25 @@ clock tree and routing.
      - not run
      - 3,489 / 1,743 / \-
 
+   * - R04
+     - ``899ff4b``
+     - GDS and first sign-off
+     - lane / coord / top
+     - routed at SS: +15.5 / +22.6 / +99.4
+     - 0 / 0 / 0
+     - sign-off: +10.2 / +9.1 / +14.4
+     - 0 / 0 / 0
+     - 0 / 0 / 984 (M4.W.3)
+     - 3,122 / 1,113 / 1,483
+   * - R05
+     - ``de3bb63``
+     - sign-off of every level
+     - lane / coord / top
+     - +28.2 / +20.8 / +42.1 (flat +12.3)
+     - 0 / 0 / 0
+     - +10.0 / +9.2 / +13.4 (flat +9.1 at FF)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,127 / 1,113 / 1,517
+
 Each run has a short record in this folder under its number.

@@ -40,16 +40,16 @@ zfp_top,bench_rb_cycles,1536
 zfp_top,bench_slot_cycles,419624
 zfp_top,bench_stream_end_ns,31900
 zfp_top,bench_stream_start_ns,18
-zfp_top,cell_area_um2,1483.44
+zfp_top,cell_area_um2,1516.92
 zfp_top,core_area_um2,13548.9
 zfp_top,die_area_um2,51200.3
 zfp_top,excepted_endpoints,2842
 zfp_top,exceptions,8
-zfp_top,hold_slack_ns,0.014384
+zfp_top,hold_slack_ns,0.013368
 zfp_top,max_delays_ns,11.0173
 zfp_top,period_ns,1.01725
-zfp_top,power_mw,117.371
-zfp_top,setup_slack_ns,0.100666
+zfp_top,power_mw,117.627
+zfp_top,setup_slack_ns,0.042095
 zfp_top,synth_cells,6399
 zfp_top,timed_endpoints,9800
-zfp_top,wire_length_um,104278
+zfp_top,wire_length_um,104524
