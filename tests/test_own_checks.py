@@ -256,3 +256,29 @@ def test_ir_sum_fails_without_a_run(tmp_path):
     ir_report(tmp_path / "zfp_lane" / "report.json", 0.3, 0.25)
     code, text = run("ir_sum.py", tmp_path)
     assert code != 0 and "no sign-off report" in text
+
+
+# NEIGHBOR PORTS
+def neighbor_reports(tmp_path, ss_earliest, ff_earliest):
+    clock_reports(tmp_path, flat=(430, 440))
+    for corner, earliest in (("SS", ss_earliest), ("FF", ff_earliest)):
+        lines = [f"output\twt_data[{bit}]\t{earliest + bit:.1f}" for bit in range(4)]
+        open(tmp_path / f"neighbor_{corner}.tsv", "w").write("\n".join(lines) + "\n")
+    return ["neighbor_ports.py", "--reuse", "--out", tmp_path]
+
+
+def test_neighbor_ports_pass_when_outputs_change_late(tmp_path):
+    code, text = run(*neighbor_reports(tmp_path, 620.0, 620.0))
+    assert code == 0, text
+
+
+def test_neighbor_ports_fail_on_an_early_output(tmp_path):
+    code, text = run(*neighbor_reports(tmp_path, 560.0, 620.0))
+    assert code != 0 and "SS neighbor clock 590.0 ps, earliest output wt_data[0] at 560.0 ps" in text
+
+
+def test_neighbor_ports_fail_on_an_unreadable_line(tmp_path):
+    args = neighbor_reports(tmp_path, 620.0, 620.0)
+    open(tmp_path / "neighbor_FF.tsv", "a").write("garbage\n")
+    code, text = run(*args)
+    assert code != 0 and "cannot read" in text
