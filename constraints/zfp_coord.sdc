@@ -81,6 +81,15 @@ set_input_delay  {*}$ring_ref -min 0 $ring_inputs
 set_output_delay {*}$ring_ref -max [expr {$outside * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_ref -min 0 $ring_outputs
 
+# Budgets from flat timing (specification "Timing budgets"): every bus that
+# flat timing reached gets its own share, which replaces the planned split
+# above; the rest keep the plan. The file is generated, see its header.
+set budgets [file join [file dirname [file normalize [info script]]] zfp_coord_budgets.sdc]
+if {![file exists $budgets]} {
+    error "no port budgets at $budgets"
+}
+source $budgets
+
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n reach only the reset synchronizers (and, in test mode,
 # the bypass behind them). They are bounded to the capturing partition's 35%

@@ -66,7 +66,35 @@ set stream_outputs [get_ports {ch_ready wt_valid wt_last wt_data[*]}]
 set_input_delay  {*}$clk_ref -max 460 $stream_inputs
 set_input_delay  {*}$clk_ref -min 0 $stream_inputs
 set_output_delay {*}$clk_ref -max 410 $stream_outputs
-set_output_delay {*}$clk_ref -min 0 $stream_outputs
+
+# Hold at the neighbours (design review S2, specification "Timing budgets").
+# The estimator and the applier clock their interface flops up to 590 ps
+# after the edge at the clk pin at SS, and at the same fraction of our own
+# tree's latency at the faster corners: 323 ps at FF in run R06. The top's
+# own flops had a mean arrival of 404 ps at SS and 213 ps at FF there, so a
+# stream output may change no earlier than 186 ps after it at SS and 110 ps
+# at FF (about 135 ps at TT, from the tree's TT/SS ratio of 0.72). Each
+# corner's figure below adds 10 ps, and 20 ps more at FF and TT because flat
+# timing reads this file with the partitions' flops among the registers and
+# took a lane flop about 18 ps later than the top's own mean as its
+# reference (run R06). A session with several corners loaded is the layout
+# flow's, whose hold repair binds at FF; the delay cells that it adds are
+# about 2.7 times slower at SS, which covers SS. The own check
+# neighbor_ports judges the layout against the neighbours' clock itself.
+set neighbor_hold [dict create SS 196 TT 165 FF 140]
+if {[info exists SIGNOFF_CORNER]} {
+    set hold_corner $SIGNOFF_CORNER
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+    set hold_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(CORNER)]} {
+    set hold_corner $::env(CORNER)
+} else {
+    set hold_corner FF
+}
+if {![dict exists $neighbor_hold $hold_corner]} {
+    error "no neighbour hold figure for corner '$hold_corner'"
+}
+set_output_delay {*}$clk_ref -min [expr {-[dict get $neighbor_hold $hold_corner]}] $stream_outputs
 
 # Register ring
 set ring_inputs  [get_ports {ring_si ring_en ring_upd}]

@@ -482,10 +482,19 @@ Timing budgets
   clock that arrives 590 ps late at SS and at the same fraction of our FF
   tree's latency at FF: setup at the inputs and hold at the outputs must
   still pass. Where our port registers are clocked too early for that, the
-  trunk sets a floor on their arrival or the outputs are padded.
-- Partition ports: until flat timing gives them, a crossing is split 35% of
-  the period inside the launching partition, 30% in the top's wiring and 35%
-  inside the capturing one.
+  trunk sets a floor on their arrival or the outputs are padded. The outputs
+  are padded: the top's constraints hold every stream output past the port
+  registers' mean clock arrival by the neighbours' lead over it at each
+  corner plus a margin (196 ps at SS, 165 ps at TT, 140 ps at FF, from the
+  trees of run R06).
+- Partition ports: the plan split a crossing 35% of the period inside the
+  launching partition, 30% in the top's wiring and 35% inside the capturing
+  one. Flat timing now gives each bus its own budget: the share of the period
+  that its worst path spends outside the partition, plus half of that path's
+  slack, so that both sides keep half of it; for the lane the worst of its
+  four positions binds. The budgets are generated into the partitions'
+  constraints and sign-off configurations (``make budgets``), and each
+  generated file names the run that it comes from.
 - SLVT cells stay at or under 32% of all cells.
 
 Sizing

@@ -13,7 +13,7 @@ CHECK_THREADS ?= 8
 # The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
 CHECK_TIMER   ?= $(PNR)
 
-.PHONY: own-checks check-slvt check-channels clock-figures neighbor-ports flat-timing ir-sum
+.PHONY: own-checks check-slvt check-channels clock-figures neighbor-ports flat-timing ir-sum budgets
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
@@ -38,6 +38,13 @@ neighbor-ports:
 
 flat-timing:
 	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+
+# Writes the partitions' port budgets from the last flat timing into
+# constraints/ and signoff/, to be committed; BUDGET_SOURCE names the run.
+BUDGET_SOURCE ?= the last build
+budgets:
+	python3 scripts/flat_timing.py --reuse --out $(FLAT_OUT) --budgets-sdc constraints --budgets-toml signoff \
+		--source '$(BUDGET_SOURCE)'
 
 ir-sum:
 	python3 scripts/ir_sum.py $(SIGNOFF_RUNS)

@@ -55,7 +55,7 @@ build/%/1_floorplan.odb: $$(call netlist,$$*) flow/%/setup.tcl flow/%/floorplan.
 build/%/2_scan.odb: build/%/1_floorplan.odb flow/lib/scan.tcl flow/lib/run_scan.tcl
 	$(call pnr_step,$*,run_scan,2_scan)
 
-build/%/3_place.def: build/%/2_scan.odb $$(call constraints,$$*) flow/lib/run_place.tcl
+build/%/3_place.def: build/%/2_scan.odb $$(call constraints,$$*) $$(wildcard constraints/$$*_budgets.sdc) flow/lib/run_place.tcl
 	$(call pnr_step,$*,run_place,3_place)
 
 build/%/place.png: build/%/3_place.def flow/lib/save_image.tcl
@@ -64,11 +64,11 @@ build/%/place.png: build/%/3_place.def flow/lib/save_image.tcl
 
 # Each corner's timing view comes from a session of its own.
 build/%/abstract/SS.done: build/%/3_place.def flow/lib/run_abstract.tcl
-	$(call pnr_step,$*,run_abstract,4_abstract_SS,CORNER=SS)
+	$(call pnr_step,$*,run_abstract,4_abstract_SS,CORNER=SS SDC_NO_DRIVER=1)
 	touch $@
 
 build/%/abstract/FF.done: build/%/abstract/SS.done
-	$(call pnr_step,$*,run_abstract,4_abstract_FF,CORNER=FF)
+	$(call pnr_step,$*,run_abstract,4_abstract_FF,CORNER=FF SDC_NO_DRIVER=1)
 	touch $@
 
 # The layout after placement is timed with scan_en left free, so that hold is

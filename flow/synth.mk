@@ -67,7 +67,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/ref.v $(BUILD)/$(1)/s
 	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log || true
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call content_stamp,$(SYNTH_FILES_$(1)) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk \
+	$$(call content_stamp,$(SYNTH_FILES_$(1)) constraints/$(1).sdc $(wildcard constraints/$(1)_budgets.sdc) $(SYNTH_SCRIPT) tools/tools.mk \
 		flow/synth.mk,$(SYNTH_BOXES_$(1)) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) \
 		$(SYNTH_KEEP_MODULES) $(SYNTH_THREADS) $(SYNTH_SETUP_MARGIN))
 

@@ -1,4 +1,4 @@
-include = "signoff/zfp_coord.limits.toml"
+include = ["signoff/zfp_coord.limits.toml", "signoff/zfp_coord_budgets.toml"]
 design = "designs/zfp_coord.json"
 
 [files]
@@ -6,14 +6,8 @@ synth = "build/zfp_coord/synth/zfp_coord.v"
 def = "build/zfp_coord/final.def"
 gds = "build/zfp_coord/final.gds"
 
-# Partition budgets: 35% of a crossing's period inside each partition and 30%
-# in the top's wiring, so 65% lies outside at every input and output.
-[[timing.port]]
-name = "*"
-input_pct = [0.0, 65.0]
-output_pct = [0.0, 65.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
+# Port budgets: one for each bus, from flat timing, in the included file
+# that scripts/flat_timing.py writes beside the partition's SDC budgets.
 
 [[mode]]
 name = "func"

@@ -186,7 +186,11 @@ def test_flat_timing_passes_and_writes_budgets(tmp_path):
     # (900 - 430) / 1017.25 outside an input; 1017.25 + 430 - 30 - 900 outside an output
     assert "input stp_valid outside 0.462" in text
     assert "output ps_valid outside 0.508" in text
-    assert "0.47 * $clk_period" in (tmp_path / "budgets_zfp_lane.sdc").read_text()
+    # Half of each path's slack is added: (470 + 50) / 1017.25 and (517.25 + 150) / 1017.25, rounded up
+    assert "0.52 * $clk_period}] [get_ports {stp_valid}]" in (tmp_path / "zfp_lane_budgets.sdc").read_text()
+    assert "0.66 * $clk_period}] [get_ports {ps_valid}]" in (tmp_path / "zfp_lane_budgets.sdc").read_text()
+    toml = (tmp_path / "zfp_lane_budgets.toml").read_text()
+    assert 'name = "stp_valid"\ninput_pct = [0.0, 52.0]' in toml and 'name = "*"\ninput_pct = [0.0, 52.0]' in toml
 
 
 def test_flat_timing_fails_on_hold_at_ff(tmp_path):
@@ -259,10 +263,12 @@ def test_ir_sum_fails_without_a_run(tmp_path):
 
 
 # NEIGHBOR PORTS
-def neighbor_reports(tmp_path, ss_earliest, ff_earliest):
+def neighbor_reports(tmp_path, ss_earliest, ff_earliest, ss_inside=80.0):
     clock_reports(tmp_path, flat=(430, 440))
     for corner, earliest in (("SS", ss_earliest), ("FF", ff_earliest)):
         lines = [f"output\twt_data[{bit}]\t{earliest + bit:.1f}" for bit in range(4)]
+        # required time: a capture flop at 430 ps, one period later, less 30 ps of uncertainty and 20 of setup
+        lines += [f"input\tch_data[{bit}]\t{ss_inside - bit:.1f}\t1397.2" for bit in range(3)]
         open(tmp_path / f"neighbor_{corner}.tsv", "w").write("\n".join(lines) + "\n")
     return ["neighbor_ports.py", "--reuse", "--out", tmp_path]
 
@@ -275,6 +281,20 @@ def test_neighbor_ports_pass_when_outputs_change_late(tmp_path):
 def test_neighbor_ports_fail_on_an_early_output(tmp_path):
     code, text = run(*neighbor_reports(tmp_path, 560.0, 620.0))
     assert code != 0 and "SS neighbor clock 590.0 ps, earliest output wt_data[0] at 560.0 ps" in text
+
+
+def test_neighbor_ports_fail_on_a_late_input(tmp_path):
+    # 590 + 460 + 400 = 1450 ps against 1397.2 ps
+    code, text = run(*neighbor_reports(tmp_path, 620.0, 620.0, ss_inside=400.0))
+    assert code != 0 and "latest input ch_data[0] needs 400.0 ps inside by 1397.2 ps, setup slack -52.8 ps" in text
+
+
+def test_neighbor_ports_fail_without_inputs(tmp_path):
+    args = neighbor_reports(tmp_path, 620.0, 620.0)
+    lines = [line for line in open(tmp_path / "neighbor_SS.tsv") if not line.startswith("input")]
+    open(tmp_path / "neighbor_SS.tsv", "w").write("".join(lines))
+    code, text = run(*args)
+    assert code != 0 and "no input" in text
 
 
 def test_neighbor_ports_fail_on_an_unreadable_line(tmp_path):

@@ -13,16 +13,13 @@ read_physical
 read_timing $corner
 read_db $build_dir/3_place.odb
 
-# The timing view comes from the constraints without their driving cells,
-# because the model would otherwise count the port driver into every arc.
-set in [open $::env(SDC)]
-set out [open $abstract_dir/${design}_nodrive.sdc w]
-foreach line [split [read $in] \n] {
-  if {![regexp {^\s*set_driving_cell} $line]} { puts $out $line }
+# The timing view comes from the constraints without their driving cells
+# (SDC_NO_DRIVER=1), because the model would otherwise count the port driver
+# into every arc.
+if {![info exists ::env(SDC_NO_DRIVER)] || $::env(SDC_NO_DRIVER) != 1} {
+  fail "timing views need the constraints without drivers (SDC_NO_DRIVER=1)"
 }
-close $in
-close $out
-read_sdc $abstract_dir/${design}_nodrive.sdc
+read_sdc_strict $::env(SDC)
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_[string tolower $corner] $abstract_dir/${design}_[string tolower $corner].lib
