@@ -1,8 +1,9 @@
 # MODE
 # SIGNOFF_MODE selects func or shift. SDC_SCAN_FREE=1 leaves scan_en free in
 # func so that the layout also repairs hold on the shift paths, and
-# SDC_NO_DRIVER=1 drops the input drivers.
-foreach {name default} {SIGNOFF_MODE func SDC_SCAN_FREE 0 SDC_NO_DRIVER 0} {
+# SDC_NO_DRIVER=1 drops the input drivers. FLAT_REFERENCE=1 is set by the
+# project's flat timing, which reads this file across both levels.
+foreach {name default} {SIGNOFF_MODE func SDC_SCAN_FREE 0 SDC_NO_DRIVER 0 FLAT_REFERENCE 0} {
     if {![info exists $name]} {
         set $name [expr {[info exists ::env($name)] ? $::env($name) : $default}]
     }
@@ -57,44 +58,54 @@ set_load 4 [all_outputs]
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
-set clk_ref  [at_mean_arrival clk]
-set ring_ref [at_mean_arrival ring_clk]
+if {$FLAT_REFERENCE} {
+    # Read flat across both levels by the project's flat timing, whose
+    # procedure takes the reference among the top's own flops, as this
+    # level's own timing and sign-off do.
+    set clk_ref  [flat_port_reference clk]
+    set ring_ref [flat_port_reference ring_clk]
+} else {
+    set clk_ref  [at_mean_arrival clk]
+    set ring_ref [at_mean_arrival ring_clk]
+}
 
 # Channel input and weight output streams
 set stream_inputs  [get_ports {ch_valid ch_last ch_data[*] wt_ready}]
 set stream_outputs [get_ports {ch_ready wt_valid wt_last wt_data[*]}]
-set_input_delay  {*}$clk_ref -max 460 $stream_inputs
 set_input_delay  {*}$clk_ref -min 0 $stream_inputs
 set_output_delay {*}$clk_ref -max 410 $stream_outputs
 
-# Hold at the neighbours (design review S2, specification "Timing budgets").
+# The neighbours' clock (design review S2, specification "Timing budgets").
 # The estimator and the applier clock their interface flops up to 590 ps
 # after the edge at the clk pin at SS, and at the same fraction of our own
 # tree's latency at the faster corners: 323 ps at FF in run R06. The top's
-# own flops had a mean arrival of 404 ps at SS and 213 ps at FF there, so a
-# stream output may change no earlier than 186 ps after it at SS and 110 ps
-# at FF (about 135 ps at TT, from the tree's TT/SS ratio of 0.72). Each
-# corner's figure below adds 10 ps, and 20 ps more at FF and TT because flat
-# timing reads this file with the partitions' flops among the registers and
-# took a lane flop about 18 ps later than the top's own mean as its
-# reference (run R06). A session with several corners loaded is the layout
-# flow's, whose hold repair binds at FF; the delay cells that it adds are
-# about 2.7 times slower at SS, which covers SS. The own check
-# neighbor_ports judges the layout against the neighbours' clock itself.
-set neighbor_hold [dict create SS 196 TT 165 FF 140]
+# own flops had a mean arrival of 404 ps at SS and 213 ps at FF there, so the
+# neighbours' edge leads ours by 186 ps at SS and 110 ps at FF (about 135 ps
+# at TT, from the tree's TT/SS ratio of 0.72). Each corner's lead below adds
+# 10 ps.
+set neighbor_lead [dict create SS 196 TT 145 FF 120]
+# The corner of a sign-off, flat or report session; none in the layout
+# flow's sessions, which load SS and FF together.
+set lead_corner ""
 if {[info exists SIGNOFF_CORNER]} {
-    set hold_corner $SIGNOFF_CORNER
+    set lead_corner $SIGNOFF_CORNER
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
-    set hold_corner $::env(SIGNOFF_CORNER)
+    set lead_corner $::env(SIGNOFF_CORNER)
 } elseif {[info exists ::env(CORNER)]} {
-    set hold_corner $::env(CORNER)
-} else {
-    set hold_corner FF
+    set lead_corner $::env(CORNER)
 }
-if {![dict exists $neighbor_hold $hold_corner]} {
-    error "no neighbour hold figure for corner '$hold_corner'"
+if {$lead_corner ne "" && ![dict exists $neighbor_lead $lead_corner]} {
+    error "no neighbour clock figure for corner '$lead_corner'"
 }
-set_output_delay {*}$clk_ref -min [expr {-[dict get $neighbor_hold $hold_corner]}] $stream_outputs
+# Inputs: the specification's 460 ps outside count from the neighbours'
+# edge. Setup binds at SS, so the flow's sessions take the SS lead.
+set input_lead [dict get $neighbor_lead [expr {$lead_corner eq "" ? "SS" : $lead_corner}]]
+set_input_delay {*}$clk_ref -max [expr {460 + $input_lead}] $stream_inputs
+# Outputs: no change before the neighbours' edge. Hold binds at FF, so the
+# flow's sessions take the FF lead; the delay cells that its hold repair
+# adds are about 2.7 times slower at SS, which covers SS.
+set output_lead [dict get $neighbor_lead [expr {$lead_corner eq "" ? "FF" : $lead_corner}]]
+set_output_delay {*}$clk_ref -min [expr {-$output_lead}] $stream_outputs
 
 # Register ring
 set ring_inputs  [get_ports {ring_si ring_en ring_upd}]

@@ -95,9 +95,46 @@ foreach line [split $annotation "\n"] {
   }
 }
 
+# PORT REFERENCE
+# The top's port budgets count from the mean clock arrival at its registers.
+# In the top's own timing, as in its sign-off, the partitions are macros and
+# their flops are no registers, but read flat they are, and they arrive later
+# than the top's own. The top's constraints therefore take their reference
+# from this procedure when it exists: the top's own rising-edge flop nearest
+# their mean arrival, midway between early and late, at this corner.
+proc flat_port_reference {clock} {
+  global partition_instances
+  set_propagated_clock [all_clocks]
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $partition_instances [lindex [split $name /] 0]]} continue
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    with_output_to_variable text {report_arrival -digits 3 $name}
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*) " $text -> early late]} {
+      flat_fail "no rising arrival of $clock at $name"
+    }
+    dict set times $name [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {[dict size $times] == 0} { flat_fail "no register of the top on $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $times { lindex $entry 1 }]] / [dict size $times]}]
+  set best ""
+  dict for {name entry} [lsort -stride 2 -index 0 $times] {
+    set gap [expr {abs([lindex $entry 1] - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best [lindex $entry 0]
+      set best_gap $gap
+    }
+  }
+  puts [format "FLAT-REFERENCE %s mean %.1f ps over %d flops of the top, %s" $clock $mean [dict size $times] \
+    [get_full_name $best]]
+  return [list -clock $clock -reference_pin $best]
+}
+
 # CONSTRAINTS
 # Read from the project root after the tree, as sign-off reads them.
 set ::clock_tree_built 1
+if {$level eq "zfp_top"} { set ::env(FLAT_REFERENCE) 1 }
 set sdc_file $project_root/constraints/$level.sdc
 set here [pwd]
 cd $project_root
