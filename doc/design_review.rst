@@ -105,9 +105,14 @@ The state of each covering run is kept in the README's results table.
      - The specification adds a check of setup and hold at the ``ch_`` and
        ``wt_`` ports against an outside clock at 590 ps (and its FF
        equivalent), with a floor on the port registers' arrival.
-     - own check ``neighbor_ports``: fails, earliest ``wt_data`` change
-       43.7 ps before the neighbour's clock plus hold at SS and 34.0 ps at
-       FF (run R05); the floor or padding is not built yet
+     - own check ``neighbor_ports``, which also times the stream inputs
+       from the neighbours' edge: passes in run R06 (outputs' hold +176.2 ps
+       at SS and +68.0 ps at FF with padded outputs; inputs' setup +101.1 ps
+       at SS, after the constraints counted the inputs' 460 ps from the
+       neighbours' edge and ``wt_ready``'s path fell from 390 to 188 ps). In
+       run R05 it failed by 43.7 ps at SS and 34.0 ps at FF on the outputs'
+       hold, and the input check, added in run R06, first failed by 114.7 ps
+       on ``wt_ready``
    * - S3
      - A halt in the idle gap between slots finds the last RB's channel
        bank already released, so the next slot's RBs overwrite it.

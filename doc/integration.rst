@@ -44,8 +44,8 @@ Clocks and resets
 
 - ``clk`` enters at the middle of the south edge, ``ring_clk`` at the west
   edge. The neighbours close their synchronous interfaces against an
-  insertion delay of at most 590 ps. The built trees reach 463 ps at SS
-  with 38 ps of skew across both levels (run R05).
+  insertion delay of at most 590 ps. The built trees reach 437.5 ps at SS
+  with 36.2 ps of skew across both levels, and 238.5 ps at FF (run R06).
 - Both resets are asynchronous and active low, and each level synchronizes
   them with two flops. ``rst_n`` and ``ring_rst_n`` may be asserted and
   released independently; the interface note gives each one's effect.
@@ -69,10 +69,17 @@ that the sign-off run uses, generated from the routed DEF by
 Timing at the ports
 -------------------
 
-The stream ports are registered at their pins, with 460 ps of input delay
+The stream ports are registered at their pins (``wt_ready`` steers the
+output registers in the cycle of the transfer), with 460 ps of input delay
 and 410 ps of output delay counted from the mean clock arrival at the port
 registers, driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The ring
-ports have 5 ns against ``ring_clk``. Against a neighbour clock arriving at
-590 ps at SS, the ``wt_`` outputs change up to 43.7 ps too early for hold
-(34.0 ps at FF, run R05), so an applier that really clocks its flops that
-late needs the floor on our port registers' clock that is not built yet.
+ports have 5 ns against ``ring_clk``.
+
+The estimator and the applier may clock their interface flops up to 590 ps
+after the edge at our ``clk`` pin. The top's constraints therefore count the
+stream inputs' 460 ps from that later edge, and hold the stream outputs
+until after it at every corner, with delay cells on the output paths. The
+own check ``neighbor_ports`` times both against a neighbour clock at 590 ps
+at SS and at the same fraction of our tree's latency at FF (321.6 ps): in
+run R06 the earliest output change leaves 176.2 ps of hold at SS and 68.0 ps
+at FF, and the latest input leaves 101.1 ps of setup at SS.

@@ -69,5 +69,15 @@ clock tree and routing.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 3,127 / 1,113 / 1,517
+   * - R06
+     - ``19de6ea``
+     - budgets from flat timing, neighbours' clock, sign-off of every level
+     - lane / coord / top
+     - +21.7 / +18.8 / +45.4 (flat +8.3)
+     - 0 / 0 / 0
+     - +9.8 / +9.6 / +10.4 (flat +10.3 at FF)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,090 / 1,103 / 1,536
 
 Each run has a short record in this folder under its number.

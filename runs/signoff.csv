@@ -4,52 +4,52 @@ zfp_coord,bench_rb_cycles,1536
 zfp_coord,bench_slot_cycles,419624
 zfp_coord,bench_stream_end_ns,31900
 zfp_coord,bench_stream_start_ns,18
-zfp_coord,cell_area_um2,1112.77
-zfp_coord,core_area_um2,2745.94
-zfp_coord,die_area_um2,2981.78
+zfp_coord,cell_area_um2,1102.83
+zfp_coord,core_area_um2,2711.18
+zfp_coord,die_area_um2,2945.86
 zfp_coord,excepted_endpoints,2028
 zfp_coord,exceptions,8
-zfp_coord,hold_slack_ns,0.009192
+zfp_coord,hold_slack_ns,0.00955
 zfp_coord,max_delays_ns,14.8733
 zfp_coord,period_ns,1.01725
-zfp_coord,power_mw,15.961
-zfp_coord,setup_slack_ns,0.020768
-zfp_coord,synth_cells,6202
+zfp_coord,power_mw,15.9486
+zfp_coord,setup_slack_ns,0.018814
+zfp_coord,synth_cells,6187
 zfp_coord,timed_endpoints,6586
-zfp_coord,wire_length_um,40310.6
+zfp_coord,wire_length_um,39442.9
 zfp_lane,bench_first_rb_cycles,1832
 zfp_lane,bench_rb_cycles,1536
 zfp_lane,bench_slot_cycles,419624
 zfp_lane,bench_stream_end_ns,31900
 zfp_lane,bench_stream_start_ns,18
-zfp_lane,cell_area_um2,3127.37
-zfp_lane,core_area_um2,6098.87
-zfp_lane,die_area_um2,6445.99
+zfp_lane,cell_area_um2,3089.62
+zfp_lane,core_area_um2,6058.75
+zfp_lane,die_area_um2,6404.94
 zfp_lane,excepted_endpoints,1534
 zfp_lane,exceptions,8
-zfp_lane,hold_slack_ns,0.009967
+zfp_lane,hold_slack_ns,0.009768
 zfp_lane,max_delays_ns,14.8733
 zfp_lane,period_ns,1.01725
-zfp_lane,power_mw,24.4866
-zfp_lane,setup_slack_ns,0.028174
-zfp_lane,synth_cells,19164
+zfp_lane,power_mw,24.4004
+zfp_lane,setup_slack_ns,0.021661
+zfp_lane,synth_cells,19083
 zfp_lane,timed_endpoints,14288
-zfp_lane,wire_length_um,93486.6
+zfp_lane,wire_length_um,93053.9
 zfp_top,bench_first_rb_cycles,1832
 zfp_top,bench_rb_cycles,1536
 zfp_top,bench_slot_cycles,419624
 zfp_top,bench_stream_end_ns,31900
 zfp_top,bench_stream_start_ns,18
-zfp_top,cell_area_um2,1516.92
-zfp_top,core_area_um2,13548.9
-zfp_top,die_area_um2,51200.3
+zfp_top,cell_area_um2,1536.19
+zfp_top,core_area_um2,13487.3
+zfp_top,die_area_um2,50968.9
 zfp_top,excepted_endpoints,2842
 zfp_top,exceptions,8
-zfp_top,hold_slack_ns,0.013368
+zfp_top,hold_slack_ns,0.010442
 zfp_top,max_delays_ns,11.0173
 zfp_top,period_ns,1.01725
-zfp_top,power_mw,117.627
-zfp_top,setup_slack_ns,0.042095
-zfp_top,synth_cells,6399
+zfp_top,power_mw,117.302
+zfp_top,setup_slack_ns,0.045431
+zfp_top,synth_cells,6424
 zfp_top,timed_endpoints,9800
-zfp_top,wire_length_um,104524
+zfp_top,wire_length_um,104146
