@@ -10,4 +10,5 @@ set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "place.p
 
 read_physical
 read_def $build_dir/$stage.def
-save_image -width 1200 $build_dir/$image
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width $build_dir/$image
