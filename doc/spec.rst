@@ -428,8 +428,36 @@ south edge with their pin edges facing the datapath between them. In the
 coordinator the two output buffers sit against the south edge near the
 ``ob_`` and ``od_`` pins.
 
-Partition sizes come from the first synthesis: standard-cell area with scan
-over 0.54, plus the macros and their halos.
+Partition sizes come from the first scan netlist: standard-cell area with
+scan over 0.54, plus the macros and their halos, over a core 92.88 um high
+(lane) or as high as the area needs under a south edge set by the pins
+(coordinator). The top's outline holds the partitions' row with 8 um channels
+and 6 um edges over a 36.72 um spine. The outlines were frozen with the RTL
+and are fixed sizes in each level's floorplan settings since then.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - Level
+     - Scan cell area (um2)
+     - Macro keep-out (um2)
+     - Die (um)
+     - Area (um2)
+   * - ``zfp_lane``
+     - 2,932.2
+     - 621.6
+     - 67.392 x 95.040
+     - 6,405
+   * - ``zfp_coord``
+     - 986.7
+     - 883.6
+     - 66.528 x 44.280
+     - 2,946
+   * - ``zfp_top``
+     - 1,141.6 (own logic)
+     - \-
+     - 380.592 x 133.920
+     - 50,969
 
 Power
 -----

@@ -30,3 +30,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_64x64 = 3.0 }
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze, 54% starting utilization
+max = 6405.0

@@ -51,3 +51,7 @@ max = 1536
 [[goal]]
 figure = "bench_slot_cycles"       # FIGURE slot_cycles: 273 RBs within 427 us
 max = 419758
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: the partitions' row, channels and spine
+max = 50969.0

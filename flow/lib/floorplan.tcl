@@ -1,8 +1,9 @@
 # OUTLINE
-proc outline_width {std_area target_util keepout_area core_height pin_width} {
-  global site_width
-  set width [expr {max(($std_area / $target_util + $keepout_area) / $core_height, $pin_width)}]
-  return [snap $width [expr {8 * $site_width}]]
+# A frozen outline must still take the pins on its south edge.
+proc check_outline {width height margin pin_width} {
+  if {$width - 2 * $margin < $pin_width} {
+    fail [format "outline %.3f um wide leaves %.3f um of core for %.3f um of pins" $width [expr {$width - 2 * $margin}] $pin_width]
+  }
 }
 
 proc init_outline {width height margin} {

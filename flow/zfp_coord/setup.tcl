@@ -5,8 +5,11 @@ set macro_libs [dict create SS [list $lib_dir/fakeram7_128x64.lib] TT [list $lib
 set typical_only_macros {fakeram7_128x64}
 
 # FLOORPLAN
+# The outline is frozen at RTL freeze: 54% starting utilization of the first
+# scan netlist, as derived in the specification.
 set target_util 0.54
-set die_height 95.04
+set die_width 66.528
+set die_height 44.28
 set core_margin 1.08
 set macro_halo 2.0
 set pin_layers {M3 M5}

@@ -6,9 +6,8 @@ lassign [master_size fakeregfile_64x64] macro_w macro_h
 # Both macros sit in the south corners of the core, so each keeps out its halo on two sides only.
 set keepout_area [expr {[llength $macros] * ($macro_w + $macro_halo) * ($macro_h + $macro_halo)}]
 set pin_width [expr {[count_pins $pin_groups] * $min_pin_pitch + 0.5 * ([llength $pin_groups] - 1) + 2 * ($macro_w + $macro_halo + 1.0)}]
-set core_height [expr {$die_height - 2 * $core_margin}]
 set std_area [scan_cell_area]
-set die_width [expr {[outline_width $std_area $target_util $keepout_area $core_height $pin_width] + 2 * $core_margin}]
+check_outline $die_width $die_height $core_margin $pin_width
 init_outline $die_width $die_height $core_margin
 report_outline $std_area $keepout_area
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

@@ -5,7 +5,10 @@ set macro_libs [dict create SS [list $lib_dir/fakeregfile_64x64.lib] TT [list $l
 set typical_only_macros {fakeregfile_64x64}
 
 # FLOORPLAN
+# The outline is frozen at RTL freeze: 54% starting utilization of the first
+# scan netlist, as derived in the specification.
 set target_util 0.54
+set die_width 67.392
 set die_height 95.04
 set core_margin 1.08
 set macro_halo 2.0

@@ -10,8 +10,10 @@ foreach name $partition_order {
   set partition_height [expr {max($partition_height, $height)}]
 }
 set row_width [expr {$row_width + $channel_width * ([llength $partition_order] - 1)}]
-set die_width [snap [expr {$row_width + 2 * $edge_width}] 0.432]
-set die_height [snap [expr {$partition_height + $spine_height + 2 * $core_margin}] 0.27]
+if {$row_width + 2 * $edge_width > $die_width + 1e-6 || $partition_height + $spine_height + 2 * $core_margin > $die_height + 1e-6} {
+  fail [format "partition row %.3f x %.3f um with spine %.2f um does not fit the outline %.3f x %.3f um" \
+    $row_width $partition_height $spine_height $die_width $die_height]
+}
 init_outline $die_width $die_height $core_margin
 set std_area [scan_cell_area]
 puts [format "OUTLINE die %.3f x %.3f um, partition row %.3f um, spine %.2f um, scan cell area %.1f um2, spine utilization %.1f%%" \

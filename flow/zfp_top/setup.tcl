@@ -11,6 +11,10 @@ set typical_only_macros {}
 
 # FLOORPLAN
 set partition_order {u_lane0 u_lane1 u_coord u_lane2 u_lane3}
+# The outline is frozen at RTL freeze: the partitions' row with its channels
+# and edges, over the spine.
+set die_width 380.592
+set die_height 133.92
 set channel_width 8.0
 set edge_width 6.048
 set spine_height 36.72
