@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second pass over the plan added cases
-S1 to S3. Each row gives the failing case, its severity, the fix taken into
+S1 to S3, and a reading of the first full pass added F1 to F4. Each row gives the failing case, its severity, the fix taken into
 the specification, and the bench run, assertion or layout run that covers it.
 The state of each covering run is kept in the README's results table.
 
@@ -119,3 +119,16 @@ The state of each covering run is kept in the README's results table.
      - medium
      - Release at the next RB's first step, in every mode.
      - bench ``halt_rb`` (halt while idle, then two more RBs)
+   * - F1
+     - Scan shift writes the stores. The register files' and RAMs' enables
+       follow the shifted flops while ``scan_en`` is high, so a shift
+       overwrites channel, residual and output-buffer words and can meet a
+       same-address read and write. A scan dump after a halt then destroys
+       the arrays that the read-back is to dump (reference document "Design
+       for debug and diagnosis", section "Array Dump and Trace Logic
+       Analyzer": arrays are observed after functional operation is stopped).
+     - high
+     - Every SRAM wrapper holds its macro's read and write enables off while
+       ``scan_en`` is high, in the lane and the coordinator.
+     - own check ``scan-shift``: every store is loaded with known words,
+       every chain is shifted end to end, and every word is compared

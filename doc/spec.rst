@@ -580,3 +580,8 @@ RTL freeze
 The RTL is frozen at commit ``66f7e71``. Every later change of ``rtl/``
 needs a reason from a report, a review or a failing test, and names it in
 its commit.
+
+One change followed the freeze. Design review case F1 showed that scan shift
+writes the stores, so every SRAM wrapper now holds its macro's enables off
+while ``scan_en`` is high (commit "Hold every macro's enables off in scan
+shift"). The outlines stayed as frozen.

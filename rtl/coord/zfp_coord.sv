@@ -10,9 +10,9 @@ module zfp_coord
   input  logic         ring_en,
   input  logic         ring_upd,
   output logic         ring_so,
+  input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         scan_en,          // used once scan is inserted
-  input  logic [1:0]   scan_in,
+  input  logic [1:0]   scan_in,          // used once scan is inserted
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         test_mode,
   output logic [1:0]   scan_out,
@@ -244,6 +244,7 @@ module zfp_coord
   zfp_output_buffer u_output_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .claim      (claim),
     .claim_free (claim_free),
     .ob_valid   (ob_valid_q),

@@ -4,6 +4,7 @@ module zfp_output_buffer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,        // holds the RAMs' enables off in shift
 
   input  logic        claim,          // a gather of column 0 takes the next buffer
   output logic        claim_free,     // the next buffer to take is empty
@@ -58,12 +59,13 @@ module zfp_output_buffer
 
   for (genvar index = 0; index < 2; index++) begin : g_ram
     zfp_ram128x64 u_ram (
-      .clk   (clk),
-      .ce    (ram_ce[index]),
-      .we    (ram_we[index]),
-      .addr  (ram_addr[index]),
-      .wdata (ram_wdata),
-      .rdata (ram_rdata[index])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ram_ce[index]),
+      .we      (ram_we[index]),
+      .addr    (ram_addr[index]),
+      .wdata   (ram_wdata),
+      .rdata   (ram_rdata[index])
     );
   end
 

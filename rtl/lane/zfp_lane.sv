@@ -137,23 +137,25 @@ module zfp_lane
   logic [63:0] ch_rdata;
 
   zfp_rf64x64 u_residual (
-    .clk   (clk),
-    .ren   (res_ren),
-    .raddr (res_raddr),
-    .rdata (res_rdata),
-    .wen   (res_wen),
-    .waddr (res_waddr),
-    .wdata (res_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (res_ren),
+    .raddr   (res_raddr),
+    .rdata   (res_rdata),
+    .wen     (res_wen),
+    .waddr   (res_waddr),
+    .wdata   (res_wdata)
   );
 
   zfp_rf64x64 u_channel (
-    .clk   (clk),
-    .ren   (ch_ren),
-    .raddr (ch_raddr),
-    .rdata (ch_rdata),
-    .wen   (chw_valid_q),
-    .waddr (chw_addr_q),
-    .wdata ({16'd0, chw_data_q})
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ch_ren),
+    .raddr   (ch_raddr),
+    .rdata   (ch_rdata),
+    .wen     (chw_valid_q),
+    .waddr   (chw_addr_q),
+    .wdata   ({16'd0, chw_data_q})
   );
 
   // CONTROL
