@@ -1,6 +1,7 @@
 # SCAN SHIFT
-# Shifts a pattern through both chains of each level's last netlist: the
-# routed one where it exists, else the placed one.
+# Shifts a pattern through both chains of each level's last netlist (the
+# routed one where it exists, else the placed one) and compares every macro
+# word with what was loaded before the shift.
 SCAN_SHIFT_LEVELS := zfp_lane zfp_coord zfp_top
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))

@@ -15,6 +15,9 @@ HELD_HIGH = ("scan_en", "test_mode", "rst_n", "ring_rst_n")
 PERIOD_NS = 10
 RING_CLOCK_OFFSET_NS = 2  # keeps the two domains' edges apart
 EXTRA_BITS = 64
+STORE_COUNTS = {"zfp_lane": 2, "zfp_coord": 2, "zfp_top": 10}
+STORE_SEED = 0x5EED
+SHOWN_MISMATCHES = 10
 VT_TAGS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 LIB_GROUPS = ("INVBUF_{vt}_SS_nldm_220122.lib.gz", "SEQ_{vt}_SS_nldm_220123.lib",
               "SIMPLE_{vt}_SS_nldm_211120.lib.gz", "AO_{vt}_SS_nldm_211120.lib.gz",
@@ -472,6 +475,38 @@ def file_polarity(chain, module, liberty, segment=None):
     return inversions
 
 
+# STORES
+def read_store_shape(path):
+    text = open(path).read()
+    name = re.search(r"\bmodule\s+(\w+)", text).group(1)
+    match = re.search(r"\blogic\s*\[(\d+):0\]\s*mem\s*\[(\d+)\]", text)
+    if not match:
+        raise CheckError(f"{path} has no array 'mem'")
+    width, depth = int(match.group(1)) + 1, int(match.group(2))
+    if width > 64:
+        raise CheckError(f"{name} words are {width} bits, the bench fills 64")
+    return name, {"width": width, "depth": depth}
+
+
+def hierarchical(names):
+    # A netlist name such as u_residual.u_macro is one escaped identifier, so it
+    # must end in a space before the next dot.
+    parts = [name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} " for name in names]
+    return ".".join(["dut"] + parts)
+
+
+def find_stores(module, partitions, shapes):
+    stores = []
+    for cell, name, _ in module["instances"]:
+        if cell in shapes:
+            stores.append(([name], cell))
+        elif cell in partitions:
+            stores += [([name, inner], inner_cell) for inner_cell, inner, _ in partitions[cell]["module"]["instances"]
+                       if inner_cell in shapes]
+    return [{"number": number, "label": "/".join(names), "reference": hierarchical(names), "cell": cell,
+             **shapes[cell]} for number, (names, cell) in enumerate(stores)]
+
+
 # PATTERN
 def pattern(length, seed):
     bits = [1] * 20 + [0] * 20
@@ -491,7 +526,49 @@ def port_reference(name, ports):
 
 
 # TESTBENCH
-def write_testbench(path, level, module, chains, patterns, expected):
+def store_lines(stores):
+    lines = [
+        "  // STORES",
+        "  function automatic logic [63:0] store_word(int unsigned store, int unsigned address);",
+        "    logic [63:0] value;",
+        f"    value = (64'(store) << 32 | 64'(address)) ^ 64'h{STORE_SEED:x};",
+        "    value = (value ^ (value >> 30)) * 64'hbf58476d1ce4e5b9;",
+        "    value = (value ^ (value >> 27)) * 64'h94d049bb133111eb;",
+        "    return value ^ (value >> 31);",
+        "  endfunction",
+        "",
+        "  // Load before the first clock edge, by reference into the macro models. The simulator warns that",
+        "  // mem has a second writer beside the model's always_ff, which is expected here.",
+        "  initial begin",
+    ]
+    for store in stores:
+        lines += [
+            f"    for (int address = 0; address < {store['depth']}; address++)",
+            f"      {store['reference']}.mem[address] = {store['width']}'(store_word({store['number']}, address));",
+        ]
+    lines += ["  end", "", "  task automatic compare_stores;", "    logic [63:0] seen;", "    logic [63:0] want;",
+              "    int checked;", "    int changed;"]
+    for store in stores:
+        lines += [
+            "    checked = 0;",
+            "    changed = 0;",
+            f"    for (int address = 0; address < {store['depth']}; address++) begin",
+            f"      seen = 64'({store['reference']}.mem[address]);",
+            f"      want = 64'({store['width']}'(store_word({store['number']}, address)));",
+            "      checked++;",
+            "      if (seen !== want) begin",
+            "        if (changed < 3)",
+            f"          $display(\"STORE MISMATCH {store['label']} address %0d expected %h seen %h\", address, want, "
+            "seen);",
+            "        changed++;",
+            "      end",
+            "    end",
+            f"    $display(\"STORE RESULT {store['number']} words %0d changed %0d\", checked, changed);",
+        ]
+    return lines + ["  endtask", ""]
+
+
+def write_testbench(path, level, module, chains, patterns, expected, stores):
     ports = module["ports"]
     for port in HELD_HIGH:
         if port not in ports:
@@ -527,6 +604,7 @@ def write_testbench(path, level, module, chains, patterns, expected):
     lines.append("  // Macro inputs follow the shifted data, so the macro models' collision checks are off.")
     lines.append("  initial $assertoff(0, dut);")
     lines.append("")
+    lines += store_lines(stores)
     lines.append("  // SHIFT")
     for chain in chains:
         index = chain["index"]
@@ -569,8 +647,8 @@ def write_testbench(path, level, module, chains, patterns, expected):
             "",
         ]
     finished = " && ".join(f"done_{chain['index']}" for chain in chains)
-    lines += ["  initial begin", f"    wait ({finished});", "    $display(\"SCAN DONE\");", "    $finish;",
-              "  end", "", "endmodule", ""]
+    lines += ["  initial begin", f"    wait ({finished});", "    compare_stores();", "    $display(\"SCAN DONE\");",
+              "    $finish;", "  end", "", "endmodule", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -594,7 +672,8 @@ def simulate(work, top, cell_list, design_list, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed netlist.")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed netlist "
+                                                 "and check that no macro word changes.")
     parser.add_argument("level", choices=("zfp_lane", "zfp_coord", "zfp_top"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--netlist", help="netlist to simulate (default build/LEVEL/3_place.v)")
@@ -624,9 +703,12 @@ def main():
             if not os.path.isfile(path):
                 raise CheckError(f"no macro model {path}")
         block_ports = {}
+        shapes = {}
         for path in macro_files:
             name, directions = read_ansi_ports(path)
             block_ports[name] = directions
+            name, shape = read_store_shape(path)
+            shapes[name] = shape
         design_files = list(macro_files)
         used = {cell for cell, _, _ in module["instances"]}
         # The partitions go in as their own netlists, so the shift runs through their chains.
@@ -716,8 +798,12 @@ def main():
 
         patterns = {chain["index"]: pattern(chain["length"] + EXTRA_BITS, 0xACE1 + 977 * chain["index"])
                     for chain in chains}
+        stores = find_stores(module, partitions, shapes)
+        if len(stores) != STORE_COUNTS[level]:
+            coverage.append(f"{len(stores)} macros found, {level} holds {STORE_COUNTS[level]}")
+
         bench = os.path.join(work, "scan_tb.sv")
-        write_testbench(bench, level, module, chains, patterns, expected)
+        write_testbench(bench, level, module, chains, patterns, expected, stores)
         design_files += [os.path.abspath(netlist), bench]
 
         cell_list = os.path.join(work, "cells.f")
@@ -760,6 +846,38 @@ def main():
               f"output {polarity} {verdict}{detail}")
         failed = failed or verdict == "FAIL"
     for line in re.findall(r"^SCAN MISMATCH.*$", log, re.M)[:10]:
+        print("  " + line)
+
+    # Stores after the shift
+    store_results = {}
+    for match in re.finditer(r"^STORE RESULT (\d+) words (\d+) changed (\d+)$", log, re.M):
+        store_results.setdefault(int(match.group(1)), []).append((int(match.group(2)), int(match.group(3))))
+    checked_words = 0
+    changed_words = 0
+    for store in stores:
+        results = store_results.get(store["number"], [])
+        words, changed = results[0] if len(results) == 1 else (0, None)
+        checked_words += words
+        changed_words += changed or 0
+        if changed is None:
+            note = f"{len(results)} results from the simulator"
+        elif words != store["depth"]:
+            note = f"{words} of {store['depth']} words checked"
+        elif changed:
+            note = f"{changed} of {words} words changed"
+        else:
+            note = None
+        verdict = "FAIL" if note or simulator_failed else "PASS"
+        print(f"store {level} {store['label']} {store['cell']} words {words} changed "
+              f"{'-' if changed is None else changed} {verdict}{f' ({note})' if note else ''}")
+        failed = failed or verdict == "FAIL"
+    total_depth = sum(store["depth"] for store in stores)
+    if len(store_results) != len(stores) or checked_words != total_depth:
+        print(f"scan {level}: FAIL ({len(store_results)} store results for {len(stores)} macros, "
+              f"{checked_words} words checked of {total_depth})")
+        failed = True
+    print(f"store {level}: {len(stores)} macros, {checked_words} words checked, {changed_words} changed")
+    for line in re.findall(r"^STORE MISMATCH.*$", log, re.M)[:SHOWN_MISMATCHES]:
         print("  " + line)
     print(f"scan {level}: {'FAIL' if failed else 'PASS'} in {time.time() - start:.0f} s")
     return 1 if failed else 0

@@ -302,3 +302,104 @@ def test_neighbor_ports_fail_on_an_unreadable_line(tmp_path):
     open(tmp_path / "neighbor_FF.tsv", "a").write("garbage\n")
     code, text = run(*args)
     assert code != 0 and "cannot read" in text
+
+
+# SCAN SHIFT
+def store_netlist(path, module, macros, free=()):
+    # Two scan flops form the chain, and the first one's output is every macro's write enable, held or free
+    lines = [f"module {module} (clk, rst_n, ring_rst_n, scan_en, test_mode, scan_in, scan_out);",
+             " input clk;", " input rst_n;", " input ring_rst_n;", " input scan_en;", " input test_mode;",
+             " input [0:0] scan_in;", " output [0:0] scan_out;",
+             " TIELOx1_ASAP7_75t_R low_tie (.L(low));", " TIEHIx1_ASAP7_75t_R high_tie (.H(high));",
+             " INVx1_ASAP7_75t_R shift_inverter (.A(scan_en), .Y(scan_en_n));",
+             " SDFHx1_ASAP7_75t_R \\u_control.first_q  (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[0]), "
+             ".QN(enable));",
+             " SDFHx1_ASAP7_75t_R \\u_control.second_q  (.CLK(clk), .D(low), .SE(scan_en), .SI(enable), "
+             ".QN(scan_out[0]));"]
+    for number, (cell, name) in enumerate(macros):
+        write = "enable" if name in free else f"held{number}"
+        if name not in free:
+            lines.append(f" AND2x2_ASAP7_75t_R hold{number} (.A(enable), .B(scan_en_n), .Y(held{number}));")
+        if cell == "fakeregfile_64x64":
+            lines.append(f" fakeregfile_64x64 \\{name}  (.rclk(clk), .wclk(clk), .ren_in(low), .wen_in({write}), "
+                         f".raddr_in({{{', '.join(['low'] * 6)}}}), .waddr_in({{{', '.join(['low'] * 6)}}}), "
+                         f".wdata_in({{{', '.join(['high'] * 64)}}}), .wmask_in({{{', '.join(['high'] * 64)}}}));")
+        else:
+            lines.append(f" fakeram7_128x64 \\{name}  (.clk(clk), .ce_in({write}), .we_in({write}), "
+                         f".addr_in({{{', '.join(['low'] * 7)}}}), .wd_in({{{', '.join(['high'] * 64)}}}));")
+    lines.append("endmodule")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    open(path, "w").write("\n".join(lines) + "\n")
+    chains = "chain 0 clk scan_in[0] scan_out[0] 2\nu_control.first_q\nu_control.second_q\nend\n"
+    open(os.path.join(os.path.dirname(path), "scan_chains.txt"), "w").write(chains)
+
+
+LANE_STORES = [("fakeregfile_64x64", "u_channel.u_macro"), ("fakeregfile_64x64", "u_residual.u_macro")]
+
+
+def scan_lane(tmp_path, macros=LANE_STORES, free=()):
+    netlist = tmp_path / "build" / "zfp_lane" / "final.v"
+    store_netlist(netlist, "zfp_lane", macros, free)
+    return run("scan_shift.py", "zfp_lane", "--build", tmp_path / "build", "--netlist", netlist,
+               "--work", tmp_path / "work", "--timeout", 100)
+
+
+def test_scan_shift_passes_with_held_enables(tmp_path):
+    code, text = scan_lane(tmp_path)
+    assert code == 0, text
+    assert "store zfp_lane: 2 macros, 128 words checked, 0 changed" in text
+
+
+def test_scan_shift_fails_when_a_chain_flop_writes_a_macro(tmp_path):
+    code, text = scan_lane(tmp_path, free=("u_channel.u_macro",))
+    assert code != 0
+    assert "store zfp_lane u_channel.u_macro fakeregfile_64x64 words 64 changed 1 FAIL" in text
+    assert "store zfp_lane u_residual.u_macro fakeregfile_64x64 words 64 changed 0 PASS" in text
+    assert "STORE MISMATCH u_channel.u_macro address 0 expected" in text and "seen ffffffffffffffff" in text
+
+
+def test_scan_shift_fails_without_every_macro(tmp_path):
+    code, text = scan_lane(tmp_path, macros=LANE_STORES[:1])
+    assert code != 0 and "1 macros found, zfp_lane holds 2" in text
+
+
+COORD_STORES = [("fakeram7_128x64", f"u_output_buffer.g_ram[{number}].u_ram.u_macro") for number in (0, 1)]
+
+
+def scan_top(tmp_path, free_coord=()):
+    build = tmp_path / "build"
+    store_netlist(build / "zfp_lane" / "final.v", "zfp_lane", LANE_STORES)
+    store_netlist(build / "zfp_coord" / "final.v", "zfp_coord", COORD_STORES, free_coord)
+    order = [("u_lane0", "zfp_lane"), ("u_lane1", "zfp_lane"), ("u_coord", "zfp_coord"), ("u_lane2", "zfp_lane"),
+             ("u_lane3", "zfp_lane")]
+    lines = ["module zfp_top (clk, rst_n, ring_rst_n, scan_en, test_mode, scan_in, scan_out);", " input clk;",
+             " input rst_n;", " input ring_rst_n;", " input scan_en;", " input test_mode;", " input [0:0] scan_in;",
+             " output [0:0] scan_out;"]
+    for position, (name, master) in enumerate(order):
+        into = "scan_in[0]" if position == 0 else f"link{position}"
+        out = "scan_out[0]" if position == len(order) - 1 else f"link{position + 1}"
+        lines.append(f" {master} {name} (.clk(clk), .rst_n(rst_n), .ring_rst_n(ring_rst_n), .scan_en(scan_en), "
+                     f".test_mode(test_mode), .scan_in({{{into}}}), .scan_out({{{out}}}));")
+    lines.append("endmodule")
+    (build / "zfp_top").mkdir()
+    (build / "zfp_top" / "final.v").write_text("\n".join(lines) + "\n")
+    (build / "zfp_top" / "scan_chains.txt").write_text(
+        "chain 0 clk scan_in[0] scan_out[0] 10\n"
+        + "".join(f"segment {name} {master} 0 2\n" for name, master in order) + "end\n")
+    return run("scan_shift.py", "zfp_top", "--build", build, "--netlist", build / "zfp_top" / "final.v",
+               "--work", tmp_path / "work", "--timeout", 100)
+
+
+def test_scan_shift_checks_every_macro_of_the_top(tmp_path):
+    code, text = scan_top(tmp_path)
+    assert code == 0, text
+    assert "store zfp_top: 10 macros, 768 words checked, 0 changed" in text
+    assert "store zfp_top u_lane3/u_residual.u_macro fakeregfile_64x64 words 64 changed 0 PASS" in text
+
+
+def test_scan_shift_fails_on_a_partition_macro_written_at_the_top(tmp_path):
+    code, text = scan_top(tmp_path, free_coord=("u_output_buffer.g_ram[1].u_ram.u_macro",))
+    assert code != 0
+    assert ("store zfp_top u_coord/u_output_buffer.g_ram[1].u_ram.u_macro fakeram7_128x64 words 128 changed 1 FAIL"
+            in text)
+    assert "store zfp_top: 10 macros, 768 words checked, 1 changed" in text
