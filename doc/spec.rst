@@ -523,7 +523,11 @@ Timing budgets
   slack, so that both sides keep half of it; for the lane the worst of its
   four positions binds. The budgets are generated into the partitions'
   constraints and sign-off configurations (``make budgets``), and each
-  generated file names the run that it comes from.
+  generated file names the run that it comes from. A committed budget is
+  kept while the new flat timing still leaves each side at least a quarter
+  of the path's slack, and is centred again otherwise. Layout noise moves the
+  centre by a few percent of the period from one layout to the next, so
+  without that band the partitions' constraints would never settle.
 - SLVT cells stay at or under 32% of all cells.
 
 Sizing

@@ -41,10 +41,11 @@ flat-timing:
 
 # Writes the partitions' port budgets from the last flat timing into
 # constraints/ and signoff/, to be committed; BUDGET_SOURCE names the run.
+# Budgets already committed stay where the flat paths still hold them.
 BUDGET_SOURCE ?= the last build
 budgets:
 	python3 scripts/flat_timing.py --reuse --out $(FLAT_OUT) --budgets-sdc constraints --budgets-toml signoff \
-		--source '$(BUDGET_SOURCE)'
+		--committed constraints --source '$(BUDGET_SOURCE)'
 
 ir-sum:
 	python3 scripts/ir_sum.py $(SIGNOFF_RUNS)

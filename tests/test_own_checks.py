@@ -193,6 +193,38 @@ def test_flat_timing_passes_and_writes_budgets(tmp_path):
     assert 'name = "stp_valid"\ninput_pct = [0.0, 52.0]' in toml and 'name = "*"\ninput_pct = [0.0, 52.0]' in toml
 
 
+def committed_budgets(folder, stp_valid, ps_valid):
+    folder.mkdir()
+    (folder / "zfp_lane_budgets.sdc").write_text(
+        "# header\n"
+        f"set_input_delay  {{*}}$clk_ref -max [expr {{{stp_valid:.2f} * $clk_period}}] [get_ports {{stp_valid}}]\n"
+        f"set_output_delay {{*}}$clk_ref -max [expr {{{ps_valid:.2f} * $clk_period}}] [get_ports {{ps_valid}}]\n")
+    (folder / "zfp_coord_budgets.sdc").write_text("# header\n")
+    return ["--committed", folder]
+
+
+def test_flat_timing_keeps_a_budget_that_still_holds(tmp_path):
+    # stp_valid: 0.462 outside and 100 ps of slack, so 0.487 to 0.535 leaves each side a quarter of it
+    code, text = run(*flat_reports(tmp_path), *committed_budgets(tmp_path / "committed", 0.50, 0.66))
+    assert code == 0, text
+    assert "budget 0.50 kept" in text and "zfp_lane 0 of 2 budgets new or moved" in text
+    assert "0.50 * $clk_period}] [get_ports {stp_valid}]" in (tmp_path / "zfp_lane_budgets.sdc").read_text()
+
+
+def test_flat_timing_moves_a_budget_that_leaves_one_side_short(tmp_path):
+    code, text = run(*flat_reports(tmp_path), *committed_budgets(tmp_path / "committed", 0.55, 0.66))
+    assert code == 0, text
+    assert "budget 0.52 moved" in text and "zfp_lane 1 of 2 budgets new or moved" in text
+
+
+def test_flat_timing_fails_on_an_unparsed_committed_budget(tmp_path):
+    folder = tmp_path / "committed"
+    committed_budgets(folder, 0.50, 0.66)
+    (folder / "zfp_lane_budgets.sdc").write_text("set_input_delay 0.5 [get_ports stp_valid]\n")
+    code, text = run(*flat_reports(tmp_path), "--committed", folder)
+    assert code != 0 and "unparsed budget line" in text
+
+
 def test_flat_timing_fails_on_hold_at_ff(tmp_path):
     code, text = run(*flat_reports(tmp_path, hold_ff=-4.0))
     assert code != 0 and "FF func hold WNS -4.0 ps" in text and "FAIL" in text
