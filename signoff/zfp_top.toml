@@ -1,6 +1,11 @@
 include = ["signoff/zfp_top.limits.toml", "signoff/zfp_top_bumps.toml"]
 design = "designs/zfp_top.json"
 
+# The top's flat RTL holds all five partitions (about 16,000 flops). With the
+# default time-outs its mutants' set-aside proofs stopped after 13 s of a
+# 21 s CPU allowance on a loaded machine; at 20 they ran to that allowance.
+patience = 20
+
 [files]
 synth = "build/zfp_top/synth/zfp_top.v"
 def = "build/zfp_top/final.def"

@@ -26,6 +26,22 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The design drives both ports from one clock, so every write edge must come
+  // with a read edge at the same time. A port clock inverted or taken from
+  // another branch shows as edges apart, which no output may reveal in time.
+  realtime read_edge = 0;
+  realtime write_edge = 0;
+
+  always @(posedge rclk) read_edge = $realtime;
+
+  always @(posedge wclk) write_edge = $realtime;
+
+  always @(negedge rclk) begin
+    if (write_edge != read_edge) begin
+      $error("register file %m: write clock rose at %0t, read clock at %0t", write_edge, read_edge);
+    end
+  end
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
