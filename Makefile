@@ -4,6 +4,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
 
