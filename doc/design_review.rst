@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second pass over the plan added cases
-S1 to S3, and a reading of the first full pass added F1 to F4. Each row gives the failing case, its severity, the fix taken into
+S1 to S3, and a reading of the first full pass added F1 to F4. The read-back
+plan of the late change had the same review, which added E1 to E7. Each row
+gives the failing case, its severity, the fix taken into
 the specification, and the bench run, assertion or layout run that covers it.
 The state of each covering run is kept in the README's results table.
 
@@ -132,3 +134,77 @@ The state of each covering run is kept in the README's results table.
        ``scan_en`` is high, in the lane and the coordinator.
      - own check ``scan-shift``: every store is loaded with known words,
        every chain is shifted end to end, and every word is compared
+   * - E1
+     - The fetch uses the stores' read-enable and read-address registers. If
+       those registers or the macros' clock pins were on the step clock,
+       which the halt stops, the fetch would read nothing and return a stale
+       word.
+     - high
+     - None needed. The lane control, the loader's port registers, the
+       read-back registers and both macros run on the free-running ``clk``,
+       and only the step datapath is on the gated clock. The specification
+       names the clock of each, and the ECO's run checks them in the
+       netlist.
+     - bench ``readback_halt_step`` (every word of both stores while the
+       step clock is stopped)
+   * - E2
+     - After a halt at the next step boundary (mode 1) no register shows the
+       step at which the scheduler stopped, so the host cannot tell which
+       step the residual words reflect.
+     - medium
+     - A read-only lane register ``READBACK_POSITION`` (0x0022) holds the
+       bank, layer and column of the last step the lane registered and its
+       index in the RB, 0 to 191 and saturating at 255, in 16 flops.
+     - bench ``readback_halt_step``
+   * - E3
+     - The collision check took the loader's write ahead of its port
+       registers, not the registers at the channel macro's write pins, and
+       the fetch timing had no edge for it. The model returns unknown data
+       for a read of the word being written, and the plan did not show where
+       that data goes.
+     - medium
+     - The lane compares the read-enable and read-address registers with the
+       loader's port registers, which the macro all samples at ``F+1``. A
+       match leaves the capture stage clear and fetches again. Neither the
+       copy nor the step datapath takes the unknown word.
+     - bench ``readback_loader`` (cover point on a repeated fetch)
+   * - E4
+     - A main reset shorter than the ring side's sampling can leave a
+       station's request and acknowledge waiting for each other.
+     - medium
+     - ``rst_n`` must stay low for at least four ``ring_clk`` periods
+       (40 ns) and ``ring_rst_n`` for at least two. The outcome of a shorter
+       pulse is not specified.
+     - bench ``readback_reset_main`` and ``readback_reset_ring``, each at
+       the minimum width
+   * - E5
+     - Scan shift followed by a reset writes the stores. The first ``clk``
+       edge with ``scan_en`` low acts on the shifted enable flops before
+       their reset has cleared them.
+     - medium
+     - The lane also holds its stores' enables off while its main reset is
+       asserted. A shift ends with ``rst_n`` low before ``scan_en`` falls,
+       held for at least two ``clk`` edges with ``scan_en`` low.
+     - own check ``scan-shift``, ending each shift with that sequence
+   * - E6
+     - Cases left open: a short ring reset in D12, a dump after a main reset
+       while input arrives (D9), channel bank ``1-b`` taken as complete
+       while the loader still fills it, and the stores at a halt before any
+       RB (``RB_DONE`` at 0).
+     - low
+     - D12 holds for a ring reset of the minimum width, and D9 requires the
+       input stopped. The host reads ``RB_IN`` and ``STATUS`` before it
+       takes bank ``1-b``, and the stores at a halt before the first step
+       are given.
+     - bench ``readback_reset_ring``, ``readback_reset_main``,
+       ``readback_halt_rb`` and ``readback_halt_count``
+   * - E7
+     - The dump time left out the updates of the halt and the last shift,
+       and the copy's load on the macros' read data was outside the ECO's
+       timing check.
+     - low
+     - A dump takes at least 130 x 520 + 504 ``ring_clk`` cycles, about
+       0.68 ms. The ECO's timing covers every path from a macro's read data
+       to a register.
+     - bench ``readback_halt_rb`` (updates of a whole dump) and the ECO's
+       timing run

@@ -162,8 +162,12 @@ Resets
        ``wt_last`` are low, no transfer happens, every RB accepted but not yet
        delivered is discarded, the halt control, counters and sticky status
        of every station return to their reset values. The SRAMs keep their
-       contents. The ring keeps shifting. A ring access to any register
-       during this reset returns ``NAK`` (see "Ring frame").
+       contents, and the lanes hold their stores' enables off. The ring keeps
+       shifting. A ring access to any register during this reset returns
+       ``NAK`` (see "Ring frame"). The pulse must last at least four
+       ``ring_clk`` periods (40 ns), so that the ring side of every station
+       sees it through its synchronizer. The outcome of a shorter pulse is
+       not specified.
    * - ``rst_n`` rises
      - ``ch_ready`` rises after the third and no later than the fifth rising
        ``clk`` edge. The next channel beat is beat 0 of a new RB.
@@ -171,7 +175,9 @@ Resets
      - The ring stations' control returns to reset. The frame shift registers
        have no reset and keep shifting with ``ring_en``. ``ring_upd`` is
        ignored. No main-domain register changes. An access already passed to
-       the main domain completes there or not at all.
+       the main domain completes there or not at all. The pulse must last at
+       least two ``ring_clk`` periods (20 ns). The outcome of a shorter pulse
+       is not specified.
    * - ``ring_rst_n`` rises
      - ``ring_upd`` sampled at the first two rising ``ring_clk`` edges after
        the rise is ignored. From the third edge on it is performed.
@@ -442,8 +448,9 @@ Ring frame
      - The access was performed
    * - 81
      - ``err``
-     - The address is not decoded, the op is reserved, or a write went to a
-       read-only register
+     - The address is not decoded, the op is reserved, a write went to a
+       read-only register, or a lane refused a read of ``READBACK_DATA``
+       (see "Read-back")
    * - 82
      - ``nak``
      - The main domain was in reset; nothing was performed
@@ -544,6 +551,9 @@ Lane station:
      - 0
      - bit 0 ``sat``: a running-vector update saturated
 
+The lane station also holds the read-back registers at 0x0020 to 0x0022
+(see "Read-back").
+
 Coordinator station:
 
 .. list-table::
@@ -598,6 +608,223 @@ bank keep ``H(n)`` and ``W(n)`` together, and ``ch_ready`` falls once the
 other bank is full. This holds also when the halt comes while the block is
 idle between slots.
 
+Read-back
+~~~~~~~~~
+
+While the scheduler is halted, each lane returns the words of its channel
+store and its residual store through two registers of its station. A third
+register shows the last step that the lane took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0020
+     - ``READBACK_ADDR``
+     - RW
+     - 0
+     - bits 6:0, the index of the word that the next successful read of
+       ``READBACK_DATA`` returns
+   * - 0x0021
+     - ``READBACK_DATA``
+     - RO
+     - \-
+     - bits 63:0, the word at ``READBACK_ADDR`` as stored. A read that
+       returns it adds one to ``READBACK_ADDR``, and index 127 is followed
+       by 0.
+   * - 0x0022
+     - ``READBACK_POSITION``
+     - RO
+     - 0
+     - bits 15:0, the last step command that the lane registered, in the
+       fields below
+
+Bits 5:0 of the index are the store's own address. In a frame that writes
+``READBACK_ADDR`` the index is in frame bits 22:16.
+
+.. list-table:: Word index
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Channel store
+     - Residual store
+   * - 1:0
+     - ``pair``
+     - pair ``p``, antennas ``8j+2p`` and ``8j+2p+1`` of lane ``j``
+     - pair ``p``, antennas ``8j+2p`` and ``8j+2p+1`` of lane ``j``
+   * - 4:2
+     - ``layer`` or ``column``
+     - layer ``l``
+     - column ``k``
+   * - 5
+     - ``bank``
+     - channel bank
+     - residual bank
+   * - 6
+     - ``store``
+     - 0
+     - 1
+
+A dump from index 0 runs through channel bank 0, channel bank 1, residual
+bank 0 and residual bank 1, each in address order.
+
+.. list-table:: Returned words
+   :header-rows: 1
+
+   * - Store
+     - Bits
+     - Contents
+   * - channel
+     - 11:0 and 23:12
+     - I and Q of antenna ``8j+2p`` in layer ``l``
+   * - channel
+     - 35:24 and 47:36
+     - I and Q of antenna ``8j+2p+1`` in layer ``l``
+   * - channel
+     - 63:48
+     - written as 0 by the lane, returned as stored
+   * - residual
+     - 15:0 and 31:16
+     - I and Q of ``v_k`` at antenna ``8j+2p``
+   * - residual
+     - 47:32 and 63:48
+     - I and Q of ``v_k`` at antenna ``8j+2p+1``
+
+A channel word holds beat ``16l + 4j + p`` of ``ch_data`` in bits 47:0, or
+zero where an early ``ch_last`` padded the bank. A residual word of a final
+column equals weight beat ``16k + 4j + p`` on ``wt_data``.
+
+.. list-table:: ``READBACK_POSITION``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - 7:0
+     - ``step``
+     - Index of the last step in its RB. The step with ``stp_zero``, layer 0
+       and column 0 loads 0, and every other step adds one, saturating at
+       255. In a whole RB it runs from 0 to 191 (``t = 64s + 8l + k``).
+   * - 10:8
+     - ``column``
+     - Column ``k`` of the last step
+   * - 13:11
+     - ``layer``
+     - Layer ``l`` of the last step
+   * - 14
+     - ``bank``
+     - Bank of the last step
+   * - 15
+     - ``valid``
+     - 1 once a step has been registered since the last main reset
+   * - 63:16
+     - \-
+     - 0
+
+The lane takes a step into ``READBACK_POSITION`` two ``clk`` cycles after
+the coordinator issues it. Norm transfers and gathers leave it unchanged.
+
+The lane counts as halted from one ``clk`` cycle after the coordinator's
+``STATUS.halted`` rises until one cycle after it falls. While halted, it
+fetches the word at ``READBACK_ADDR`` within five ``clk`` cycles of the
+start of the halt, of a write to ``READBACK_ADDR`` and of each read that
+returned a word. From the ring update after the one in which
+``STATUS.halted`` first reads 1, a read of ``READBACK_DATA`` therefore
+returns a word.
+
+.. list-table:: Answers to a read of ``READBACK_DATA``
+   :header-rows: 1
+
+   * - Lane state at the access
+     - ``done``
+     - ``err``
+     - ``nak``
+     - ``data``
+     - ``READBACK_ADDR``
+   * - halted, word fetched
+     - 1
+     - 0
+     - 0
+     - the word
+     - plus one
+   * - not halted, or word not yet fetched
+     - 1
+     - 1
+     - 0
+     - 0
+     - unchanged
+   * - main domain in reset
+     - 0
+     - 0
+     - 1
+     - unchanged
+     - unchanged
+
+For these registers ``err`` also marks a refused read-back. A write of
+``READBACK_ADDR`` is taken at any time, halted or not, and a read of it
+returns the index. ``READBACK_POSITION`` can be read at any time, and while
+the scheduler runs it may have moved on by the time the frame is shifted out.
+
+The halt forms leave the stores as in the table below. RB ``n`` is the RB
+that the halt concerns, counted from 0 after the last main reset, and
+``b = n mod 2`` is its bank. After a halt at the end of RB ``n``,
+``RB_DONE`` reads ``n + 1`` and ``READBACK_POSITION.step`` reads 191. After
+a mode-1 halt inside RB ``n`` after its first ``t`` steps, ``RB_DONE`` reads
+``n`` and ``READBACK_POSITION.step`` reads ``t - 1``, with the bank, layer
+and column of step ``t - 1``. The residual store is not written during a
+halt.
+
+.. list-table:: Stores at a halt
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Halt
+     - Channel bank ``b``
+     - Channel bank ``1-b``
+     - Residual bank ``b``
+     - Residual bank ``1-b``
+   * - Mode 2 at the end of RB ``n``, mode 3 with RB ``n`` the last RB
+       counted, and mode 1 between RBs with RB ``n`` the last one computed
+     - ``H(n)``, complete
+     - ``H(n+1)`` as far as the loader has come, complete once ``ch_ready``
+       has fallen, and older words beyond that
+     - ``W(n)``, every column final
+     - ``W(n-1)``, final
+   * - Mode 1 after the first ``t`` steps of RB ``n``
+     - ``H(n)``, and in the first sweep the layers not yet loaded are
+       written during the halt
+     - as in the row above
+     - each ``v_k`` after its last step among the first ``t``, and a column
+       without a step in RB ``n`` (``t < 8``) keeps its older words
+     - ``W(n-1)``, final
+   * - Any mode before the first step after the main reset
+       (``RB_DONE`` and ``READBACK_POSITION.valid`` read 0), with ``b = 0``
+     - ``H(0)`` as far as the loader has come, and older words beyond that
+     - ``H(1)`` as far as the loader has come once bank 0 is full, and
+       older words beyond that
+     - the words held before the reset
+     - the words held before the reset
+
+For ``n = 0`` the banks named for ``n-1`` hold what they held before. The
+words held before a reset are undefined after power-up. The read-back itself
+writes neither store.
+
+A channel bank that the loader is still filling changes during the dump. The
+host therefore reads the top station's ``RB_IN`` and ``STATUS`` before it
+takes channel bank ``1-b`` as ``H(n+1)``. ``RB_IN`` counts every RB closed
+by ``ch_last``, so bank ``1-b`` holds the whole of ``H(n+1)`` once
+``RB_IN`` reads ``n + 2`` or more, and it does not change again during the
+halt. An early ``ch_last`` (``STATUS.frame_early``) pads the rest of the
+bank with zero words within 128 ``clk`` cycles, well inside one ring update.
+Until ``RB_IN`` reaches ``n + 2``, each word of bank ``1-b`` is the new word
+or the older one. In the same way channel bank ``b`` is whole in a mode-1
+halt once ``RB_IN`` reads ``n + 1`` or more.
+
 Requests that meet
 ------------------
 
@@ -629,3 +856,117 @@ Requests that meet
        the last write-back and the last gather read.
    * - Two writes to ``CONTROL``
      - The later one defines the mode and the base.
+
+Read-back requests
+~~~~~~~~~~~~~~~~~~
+
+Each case is numbered for the testbench. "Halted" is the lane's view, one
+``clk`` cycle behind the coordinator's ``STATUS.halted``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - Case
+     - Meeting
+     - Outcome
+   * - D1
+     - ``READBACK_DATA`` read while the scheduler runs
+     - ``err`` with data 0. ``READBACK_ADDR`` is unchanged and no store is
+       read.
+   * - D2
+     - ``READBACK_ADDR`` write while the scheduler runs
+     - Performed. The word is fetched when the halt begins, and a
+       ``READBACK_DATA`` read returns ``err`` until then.
+   * - D3
+     - ``READBACK_DATA`` read in the same ring update as the coordinator's
+       ``STATUS`` read that first shows ``halted``, or as the ``CONTROL``
+       write that releases the halt
+     - The order is free. The read returns either the word, fetched during
+       this halt, with ``READBACK_ADDR`` advanced, or ``err`` with data 0
+       and ``READBACK_ADDR`` unchanged.
+   * - D4
+     - Release while a fetch is in flight
+     - The fetch is dropped. Its last store read comes at least four
+       ``clk`` cycles before the first store access of the resumed
+       schedule. At the next halt the word at ``READBACK_ADDR`` is fetched
+       again.
+   * - D5
+     - Halt against steps or gathers in flight
+     - The lane is halted only after the last write-back and the last
+       gather read, so no fetch meets them. ``READBACK_POSITION`` already
+       shows the last step.
+   * - D6
+     - Read-back against a pending gather
+     - The gather waits for the release. The read-back writes nothing, so
+       the gather after the release reads the words that the read-back
+       returned.
+   * - D7
+     - Fetch from the held channel bank while the loader fills the other
+       bank
+     - No interaction. The words returned are those of the held bank.
+   * - D8
+     - Fetch of a channel word that the loader writes during the halt (the
+       bank being filled, and in a mode-1 halt in the first sweep the layers
+       of the bank in use not yet loaded)
+     - The order is free. The word returned is the old one if the fetch
+       reads first and the new one if the write lands first. A write at the
+       fetch's read edge makes the lane fetch again, and the new word is
+       returned. The word is never a mix of the two and never unknown.
+   * - D9
+     - ``rst_n`` alone low in mid-dump
+     - Ring accesses during the reset return ``nak`` and change nothing.
+       ``READBACK_ADDR`` and ``READBACK_POSITION`` return to 0, the fetched
+       copy is cleared and the halt control returns to mode 0. The stores
+       keep their words, but both channel banks are free after the reset,
+       so the loader may overwrite them as soon as input arrives. A dump
+       after the reset is therefore meaningful only while ``ch_valid`` stays
+       low until the dump ends. The host halts again and rewrites
+       ``READBACK_ADDR``.
+   * - D10
+     - Access in the first ``clk`` cycle after the main reset ends
+     - A request that stood through the reset returns ``nak``. An access
+       performed finds ``READBACK_ADDR`` at 0 and the scheduler running, so
+       a ``READBACK_DATA`` read returns ``err`` with data 0 and a
+       ``READBACK_ADDR`` write is taken.
+   * - D11
+     - ``ring_rst_n`` alone low in mid-dump
+     - ``READBACK_ADDR`` and the fetched copy are kept. An access already
+       passed to the main domain completes there or not at all, so a
+       ``READBACK_DATA`` read may have advanced ``READBACK_ADDR`` without its
+       word reaching the frame. The host reads ``READBACK_ADDR`` after the
+       reset and writes the index of the next word it wants.
+   * - D12
+     - Access at the first ``ring_clk`` edge that performs ``ring_upd``
+       after a ring reset of at least the minimum width ends (the third
+       edge)
+     - Performed as at any other time, with the read-back state as before
+       the reset. A shorter ring reset is outside the interface (section
+       "Resets").
+   * - D13
+     - ``READBACK_ADDR`` write with any of bits 63:7 set
+     - Those bits are ignored and read as 0. Bits 6:0 select the word. Each
+       of the 128 values of bits 6:0 is a stored word, so no index is out of
+       range.
+   * - D14
+     - ``READBACK_DATA`` read that returns index 127
+     - ``READBACK_ADDR`` wraps to 0, channel bank 0, first word.
+   * - D15
+     - Write to ``READBACK_DATA`` or ``READBACK_POSITION``, or an access to
+       an undecoded lane address (0x0023 for example)
+     - ``err``, and a read returns data 0. Nothing changes and
+       ``READBACK_ADDR`` does not advance.
+   * - D16
+     - Access to ``ID``, ``SCRATCH``, ``STATUS`` or ``READBACK_POSITION``
+       of a lane between read-back accesses
+     - Performed. The read-back state is unchanged.
+   * - D17
+     - Scan shift during a halt
+     - The stores' enables are held off while ``scan_en`` is high, so their
+       words stay. The read-back registers take scan data. The shift must
+       end with ``rst_n`` low before ``scan_en`` falls, held for at least two
+       ``clk`` edges with ``scan_en`` low, because the lane holds the
+       enables off while its reset is asserted (specification, section
+       "Read-back of the stores"). After that reset and a new halt the
+       read-back returns the stores' words, unless the loader has written
+       them since. A shift that ends otherwise may write the stores.

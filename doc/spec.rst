@@ -306,9 +306,12 @@ Memories
 Each macro sits behind a wrapper (``zfp_rf64x64``, ``zfp_ram128x64``) with a
 behavioural model of our own. Both read synchronously: the data of a read at
 an edge is valid after that edge. The 1R1W read and write ports share
-``clk``. The design never reads and writes one address of a 1R1W macro in the
-same cycle, and the model flags it. The macros have a typical view only, so
-every figure that depends on their timing is an estimate.
+``clk``. The schedule never reads and writes one address of a 1R1W macro in
+the same cycle. The one exception is a read-back fetch that meets a loader
+write, and no register takes the data of that read (section "Read-back of the
+stores"). The model returns unknown data for such a read. The macros have a
+typical view only, so every figure that depends on their timing is an
+estimate.
 
 RB sequencing and flow control
 ------------------------------
@@ -589,3 +592,332 @@ One change followed the freeze. Design review case F1 showed that scan shift
 writes the stores, so every SRAM wrapper now holds its macro's enables off
 while ``scan_en`` is high (commit "Hold every macro's enables off in scan
 shift"). The outlines stayed as frozen.
+
+Read-back of the stores
+-----------------------
+
+Each lane returns any word of its channel store and its residual store over
+the register ring while the scheduler is halted. A bad weight set can then be
+taken apart on silicon together with the channel that produced it. We follow
+the array-dump practice of the reference document "Design for debug and
+diagnosis", section "Array Dump and Trace Logic Analyzer", in which arrays
+are read after functional operation has been stopped. Here the halt stops
+it, and the ring carries the words out. The registers, word formats and
+outcomes are given in the interface note (Hsinchu-ZFP interfaces, section
+"Read-back").
+
+The change came after closure and is made as an ECO of the lane partition on
+its frozen layout. It adds no pin, no macro and no clock gate, and the
+outline, pin positions and macro placement stay as frozen. The coordinator,
+the top, the ring station and the SRAM wrappers are not changed.
+
+Access
+~~~~~~
+
+Three registers in each lane station carry the read-back. ``READBACK_ADDR``
+selects a word by store, bank and address, and ``READBACK_DATA`` returns a
+copy of that word which the lane fetched during the present halt. A read of
+``READBACK_DATA`` that returns a word also steps ``READBACK_ADDR`` on by one,
+so a lane is dumped with one write and 128 reads. ``READBACK_POSITION`` holds
+the last step command that the lane registered, so that after a halt at the
+next step boundary (mode 1) the host knows which step the residual words
+reflect.
+
+A read that finds the scheduler running, or the copy not yet fetched, is
+refused with ``err`` and data 0 and changes nothing. A word fetched in an
+earlier halt is therefore not returned as a current one.
+
+Every station takes its own access in each ring update, so the four lanes
+are dumped side by side. An update costs about 520 ``ring_clk`` cycles (504
+bits shifted and 16 waited). A dump needs at least 130 updates:
+
+- the ``CONTROL`` write that arms the halt,
+- the update in which ``STATUS.halted`` first reads 1, in which the lanes
+  write ``READBACK_ADDR`` and the top station reads ``RB_IN``,
+- 128 reads of ``READBACK_DATA``.
+
+A last shift of 504 bits brings out the answers to the last reads. A dump of
+all four lanes therefore takes at least 130 x 520 + 504 = 68,104
+``ring_clk`` cycles, about 0.68 ms. A halt at the end of an RB or after a
+count adds the updates spent reading ``STATUS`` until it shows ``halted``,
+and a mode-1 halt adds one update for ``READBACK_POSITION``.
+
+Position
+~~~~~~~~
+
+The lane loads ``READBACK_POSITION`` at ``S+2`` from the port registers that
+take the step command from the ``stp_`` pins at ``S+1``. It keeps the bank,
+layer and column of the command and a step index. The RB's first step
+(``stp_zero`` with layer 0 and column 0) loads the index with 0, and every
+other step adds one, up to 255, where it stays. An RB has 192 steps in the
+order ``t = 64s + 8l + k``, so the index is the ``t`` of the last step,
+``t - 1`` after the first ``t`` steps of an RB and 191 once the RB has had
+its last step. A valid bit shows that a step has been registered since the
+main reset. Norm transfers and gathers leave the position as it is, and
+during a halt no step is issued, so it holds still while it is read.
+
+Fetch
+~~~~~
+
+The fetch runs in the ``clk`` domain. It starts whenever the lane's
+``halted`` register (the one that takes ``stp_halted``) is high, the copy is
+not valid and no fetch is in flight. That is the case when a halt begins,
+after a write of ``READBACK_ADDR`` and after each read that returned a word.
+The start term is formed from registers alone: ``halted``, the valid bit, the
+two fetch stages and bit 6 of ``READBACK_ADDR``, which selects the store.
+
+The step datapath has no clock during a halt, so every register that the
+fetch uses must be on the free-running ``clk``. The lane's clock gate
+(``gclk``, enabled from ``halted``) drives only the inner product, the gain
+unit, the residual delay line and the update lane. The ECO keeps every
+register of the table below on ``clk``.
+
+.. list-table:: Clocks of the fetch
+   :header-rows: 1
+
+   * - Register or pin
+     - Clock
+   * - ``halted`` and the clock gate's enable register
+     - ``clk``
+   * - Read-enable and read-address registers of both stores (``res_ren``,
+       ``res_raddr``, ``ch_ren`` and ``ch_raddr`` in the lane control)
+     - ``clk``
+   * - Loader's port registers, which drive the channel macro's write-enable,
+       write-address and write-data pins
+     - ``clk``
+   * - Read-back registers and ``READBACK_POSITION``
+     - ``clk``
+   * - Read and write clock pins of both macros
+     - ``clk``
+   * - Inner product, gain unit, residual delay line and update lane
+     - ``gclk``, not used by the fetch
+
+.. list-table:: Fetch timing
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - F
+     - The selected store's read-enable register is set, and its
+       read-address register holds ``READBACK_ADDR[5:0]``. The loader's port
+       registers may take a channel write at the same edge.
+   * - F+1
+     - The macro samples its read pins and its write pins. If the channel
+       store's read-enable and write-enable registers are both set with
+       equal addresses, the capture stage is not set.
+   * - F+2
+     - The word is registered as the copy and marked valid. After a
+       collision at ``F+1`` the fetch starts again instead, and ``F+2`` is
+       the new ``F``.
+
+The copy is therefore valid three edges after the event that asked for it,
+or five after a collision.
+
+A write of ``READBACK_ADDR``, a read that returned a word, a main reset and
+the fall of ``halted`` each cancel a fetch in flight and clear the copy. A
+cancelled fetch may still read the store once, but its data is not taken.
+
+The read-back reaches each store through the registers that already drive
+the macro's read enable and read address, so it adds no logic between those
+registers and the macro. In front of each read-address register the read-back
+is the last arm of the existing multiplexer, in the place of the hold, and its
+select is the lane's ``halted`` register. The loop's sources keep their
+order. The step address that comes from the ``stp_`` pins at ``S+1`` arrives
+last and stays at the final stage, so the read-back adds no stage to the
+paths that set the loop's timing. The read enable gains one OR term, formed
+from registers. During a halt no step or gather is in flight and none is
+issued, so the new arm and the loop do not compete for the port.
+
+When a halt is released, the coordinator's ``halted`` register falls at an
+edge ``H`` and the lane's at ``H+1``. The scheduler then counts its three
+wake cycles and registers its decision, so the first command is issued at
+``S = H+5`` at the earliest. A step then loads the residual read address at
+``H+6`` and reads at ``H+7``, and a gather issued at the same edge reads at
+its ``S+3``, which is ``H+8``. The last fetch starts at ``F = H+1`` at the
+latest and reads at ``H+2``, and the read-back's arm is deselected after
+``H+1``. The port is therefore idle for at least four edges before the loop
+uses it again. The start of a halt has no such race, because the coordinator
+raises ``halted`` only when no step, gather, norm transfer or broadcast is in
+flight.
+
+Channel writes during a halt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The halt does not stop the loader. It fills the channel bank that the
+scheduler has released until ``ch_ready`` falls, and in a mode-1 halt in the
+first sweep it may still be writing the later layers of the bank in use. A
+fetch from the channel store can therefore meet a loader write. A write to
+another word does not disturb the read of a 1R1W macro. A write to the
+fetched word at the read edge leaves the read data undefined.
+
+The macro samples both ports at ``F+1``, so the lane compares the registers
+that drive those pins. The channel store's read-enable and read-address
+registers (``ch_ren``, ``ch_raddr``) are compared with the loader's port
+registers of ``chw_valid`` and ``chw_addr``, which drive the write enable and
+write address. The compare is formed in the cycle before ``F+1``, and a match
+keeps the capture stage clear at ``F+1``. The fetch starts again at ``F+2``
+and reads the new word. The repeat cannot meet a second write, because the
+loader writes each word of a bank once for each RB and no bank is released
+during a halt.
+
+A fetch that meets a loader write on its word is the only case in which the
+design reads and writes one address of a 1R1W macro in the same cycle. The
+model returns unknown data for that read, and the data reaches no register:
+
+- The copy takes the channel read data only with its capture stage set,
+  which the match has cleared.
+- The only other registers that take the channel read data are the channel
+  and operand registers of the inner product. They run on ``gclk``, which is
+  stopped during the halt, and after it they take the read data only after
+  the read edges of a step with ``k = 0``, which reads the store anew.
+
+The residual store is not written during a halt, so a residual fetch meets
+no write.
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+The read-back adds no crossing. The station already carries each register
+access into the ``clk`` domain as held data qualified by the synchronized
+request, and carries the read data back in the same way (section "Register
+ring"). ``READBACK_ADDR`` loads from the held write data at the edge that
+performs the access. A read of ``READBACK_DATA`` hands the copy to the
+station at that edge, and the station holds it until the ring side has taken
+it into the frame. The store read and ``READBACK_POSITION`` stay in the
+``clk`` domain. The existing bound on paths between the two clocks covers the
+new paths from the held registers, so the constraints stay as they are.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+``READBACK_ADDR``, the valid bit, the two fetch stages and
+``READBACK_POSITION`` take the main domain's synchronous reset. The copy has
+no reset, because the valid bit guards it. A ring reset changes none of them.
+The stores keep their words through both resets. A main reset, however, also
+returns the halt control to mode 0 and frees both channel banks, so the
+loader may overwrite the channel store as soon as input arrives. The minimum
+widths of both resets are given in the interface note (section "Resets").
+
+The lane holds its stores' read and write enables off while its main reset is
+asserted, as well as during scan shift. It drives the wrappers' scan-enable
+input with ``scan_en`` or the lane's synchronized reset, so the common
+wrappers keep their ports and the coordinator stays as frozen. In test mode
+the reset synchronizer passes ``rst_n`` through, so a low ``rst_n`` holds the
+enables. Without this, the first ``clk`` edge with ``scan_en`` low would let
+the macros act on the shifted state of the enable registers. A scan shift
+therefore ends in this order:
+
+#. ``rst_n`` is driven low while ``scan_en`` is still high.
+#. ``scan_en`` falls.
+#. ``rst_n`` stays low for at least two ``clk`` edges with ``scan_en`` low.
+   Every enable register resets at these edges while the wrappers hold.
+#. ``rst_n`` rises, and ``test_mode`` may fall.
+
+The coordinator's output buffers keep only the hold during shift, so this
+exit may still write them. They are refilled by the next gather and are not
+read back.
+
+The new flops are scan flops on the lane's ``clk`` chain, which grows by 90.
+A scan dump ended in this way leaves the stores as they are. They can then be
+read back after the main reset and a new halt, as long as no input reaches
+the loader in between.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The read-back is one module in the lane (``u_readback``), with the new arms
+and OR terms in the lane control.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Function
+   * - ``address``
+     - 7
+     - 0
+     - ``READBACK_ADDR``
+   * - ``copy``
+     - 64
+     - none
+     - ``READBACK_DATA``, the fetched word
+   * - ``copy_valid``
+     - 1
+     - 0
+     - The copy holds the word at ``address``, fetched in this halt
+   * - ``fetch_read``
+     - 1
+     - 0
+     - Fetch stage from ``F`` to ``F+1``
+   * - ``fetch_capture``
+     - 1
+     - 0
+     - Fetch stage from ``F+1`` to ``F+2``, left clear by a collision
+   * - ``position_step``, ``position_column``, ``position_layer``,
+       ``position_bank``, ``position_valid``
+     - 8, 3, 3, 1, 1
+     - 0
+     - ``READBACK_POSITION``
+
+These are 90 flops. Around them sit the capture multiplexer, the read-data
+multiplexer into the station, the address load and increment, the position's
+saturating counter, the extra arms and OR terms at the stores' read
+registers, the channel write comparator and the decode. A synthesis of the
+changed lane with the frozen settings gives 19,519 cells and 3,559 flops
+against 19,104 cells and 3,469 flops for the frozen RTL. That is 415 cells
+(2.2%) and 58.4 um2 (1.9%) more, before placement.
+
+The floorplan keeps three strips at half density for this change. Two are
+5.9 by 28.0 um beside the macros' pin edges, and one is 6.8 by 8.0 um above
+the ring pins and lies mostly inside the east strip. Together they cover
+about 336 um2, and in the routed lane of run R06 they hold only filler cells.
+At half density they take about 168 um2, nearly three times what the change
+needs. We place the capture register and its multiplexer in the east strip,
+beside the residual store's pin edge and next to the ring pins, and the
+address register, the position and the control above the ring pins. The
+channel word crosses the datapath from the west store, and the west strip is
+left for the buffers that this route may need.
+
+The copy adds a load on every read-data bit of both macros, which already
+drive the step datapath and, for the residual store, the gather register.
+The macros' read data arrive late in the cycle, so the ECO's timing must
+cover every path from a macro's read data to a register, not only the paths
+into the copy.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench compares every word read back bit-exact with the reference
+model, which must give the channel words as the loader wrote them and the
+residual words after any number of steps of an RB. The bench must show:
+
+- every word of both stores in all four lanes in each halt form (mode 1 in
+  mid-RB, mode 2 at the end of an RB, mode 3 after a count) and at a halt
+  before the first RB after a reset, read from the update after the one in
+  which ``STATUS.halted`` first reads 1;
+- in mode 1, ``READBACK_POSITION`` equal to the last step issued, and the
+  model after that many steps equal to every residual word of the bank in
+  use;
+- the channel bank that the loader fills during the halt, each word equal to
+  the old or the new word, and a cover point hit on a fetch that was repeated
+  after a write to its word;
+- a ``READBACK_DATA`` read while the scheduler runs, answered with ``err``,
+  data 0 and ``READBACK_ADDR`` unchanged, and a read in the same update as
+  the release, answered with the word or with ``err``;
+- a main reset alone and a ring reset alone, each at its minimum width in
+  mid-dump and followed by the rest of the dump, and an access in the first
+  cycle after each reset ends;
+- ``READBACK_ADDR`` written with bits above bit 6, the wrap after word 127,
+  and writes to ``READBACK_DATA`` and ``READBACK_POSITION``;
+- after the dump, a release and every following weight set bit-exact,
+  including the RB that mode 1 stopped.
+
+The ECO's own run must show the netlist equivalent to the changed RTL, every
+register of the table "Clocks of the fetch" on ``clk`` in the netlist, every
+sign-off check within the frozen limits, flat timing of the assembly, setup
+on every path from the macros' read data, and no more logic stages than in
+run R06 on the worst setup paths into the stores' read-address and
+read-enable registers. The own scan-shift check must end each shift with the
+exit sequence above and compare every store word after it.
