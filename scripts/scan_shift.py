@@ -18,6 +18,7 @@ EXTRA_BITS = 64
 STORE_COUNTS = {"zfp_lane": 2, "zfp_coord": 2, "zfp_top": 10}
 STORE_SEED = 0x5EED
 SHOWN_MISMATCHES = 10
+EXIT_EDGES = 3  # one more than the two the exit from shift asks for
 VT_TAGS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 LIB_GROUPS = ("INVBUF_{vt}_SS_nldm_220122.lib.gz", "SEQ_{vt}_SS_nldm_220123.lib",
               "SIMPLE_{vt}_SS_nldm_211120.lib.gz", "AO_{vt}_SS_nldm_211120.lib.gz",
@@ -318,6 +319,16 @@ def shift_inversion(liberty, cell, pin):
     raise CheckError(f"{cell} pin {pin} does not follow SI under scan_en")
 
 
+def register_complemented(liberty, cell, pin):
+    # Whether pin shows the complement of the value the flop takes from D
+    info = liberty.cell(cell)
+    state, inverse, next_state = info["ff"]
+    from_data = evaluate(next_state, {"SE": False, "SI": False, "D": True})
+    if from_data == evaluate(next_state, {"SE": False, "SI": False, "D": False}):
+        raise CheckError(f"{cell} does not follow D")
+    return evaluate(info["pins"][pin][1], {state: True, inverse: False}) != from_data
+
+
 def repeater_inversion(liberty, cell, pin):
     info = liberty.cell(cell)
     inputs = [name for name, (direction, _) in info["pins"].items() if direction == "input"]
@@ -382,6 +393,7 @@ def trace_chain(chain, module, liberty, directions, segment=None):
 
     problems = []
     found = []
+    registers = []  # names, output pin, offset, pin shows the complement
     inversions = 0
     repeaters = 0
     inverters = 0
@@ -406,9 +418,14 @@ def trace_chain(chain, module, liberty, directions, segment=None):
                 problems.append(f"{name}: {inner['trace']['problems'][0]}")
                 break
             found.append(("segment", name, cell, int(index.group(1)), inner["chain"]["length"]))
-            inversions += inner["trace"]["inversions"]
+            inner_total = inner["trace"]["inversions"]
+            for names, inner_pin, parity, shown in reversed(inner["trace"]["registers"]):
+                registers.append(([name] + names, inner_pin, inversions + inner_total - parity, shown))
+            inversions += inner_total
             net = pins.get(f"scan_in[{index.group(1)}]")
         elif liberty.cell(cell)["ff"]:
+            shown = register_complemented(liberty, cell, pin)
+            registers.append(([name], pin, inversions + shown, shown))
             inversions += shift_inversion(liberty, cell, pin)
             found.append(("flop", name))
             net = pins.get("SI")
@@ -448,7 +465,11 @@ def trace_chain(chain, module, liberty, directions, segment=None):
                 break
         else:
             problems.append(f"netlist path has {len(found)} stages, chain file {len(chain['stages'])}")
-    return {"inversions": inversions, "repeaters": repeaters, "inverters": inverters, "problems": problems}
+    # Each offset counts the inversions from a register's value to the chain
+    # output, so the rest lie between the chain input and the register.
+    ordered = [(names, pin, inversions - offset, shown) for names, pin, offset, shown in reversed(registers)]
+    return {"inversions": inversions, "repeaters": repeaters, "inverters": inverters, "problems": problems,
+            "registers": ordered}
 
 
 def file_polarity(chain, module, liberty, segment=None):
@@ -495,16 +516,17 @@ def hierarchical(names):
     return ".".join(["dut"] + parts)
 
 
-def find_stores(module, partitions, shapes):
+def find_stores(level, module, partitions, shapes):
+    # The exit from shift keeps only the lane's stores, which hold their enables in reset too
     stores = []
     for cell, name, _ in module["instances"]:
         if cell in shapes:
-            stores.append(([name], cell))
+            stores.append(([name], cell, level == "zfp_lane"))
         elif cell in partitions:
-            stores += [([name, inner], inner_cell) for inner_cell, inner, _ in partitions[cell]["module"]["instances"]
-                       if inner_cell in shapes]
+            stores += [([name, inner], inner_cell, cell == "zfp_lane")
+                       for inner_cell, inner, _ in partitions[cell]["module"]["instances"] if inner_cell in shapes]
     return [{"number": number, "label": "/".join(names), "reference": hierarchical(names), "cell": cell,
-             **shapes[cell]} for number, (names, cell) in enumerate(stores)]
+             "covered": covered, **shapes[cell]} for number, (names, cell, covered) in enumerate(stores)]
 
 
 # PATTERN
@@ -526,7 +548,7 @@ def port_reference(name, ports):
 
 
 # TESTBENCH
-def store_lines(stores):
+def store_lines(stores, exit_check=False):
     lines = [
         "  // STORES",
         "  function automatic logic [63:0] store_word(int unsigned store, int unsigned address);",
@@ -546,29 +568,54 @@ def store_lines(stores):
             f"    for (int address = 0; address < {store['depth']}; address++)",
             f"      {store['reference']}.mem[address] = {store['width']}'(store_word({store['number']}, address));",
         ]
-    lines += ["  end", "", "  task automatic compare_stores;", "    logic [63:0] seen;", "    logic [63:0] want;",
-              "    int checked;", "    int changed;"]
+    lines += ["  end", ""]
+    if not exit_check:
+        return lines + compare_task(stores, "compare_stores", "STORE")
+    lines += [f"  logic [63:0] shifted_{store['number']} [{store['depth']}];" for store in stores]
+    lines.append("")
+    return lines + compare_task(stores, "compare_stores", "STORE", "keep") + compare_task(
+        stores, "compare_exit", "EXIT", "count")
+
+
+def compare_task(stores, name, tag, copy=None):
+    # copy is "keep" to keep every word as the shift left it, "count" to count the words changed since
+    lines = [f"  task automatic {name};", "    logic [63:0] seen;", "    logic [63:0] want;", "    int checked;",
+             "    int changed;"]
+    if copy == "count":
+        lines.append("    int moved;")
     for store in stores:
+        number = store["number"]
+        lines += ["    checked = 0;", "    changed = 0;"]
+        if copy == "count":
+            lines.append("    moved = 0;")
         lines += [
-            "    checked = 0;",
-            "    changed = 0;",
             f"    for (int address = 0; address < {store['depth']}; address++) begin",
             f"      seen = 64'({store['reference']}.mem[address]);",
-            f"      want = 64'({store['width']}'(store_word({store['number']}, address)));",
+            f"      want = 64'({store['width']}'(store_word({number}, address)));",
             "      checked++;",
+        ]
+        if copy == "keep":
+            lines.append(f"      shifted_{number}[address] = seen;")
+        elif copy == "count":
+            lines.append(f"      if (seen !== shifted_{number}[address]) moved++;")
+        lines += [
             "      if (seen !== want) begin",
             "        if (changed < 3)",
-            f"          $display(\"STORE MISMATCH {store['label']} address %0d expected %h seen %h\", address, want, "
+            f"          $display(\"{tag} MISMATCH {store['label']} address %0d expected %h seen %h\", address, want, "
             "seen);",
             "        changed++;",
             "      end",
             "    end",
-            f"    $display(\"STORE RESULT {store['number']} words %0d changed %0d\", checked, changed);",
         ]
+        if copy == "count":
+            lines.append(f"    $display(\"{tag} RESULT {number} words %0d changed %0d moved %0d\", checked, changed, "
+                         "moved);")
+        else:
+            lines.append(f"    $display(\"{tag} RESULT {number} words %0d changed %0d\", checked, changed);")
     return lines + ["  endtask", ""]
 
 
-def write_testbench(path, level, module, chains, patterns, expected, stores):
+def write_testbench(path, level, module, chains, patterns, expected, stores, exit_plan=None):
     ports = module["ports"]
     for port in HELD_HIGH:
         if port not in ports:
@@ -604,19 +651,27 @@ def write_testbench(path, level, module, chains, patterns, expected, stores):
     lines.append("  // Macro inputs follow the shifted data, so the macro models' collision checks are off.")
     lines.append("  initial $assertoff(0, dut);")
     lines.append("")
-    lines += store_lines(stores)
+    lines += store_lines(stores, exit_plan is not None)
     lines.append("  // SHIFT")
+    longest = max(len(patterns[chain["index"]]) + chain["length"] for chain in chains)
     for chain in chains:
         index = chain["index"]
-        bits = patterns[index]
-        count = len(bits)
+        count = len(patterns[index])
+        cycles = count + chain["length"]
+        bits = list(patterns[index])
+        lead = []
+        if exit_plan is not None:
+            bits += exit_plan["tails"][index]
+        if exit_plan is not None and longest > cycles:
+            # Every chain ends on the same edge, so its fill is still in place when scan_en falls
+            lead = [f"    repeat ({longest - cycles}) begin @(posedge {chain['clock']}); "
+                    f"@(negedge {chain['clock']}); end"]
         value = int("".join(str(bit) for bit in reversed(bits)), 2)
         invert = expected[index] % 2
-        cycles = count + chain["length"]
         port_in = chain["in"]
         port_out = chain["out"]
         lines += [
-            f"  localparam bit [{count - 1}:0] PATTERN_{index} = {count}'h{value:x};",
+            f"  localparam bit [{len(bits) - 1}:0] PATTERN_{index} = {len(bits)}'h{value:x};",
             f"  int errors_{index} = 0;",
             f"  int checked_{index} = 0;",
             f"  bit done_{index} = 0;",
@@ -624,6 +679,7 @@ def write_testbench(path, level, module, chains, patterns, expected, stores):
             "    logic observed;",
             f"    {port_in} = 0;",
             "    #1;",
+            *lead,
             f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
             f"      observed = {port_out};",
             f"      if (cycle >= {chain['length']}) begin",
@@ -637,7 +693,7 @@ def write_testbench(path, level, module, chains, patterns, expected, stores):
             f"          errors_{index}++;",
             "        end",
             "      end",
-            f"      {port_in} = cycle < {count} ? PATTERN_{index}[cycle] : 1'b0;",
+            f"      {port_in} = cycle < {len(bits)} ? PATTERN_{index}[cycle] : 1'b0;",
             f"      @(posedge {chain['clock']});",
             f"      @(negedge {chain['clock']});",
             "    end",
@@ -647,10 +703,45 @@ def write_testbench(path, level, module, chains, patterns, expected, stores):
             "",
         ]
     finished = " && ".join(f"done_{chain['index']}" for chain in chains)
-    lines += ["  initial begin", f"    wait ({finished});", "    compare_stores();", "    $display(\"SCAN DONE\");",
-              "    $finish;", "  end", "", "endmodule", ""]
+    if exit_plan is None:
+        lines += ["  initial begin", f"    wait ({finished});", "    compare_stores();", "    $display(\"SCAN DONE\");",
+                  "    $finish;", "  end", "", "endmodule", ""]
+    else:
+        lines += exit_lines(exit_plan["registers"], clocks, finished)
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
+
+
+def exit_lines(registers, clocks, finished):
+    lines = ["  // EXIT", "  task automatic check_fill;", "    int wrong;", "    string first;", "    wrong = 0;",
+             "    first = \"none\";"]
+    for names, pin, shown in registers:
+        lines.append(f"    if ({hierarchical(names)}.{pin} !== 1'b{int(not shown)}) begin wrong++; "
+                     f"if (wrong == 1) first = \"{'/'.join(names)}\"; end")
+    lines += [f"    $display(\"EXIT FILL registers {len(registers)} wrong %0d first %s\", wrong, first);",
+              "  endtask", ""]
+    lines += [
+        "  initial begin",
+        f"    wait ({finished});",
+        "    compare_stores();",
+        "    check_fill();",
+        "    rst_n = 0;",
+        "    ring_rst_n = 0;",
+        "    #1;",
+        "    scan_en = 0;",
+        "    fork",
+        *[f"      repeat ({EXIT_EDGES}) @(posedge {clock});" for clock in clocks],
+        "    join",
+        "    #1;",
+        "    compare_exit();",
+        "    $display(\"SCAN DONE\");",
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    return lines
 
 
 # SIMULATION
@@ -671,6 +762,55 @@ def simulate(work, top, cell_list, design_list, timeout):
     return status, open(log_path, errors="replace").read(), log_path
 
 
+def report_exit(level, stores, exit_plan, log, simulator_failed):
+    failed = simulator_failed
+    fill = re.findall(r"^EXIT FILL registers (\d+) wrong (\d+) first (\S+)$", log, re.M)
+    if len(fill) != 1:
+        print(f"exit {level}: FAIL (no fill check from the simulator)")
+        failed = True
+    else:
+        registers, wrong, first = int(fill[0][0]), int(fill[0][1]), fill[0][2]
+        verdict = "PASS" if not wrong and registers == len(exit_plan["registers"]) else "FAIL"
+        detail = f" (first {first})" if wrong else ""
+        print(f"exit {level}: {registers - wrong} of {registers} chain registers at 1 when scan_en fell "
+              f"{verdict}{detail}")
+        failed = failed or verdict == "FAIL"
+
+    found = {}
+    for match in re.finditer(r"^EXIT RESULT (\d+) words (\d+) changed (\d+) moved (\d+)$", log, re.M):
+        found.setdefault(int(match.group(1)), []).append(tuple(int(group) for group in match.groups()[1:]))
+    totals = {True: [0, 0, 0], False: [0, 0, 0]}
+    for store in stores:
+        results = found.get(store["number"], [])
+        words, changed, moved = results[0] if len(results) == 1 else (0, None, None)
+        note = None
+        if changed is None:
+            note = f"{len(results)} results from the simulator"
+        elif words != store["depth"]:
+            note = f"{words} of {store['depth']} words checked"
+        elif changed and store["covered"]:
+            note = f"{changed} of {words} words changed"
+        if note or simulator_failed:
+            verdict = "FAIL"
+        else:
+            verdict = "PASS" if store["covered"] else "not covered"
+        count = "-" if changed is None else f"{changed} ({moved} since the shift)"
+        print(f"exit {level} {store['label']} {store['cell']} words {words} changed {count} "
+              f"{verdict}{f' ({note})' if note else ''}")
+        failed = failed or verdict == "FAIL"
+        total = totals[store["covered"]]
+        total[0] += 1
+        total[1] += words
+        total[2] += changed or 0
+    for covered, name in ((True, "covered"), (False, "not covered")):
+        macros, words, changed = totals[covered]
+        if macros:
+            print(f"exit {level}: {macros} macros {name}, {words} words checked, {changed} changed")
+    for line in re.findall(r"^EXIT MISMATCH.*$", log, re.M)[:SHOWN_MISMATCHES]:
+        print("  " + line)
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed netlist "
                                                  "and check that no macro word changes.")
@@ -683,6 +823,10 @@ def main():
                              "build/PARTITION)")
     parser.add_argument("--work", help="folder for the bench (default build/scan/LEVEL)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--exit", action="store_true",
+                        help="end the shift as a scan dump does, with every chain register left at 1: rst_n and "
+                             "ring_rst_n low, then scan_en low for three edges of each clock, and compare every word "
+                             "again")
     args = parser.parse_args()
 
     level = args.level
@@ -798,12 +942,26 @@ def main():
 
         patterns = {chain["index"]: pattern(chain["length"] + EXTRA_BITS, 0xACE1 + 977 * chain["index"])
                     for chain in chains}
-        stores = find_stores(module, partitions, shapes)
+        stores = find_stores(level, module, partitions, shapes)
         if len(stores) != STORE_COUNTS[level]:
             coverage.append(f"{len(stores)} macros found, {level} holds {STORE_COUNTS[level]}")
 
+        exit_plan = None
+        if args.exit:
+            exit_plan = {"tails": {}, "registers": []}
+            for chain in chains:
+                registers = traces[chain["index"]]["registers"]
+                if traces[chain["index"]]["problems"] or len(registers) != chain["length"]:
+                    coverage.append(f"chain {chain['index']}: no fill for the exit, the registers' polarity is "
+                                    f"unknown")
+                    exit_plan["tails"][chain["index"]] = [0] * chain["length"]
+                    continue
+                # The last bit shifted in lands in the register next to the input
+                exit_plan["tails"][chain["index"]] = [1 ^ parity % 2 for _, _, parity, _ in reversed(registers)]
+                exit_plan["registers"] += [(names, pin, shown) for names, pin, _, shown in registers]
+
         bench = os.path.join(work, "scan_tb.sv")
-        write_testbench(bench, level, module, chains, patterns, expected, stores)
+        write_testbench(bench, level, module, chains, patterns, expected, stores, exit_plan)
         design_files += [os.path.abspath(netlist), bench]
 
         cell_list = os.path.join(work, "cells.f")
@@ -879,6 +1037,8 @@ def main():
     print(f"store {level}: {len(stores)} macros, {checked_words} words checked, {changed_words} changed")
     for line in re.findall(r"^STORE MISMATCH.*$", log, re.M)[:SHOWN_MISMATCHES]:
         print("  " + line)
+    if args.exit:
+        failed = report_exit(level, stores, exit_plan, log, simulator_failed) or failed
     print(f"scan {level}: {'FAIL' if failed else 'PASS'} in {time.time() - start:.0f} s")
     return 1 if failed else 0
 

@@ -337,21 +337,31 @@ def test_neighbor_ports_fail_on_an_unreadable_line(tmp_path):
 
 
 # SCAN SHIFT
-def store_netlist(path, module, macros, free=()):
-    # Two scan flops form the chain, and the first one's output is every macro's write enable, held or free
+def store_netlist(path, module, macros, free=(), exit_hold=None):
+    # Two scan flops form the chain, and the first one's output is every macro's write enable, held or free.
+    # With exit_hold the enable is the first flop's own value, held by scan_en alone ("scan") or by scan_en or a
+    # low rst_n ("reset").
+    first = "first_n" if exit_hold else "enable"
     lines = [f"module {module} (clk, rst_n, ring_rst_n, scan_en, test_mode, scan_in, scan_out);",
              " input clk;", " input rst_n;", " input ring_rst_n;", " input scan_en;", " input test_mode;",
              " input [0:0] scan_in;", " output [0:0] scan_out;",
              " TIELOx1_ASAP7_75t_R low_tie (.L(low));", " TIEHIx1_ASAP7_75t_R high_tie (.H(high));",
              " INVx1_ASAP7_75t_R shift_inverter (.A(scan_en), .Y(scan_en_n));",
              " SDFHx1_ASAP7_75t_R \\u_control.first_q  (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[0]), "
-             ".QN(enable));",
-             " SDFHx1_ASAP7_75t_R \\u_control.second_q  (.CLK(clk), .D(low), .SE(scan_en), .SI(enable), "
+             f".QN({first}));",
+             f" SDFHx1_ASAP7_75t_R \\u_control.second_q  (.CLK(clk), .D(low), .SE(scan_en), .SI({first}), "
              ".QN(scan_out[0]));"]
+    release = "scan_en_n"
+    if exit_hold:
+        lines.append(" INVx1_ASAP7_75t_R enable_inverter (.A(first_n), .Y(enable));")
+    if exit_hold == "reset":
+        release = "running"
+        lines += [" INVx1_ASAP7_75t_R reset_inverter (.A(rst_n), .Y(reset));",
+                  " NOR2x1_ASAP7_75t_R hold_gate (.A(scan_en), .B(reset), .Y(running));"]
     for number, (cell, name) in enumerate(macros):
         write = "enable" if name in free else f"held{number}"
         if name not in free:
-            lines.append(f" AND2x2_ASAP7_75t_R hold{number} (.A(enable), .B(scan_en_n), .Y(held{number}));")
+            lines.append(f" AND2x2_ASAP7_75t_R hold{number} (.A(enable), .B({release}), .Y(held{number}));")
         if cell == "fakeregfile_64x64":
             lines.append(f" fakeregfile_64x64 \\{name}  (.rclk(clk), .wclk(clk), .ren_in(low), .wen_in({write}), "
                          f".raddr_in({{{', '.join(['low'] * 6)}}}), .waddr_in({{{', '.join(['low'] * 6)}}}), "
@@ -369,11 +379,11 @@ def store_netlist(path, module, macros, free=()):
 LANE_STORES = [("fakeregfile_64x64", "u_channel.u_macro"), ("fakeregfile_64x64", "u_residual.u_macro")]
 
 
-def scan_lane(tmp_path, macros=LANE_STORES, free=()):
+def scan_lane(tmp_path, macros=LANE_STORES, free=(), exit_hold=None):
     netlist = tmp_path / "build" / "zfp_lane" / "final.v"
-    store_netlist(netlist, "zfp_lane", macros, free)
+    store_netlist(netlist, "zfp_lane", macros, free, exit_hold)
     return run("scan_shift.py", "zfp_lane", "--build", tmp_path / "build", "--netlist", netlist,
-               "--work", tmp_path / "work", "--timeout", 100)
+               "--work", tmp_path / "work", "--timeout", 100, *(["--exit"] if exit_hold else []))
 
 
 def test_scan_shift_passes_with_held_enables(tmp_path):
@@ -390,6 +400,22 @@ def test_scan_shift_fails_when_a_chain_flop_writes_a_macro(tmp_path):
     assert "STORE MISMATCH u_channel.u_macro address 0 expected" in text and "seen ffffffffffffffff" in text
 
 
+def test_scan_exit_fails_when_only_scan_en_holds_the_enables(tmp_path):
+    code, text = scan_lane(tmp_path, exit_hold="scan")
+    assert code != 0
+    assert "store zfp_lane: 2 macros, 128 words checked, 0 changed" in text
+    assert "exit zfp_lane: 2 of 2 chain registers at 1 when scan_en fell PASS" in text
+    assert "exit zfp_lane u_channel.u_macro fakeregfile_64x64 words 64 changed 1 (1 since the shift) FAIL" in text
+    assert "EXIT MISMATCH u_residual.u_macro address 0 expected" in text and "seen ffffffffffffffff" in text
+
+
+def test_scan_exit_passes_when_reset_holds_the_enables_too(tmp_path):
+    code, text = scan_lane(tmp_path, exit_hold="reset")
+    assert code == 0, text
+    assert "exit zfp_lane u_residual.u_macro fakeregfile_64x64 words 64 changed 0 (0 since the shift) PASS" in text
+    assert "exit zfp_lane: 2 macros covered, 128 words checked, 0 changed" in text
+
+
 def test_scan_shift_fails_without_every_macro(tmp_path):
     code, text = scan_lane(tmp_path, macros=LANE_STORES[:1])
     assert code != 0 and "1 macros found, zfp_lane holds 2" in text
@@ -398,10 +424,11 @@ def test_scan_shift_fails_without_every_macro(tmp_path):
 COORD_STORES = [("fakeram7_128x64", f"u_output_buffer.g_ram[{number}].u_ram.u_macro") for number in (0, 1)]
 
 
-def scan_top(tmp_path, free_coord=()):
+def scan_top(tmp_path, free_coord=(), exit_holds=None):
     build = tmp_path / "build"
-    store_netlist(build / "zfp_lane" / "final.v", "zfp_lane", LANE_STORES)
-    store_netlist(build / "zfp_coord" / "final.v", "zfp_coord", COORD_STORES, free_coord)
+    lane_hold, coord_hold = exit_holds or (None, None)
+    store_netlist(build / "zfp_lane" / "final.v", "zfp_lane", LANE_STORES, exit_hold=lane_hold)
+    store_netlist(build / "zfp_coord" / "final.v", "zfp_coord", COORD_STORES, free_coord, coord_hold)
     order = [("u_lane0", "zfp_lane"), ("u_lane1", "zfp_lane"), ("u_coord", "zfp_coord"), ("u_lane2", "zfp_lane"),
              ("u_lane3", "zfp_lane")]
     lines = ["module zfp_top (clk, rst_n, ring_rst_n, scan_en, test_mode, scan_in, scan_out);", " input clk;",
@@ -419,7 +446,7 @@ def scan_top(tmp_path, free_coord=()):
         "chain 0 clk scan_in[0] scan_out[0] 10\n"
         + "".join(f"segment {name} {master} 0 2\n" for name, master in order) + "end\n")
     return run("scan_shift.py", "zfp_top", "--build", build, "--netlist", build / "zfp_top" / "final.v",
-               "--work", tmp_path / "work", "--timeout", 100)
+               "--work", tmp_path / "work", "--timeout", 100, *(["--exit"] if exit_holds else []))
 
 
 def test_scan_shift_checks_every_macro_of_the_top(tmp_path):
@@ -435,3 +462,21 @@ def test_scan_shift_fails_on_a_partition_macro_written_at_the_top(tmp_path):
     assert ("store zfp_top u_coord/u_output_buffer.g_ram[1].u_ram.u_macro fakeram7_128x64 words 128 changed 1 FAIL"
             in text)
     assert "store zfp_top: 10 macros, 768 words checked, 1 changed" in text
+
+
+def test_scan_exit_reports_the_coordinator_as_not_covered(tmp_path):
+    code, text = scan_top(tmp_path, exit_holds=("reset", "scan"))
+    assert code == 0, text
+    assert "exit zfp_top: 10 of 10 chain registers at 1 when scan_en fell PASS" in text
+    assert ("exit zfp_top u_coord/u_output_buffer.g_ram[1].u_ram.u_macro fakeram7_128x64 words 128 changed 1 "
+            "(1 since the shift) not covered" in text)
+    assert "exit zfp_top: 8 macros covered, 512 words checked, 0 changed" in text
+    assert "exit zfp_top: 2 macros not covered, 256 words checked, 2 changed" in text
+
+
+def test_scan_exit_fails_on_a_lane_store_written_at_the_top(tmp_path):
+    code, text = scan_top(tmp_path, exit_holds=("scan", "reset"))
+    assert code != 0
+    assert ("exit zfp_top u_lane2/u_channel.u_macro fakeregfile_64x64 words 64 changed 1 (1 since the shift) FAIL"
+            in text)
+    assert "exit zfp_top: 8 macros covered, 512 words checked, 8 changed" in text
