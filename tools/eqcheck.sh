@@ -53,11 +53,14 @@ ref_name=$(basename "$reference")
 quoted() { local out=""; for word in "$@"; do out="$out${out:+, }'$word'"; done; echo "[$out]"; }
 mapped() { local out=""; for item in "$@"; do out="$out${out:+, }${item%%=*}: ${item#*=}"; done; echo "{$out}"; }
 
-# An x of the RTL (a read past the end of an array, say) may take any value
-golden_x=free
-if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$reference.findings"; then
-    golden_x=dont_care
-fi
+# The reference's x constants come from registers held when none of their
+# exclusive branches fires; every value gives the same design, so the netlist
+# must agree for all of them (golden_x free). dont_care stays as an option.
+golden_x=${EQCHECK_GOLDEN_X:-free}
+case $golden_x in
+    free|dont_care) ;;
+    *) echo "eqcheck.sh: EQCHECK_GOLDEN_X must be free or dont_care, not '$golden_x'" >&2; exit 2 ;;
+esac
 {
     echo "input_paths:"
     echo "  - ['in/$ref_name', 'in/$ref_name.boxes']"

@@ -5,6 +5,7 @@ SYNTH        ?= gatesyn
 SYNTH_SCRIPT ?= tools/synth.tcl
 EQCHECK      ?= eqcheck
 EQCHECK_WALL ?= 3600
+EQCHECK_GOLDEN_X ?= free
 
 # SYNTHESIS
 # $(call synth_run,top,out,sdc,files,black boxes)
@@ -23,6 +24,6 @@ synth_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) \
 
 # EQUIVALENCE
 # $(call equiv_run,top,work folder,netlist,reference,stages,clocks,resets,held inputs,removed ports)
-equiv_run = EQCHECK='$(EQCHECK)' EQCHECK_WALL='$(EQCHECK_WALL)' EQCHECK_LIBS='$(SYNTH_LIBS)' \
+equiv_run = EQCHECK='$(EQCHECK)' EQCHECK_WALL='$(EQCHECK_WALL)' EQCHECK_GOLDEN_X='$(EQCHECK_GOLDEN_X)' EQCHECK_LIBS='$(SYNTH_LIBS)' \
 	EQCHECK_THREADS='$(SYNTH_THREADS)' tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' \
 	'$(6)' '$(7)' '$(8)' '$(9)'
