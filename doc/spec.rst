@@ -516,8 +516,8 @@ Timing budgets
   trunk sets a floor on their arrival or the outputs are padded. The outputs
   are padded: the top's constraints hold every stream output past the port
   registers' mean clock arrival by the neighbours' lead over it at each
-  corner plus a margin (196 ps at SS, 180 ps at TT, 155 ps at FF, from the
-  trees of run R06). The stream inputs' 460 ps outside count from the
+  corner plus a 10 ps margin (196 ps at SS, 145 ps at TT, 120 ps at FF, from
+  the trees of run R06). The stream inputs' 460 ps outside count from the
   neighbours' edge in the same way.
 - Partition ports: the plan split a crossing 35% of the period inside the
   launching partition, 30% in the top's wiring and 35% inside the capturing
