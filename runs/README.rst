@@ -79,5 +79,15 @@ clock tree and routing.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 3,090 / 1,103 / 1,536
+   * - R07
+     - ``a58cb8c``
+     - stores held in scan shift, sign-off of every level
+     - lane / coord / top
+     - +18.7 / +33.8 / +51.7 (flat +6.4)
+     - 0 / 0 / 0
+     - +12.2 / +8.5 / +12.6 (flat +10.7 at FF)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,097 / 1,125 / 1,543
 
 Each run has a short record in this folder under its number.

@@ -4,52 +4,52 @@ zfp_coord,bench_rb_cycles,1536
 zfp_coord,bench_slot_cycles,419624
 zfp_coord,bench_stream_end_ns,31900
 zfp_coord,bench_stream_start_ns,18
-zfp_coord,cell_area_um2,1102.83
+zfp_coord,cell_area_um2,1125.37
 zfp_coord,core_area_um2,2711.18
 zfp_coord,die_area_um2,2945.86
 zfp_coord,excepted_endpoints,2028
 zfp_coord,exceptions,8
-zfp_coord,hold_slack_ns,0.00955
+zfp_coord,hold_slack_ns,0.008498
 zfp_coord,max_delays_ns,14.8733
 zfp_coord,period_ns,1.01725
-zfp_coord,power_mw,15.9486
-zfp_coord,setup_slack_ns,0.018814
-zfp_coord,synth_cells,6187
-zfp_coord,timed_endpoints,6586
-zfp_coord,wire_length_um,39442.9
+zfp_coord,power_mw,15.9615
+zfp_coord,setup_slack_ns,0.033846
+zfp_coord,synth_cells,6480
+zfp_coord,timed_endpoints,6582
+zfp_coord,wire_length_um,39377.9
 zfp_lane,bench_first_rb_cycles,1832
 zfp_lane,bench_rb_cycles,1536
 zfp_lane,bench_slot_cycles,419624
 zfp_lane,bench_stream_end_ns,31900
 zfp_lane,bench_stream_start_ns,18
-zfp_lane,cell_area_um2,3089.62
+zfp_lane,cell_area_um2,3097.45
 zfp_lane,core_area_um2,6058.75
 zfp_lane,die_area_um2,6404.94
 zfp_lane,excepted_endpoints,1534
 zfp_lane,exceptions,8
-zfp_lane,hold_slack_ns,0.009768
+zfp_lane,hold_slack_ns,0.012152
 zfp_lane,max_delays_ns,14.8733
 zfp_lane,period_ns,1.01725
-zfp_lane,power_mw,24.4004
-zfp_lane,setup_slack_ns,0.021661
-zfp_lane,synth_cells,19083
-zfp_lane,timed_endpoints,14288
-zfp_lane,wire_length_um,93053.9
+zfp_lane,power_mw,24.2449
+zfp_lane,setup_slack_ns,0.018715
+zfp_lane,synth_cells,19102
+zfp_lane,timed_endpoints,14284
+zfp_lane,wire_length_um,92973.4
 zfp_top,bench_first_rb_cycles,1832
 zfp_top,bench_rb_cycles,1536
 zfp_top,bench_slot_cycles,419624
 zfp_top,bench_stream_end_ns,31900
 zfp_top,bench_stream_start_ns,18
-zfp_top,cell_area_um2,1536.19
+zfp_top,cell_area_um2,1542.93
 zfp_top,core_area_um2,13487.3
 zfp_top,die_area_um2,50968.9
 zfp_top,excepted_endpoints,2842
 zfp_top,exceptions,8
-zfp_top,hold_slack_ns,0.010442
+zfp_top,hold_slack_ns,0.012649
 zfp_top,max_delays_ns,11.0173
 zfp_top,period_ns,1.01725
-zfp_top,power_mw,117.302
-zfp_top,setup_slack_ns,0.045431
+zfp_top,power_mw,116.666
+zfp_top,setup_slack_ns,0.051737
 zfp_top,synth_cells,6424
 zfp_top,timed_endpoints,9800
-zfp_top,wire_length_um,104146
+zfp_top,wire_length_um,104251
