@@ -6,6 +6,7 @@ SYNTH_SCRIPT ?= tools/synth.tcl
 EQCHECK      ?= eqcheck
 EQCHECK_WALL ?= 3600
 EQCHECK_GOLDEN_X ?= free
+EQUIV_SCRIPT := tools/eqcheck.sh
 
 # SYNTHESIS
 # $(call synth_run,top,out,sdc,files,black boxes)
@@ -25,5 +26,5 @@ synth_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) \
 # EQUIVALENCE
 # $(call equiv_run,top,work folder,netlist,reference,stages,clocks,resets,held inputs,removed ports)
 equiv_run = EQCHECK='$(EQCHECK)' EQCHECK_WALL='$(EQCHECK_WALL)' EQCHECK_GOLDEN_X='$(EQCHECK_GOLDEN_X)' EQCHECK_LIBS='$(SYNTH_LIBS)' \
-	EQCHECK_THREADS='$(SYNTH_THREADS)' tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' \
+	EQCHECK_THREADS='$(SYNTH_THREADS)' $(EQUIV_SCRIPT) '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' \
 	'$(6)' '$(7)' '$(8)' '$(9)'
