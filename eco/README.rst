@@ -1,0 +1,77 @@
+ECO patches
+===========
+
+A change to the frozen lane is kept here as patches, and the frozen RTL,
+scripts and layout stay as they are. ``make eco`` builds the changed lane
+from the frozen routed database in ``build/zfp_lane``, which it only reads.
+
+Applying the patches
+--------------------
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+``designs/`` to ``build/eco/src`` and applies every ``eco/*.patch`` there in
+name order, with ``patch -p1 --forward``. A patch is therefore written from
+the project root, as ``git diff`` or ``diff -ruN a b`` writes it, and its
+name starts with its place in the order (``1_readback_rtl.patch``). A hunk
+that does not apply fails the target, and so does an ``eco/`` without a
+patch. Each stage reruns when the content of its inputs changes.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-synth``
+     - the patched lane, synthesized with the frozen lane's script and
+       settings, in ``build/zfp_lane_eco/synth/zfp_lane.v``
+   * - ``make eco-cones``
+     - the changed cones as a patch for the layout, in
+       ``build/zfp_lane_eco/eco/patch.tcl``, and the comparison in
+       ``eco/cones.rpt`` beside it
+   * - ``make eco-layout``
+     - the edited, placed and routed database
+       (``build/zfp_lane_eco/5_2_route.odb``)
+   * - ``make eco-final``
+     - fill, final DEF, netlist, SPEF and timing reports at SS and FF, under
+       the frozen lane's file names
+   * - ``make eco-views``, ``make eco-gds``
+     - LEF and Liberty for each corner, and the GDS
+   * - ``make eco-report``
+     - ``reports/eco.rpt``; fails unless outline, pins and macro placement
+       equal the frozen layout's
+   * - ``make eco`` (``eco-equiv``)
+     - all of the above, and the equivalence of the patched netlist with the
+       final one in functional mode (``scan_en`` and ``test_mode`` low)
+
+How the change enters the layout
+--------------------------------
+
+The frozen and the patched netlist are compared endpoint by endpoint:
+register and macro inputs and output ports, with registers paired by their
+RTL names. Synthesis restructures logic that did not change, so equal
+structure is not required. Random simulation separates most changed cones,
+and SAT sweeping (ABC) proves the others equal. An endpoint that is not
+proved equal is taken as changed, which costs cells but never function.
+
+The layout script then:
+
+- takes the fill out and copies the changed cones in, reusing every net of
+  the frozen layout that has the same function;
+- moves each changed endpoint to its new cone and removes the gates that no
+  longer drive anything;
+- locks every frozen cell, places the new cells from the spare regions of
+  the floorplan outward, and gives new flops leaf buffers of their own
+  beside the nearest leaves of their clock;
+- repairs limits and timing on the new cells alone, with every other cell
+  and net held, before and after the route;
+- routes incrementally, with the wires of every net whose pins changed
+  taken off.
+
+New flops stay out of the scan chains. Adding them would change the
+chains' lengths, which the top's chains and scan checks count, and would
+reroute the chains. ``eco/cones.rpt`` lists them. A removed flop leaves its
+chain, and ``build/zfp_lane_eco/scan_chains.txt`` gives the chains as they
+stand after the ECO.
