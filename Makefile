@@ -4,6 +4,8 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/scan_shift.mk
 include flow/checks.mk
+include flow/eco.mk
+include flow/eco_assembly.mk
 include flow/handoff.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
@@ -56,16 +58,23 @@ signoff/zfp_top_bumps.toml: build/zfp_top/final.def scripts/bump_sources.py
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	signoff run signoff/$*.toml
 
-# Every level from the netlists to GDS, then the sign-off command at each
-# level and the project's own checks. A failing level does not stop the
-# others; the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, for a
+# new configuration or after an intended change of its figures.
+SIGNOFF_FLAGS ?=
+
+# Every level from the netlists to GDS and the lane's ECO, then the sign-off
+# command at each level, frozen and changed, and the project's own checks on
+# both assemblies. A failing level does not stop the others; the target
+# fails at the end if any did.
 layout: place final-zfp_lane final-zfp_coord views-zfp_lane views-zfp_coord gds-zfp_lane gds-zfp_coord \
 	final-zfp_top gds-zfp_top
 
 signoff: layout signoff/zfp_top_bumps.toml
 	@failed=""; \
-	for block in $(BLOCKS); do signoff run signoff/$$block.toml || failed="$$failed $$block"; done; \
+	$(MAKE) eco-assembly || failed="$$failed eco"; \
+	for block in $(BLOCKS); do signoff run signoff/$$block.toml $(SIGNOFF_FLAGS) || failed="$$failed $$block"; done; \
 	$(MAKE) own-checks scan-shift xcheck slot || failed="$$failed own-checks"; \
+	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:

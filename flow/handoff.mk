@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# make handoff, or make handoff HANDOFF_LANE_DIR=build/zfp_lane for the frozen
-# lane. The levels' layouts are read as they stand and never rebuilt here.
+# make handoff, or with HANDOFF_LANE_DIR=build/zfp_lane HANDOFF_TOP_DIR=build/zfp_top
+# for the frozen assembly. The levels' layouts are read as they stand and never rebuilt here.
 
 ifndef pnr_step
 include flow/pnr.mk
@@ -12,7 +12,7 @@ endif
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_LANE_DIR  ?= build/zfp_lane_eco
 HANDOFF_COORD_DIR ?= build/zfp_coord
-HANDOFF_TOP_DIR   ?= build/zfp_top
+HANDOFF_TOP_DIR   ?= build/zfp_top_eco
 HANDOFF_STAMPS    := $(HANDOFF_DIR)/stamps
 HANDOFF_CHECKS    := $(HANDOFF_DIR)/checks
 HANDOFF_LEVELS    := zfp_lane zfp_coord zfp_top
