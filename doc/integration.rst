@@ -1,37 +1,298 @@
 Hsinchu-ZFP integration notes
 =============================
 
-The block is delivered as one hardened top, ``zfp_top``, built from four
-copies of the lane partition and one coordinator partition. Chip integration
-places ``zfp_top`` as a macro. Its ports, stream protocols, ring and reset
-behaviour are in the interface note (Hsinchu-ZFP interfaces).
+We hand off the block at three levels. The lane partition (``zfp_lane``)
+and the coordinator partition (``zfp_coord``) are hardened on their own,
+and the top (``zfp_top``) holds four copies of the lane and one coordinator.
+Chip integration places ``zfp_top`` as a macro. The lane carries the
+read-back of its stores, which was made as an ECO of its frozen layout. The
+ECO adds no pin, macro or clock gate, and it keeps the lane's outline, pin
+positions and macro placement. The top's layout is therefore unchanged, and
+only its GDS is merged again with the changed lane. Ports, stream protocols,
+the ring and the resets are given in the interface note (Hsinchu-ZFP
+interfaces).
+
+The figures below come from run R07, the last layout and sign-off of all
+three levels. Run R07 was built before the read-back change, so its lane
+is the frozen lane.
+
+Partition pins and budgets
+--------------------------
+
+Every pin of a partition is on its south edge, facing the top's spine, and
+the south edges of all five partitions lie on one line. The signal pins
+alternate between M3 and M5 and are placed in groups. The four lanes are one
+master with one pin order. The supply pins are M6 straps (section "Power").
+
+.. list-table:: Partition pins (floorplan of run R07)
+   :header-rows: 1
+   :widths: 14 10 22 20 34
+
+   * - Partition
+     - Signal pins
+     - Span from the west edge (um)
+     - Spacing (um)
+     - Groups from west to east
+   * - ``zfp_lane``
+     - 191
+     - 12.5 to 54.8, between the two macros
+     - 0.204, about 0.4 on each layer
+     - ``chw_``, ``stp_``, ``er_``, clock and reset with ``lane_id``,
+       ``ps_``, ``gt_``, ring, scan with ``test_mode``
+   * - ``zfp_coord``
+     - 413
+     - 20.8 to 45.7
+     - 0.051, about 0.1 on each layer
+     - ``ob_``, ``stp_``, ``er_``, ``cb_``, clock and reset, ``ps_``, ring,
+       scan with ``test_mode``, ``od_``
+
+The plan split a path between two partitions into 35% of the period inside
+the launching partition, 30% in the top's wiring and 35% inside the
+capturing one. Flat timing has replaced that split with a budget for each
+bus:
+
+- The budget is the share of the period that the bus's worst flat path
+  spends outside the partition, plus half of that path's slack, rounded up
+  to a whole percent. Both sides then keep half of the slack.
+- For the lane, the worst of its four positions binds.
+- ``make budgets`` writes the budgets from the last flat timing into the
+  partitions' constraints and sign-off configurations.
+- A committed budget is kept while the new flat timing still leaves each
+  side at least a quarter of the path's slack, and is centred again
+  otherwise. Layout noise moves the centre by a few percent of the period
+  from one layout to the next, and without this band the budgets would never
+  settle. On run R07 all 25 lane budgets and all 29 coordinator budgets were
+  kept.
+
+A budget is the input or output delay outside the partition, in percent of
+the period of the bus's clock, counted from the mean clock arrival at the
+partition's port registers. The minimum delay outside is 0. The ``clk``
+buses have a period of 1017.25 ps in functional mode. The ``ring_clk``
+buses, and every bus in shift mode, have 10 ns. ``lane_id`` is tied at the
+top and keeps the planned 65%.
+
+.. list-table:: Port budgets in percent of the period (flat timing of run R07)
+   :header-rows: 1
+
+   * - Bus
+     - Clock
+     - Lane
+     - Coordinator
+   * - ``chw_valid``
+     - ``clk``
+     - in 54
+     - \-
+   * - ``chw_addr``
+     - ``clk``
+     - in 54
+     - \-
+   * - ``chw_data``
+     - ``clk``
+     - in 55
+     - \-
+   * - ``stp_valid``
+     - ``clk``
+     - in 63
+     - out 63
+   * - ``stp_op``
+     - ``clk``
+     - in 62
+     - out 64
+   * - ``stp_bank``
+     - ``clk``
+     - in 65
+     - out 62
+   * - ``stp_layer``
+     - ``clk``
+     - in 68
+     - out 67
+   * - ``stp_col``
+     - ``clk``
+     - in 64
+     - out 66
+   * - ``stp_zero``
+     - ``clk``
+     - in 64
+     - out 60
+   * - ``stp_halted``
+     - ``clk``
+     - in 67
+     - out 60
+   * - ``er_valid``
+     - ``clk``
+     - in 61
+     - out 63
+   * - ``er_kind``
+     - ``clk``
+     - in 63
+     - out 62
+   * - ``er_data``
+     - ``clk``
+     - in 68
+     - out 65
+   * - ``ps_valid``
+     - ``clk``
+     - out 64
+     - in 56
+   * - ``ps_data``
+     - ``clk``
+     - out 64
+     - in 67
+   * - ``gt_valid``
+     - ``clk``
+     - out 68
+     - \-
+   * - ``gt_data``
+     - ``clk``
+     - out 57
+     - \-
+   * - ``ob_valid``
+     - ``clk``
+     - \-
+     - in 50
+   * - ``ob_addr``
+     - ``clk``
+     - \-
+     - in 50
+   * - ``ob_data``
+     - ``clk``
+     - \-
+     - in 53
+   * - ``od_valid``
+     - ``clk``
+     - \-
+     - out 66
+   * - ``od_last``
+     - ``clk``
+     - \-
+     - out 44
+   * - ``od_data``
+     - ``clk``
+     - \-
+     - out 51
+   * - ``od_ready``
+     - ``clk``
+     - \-
+     - in 48
+   * - ``cb_layers``
+     - ``clk``
+     - \-
+     - in 49
+   * - ``cb_release``
+     - ``clk``
+     - \-
+     - out 44
+   * - ``scan_in[0]``
+     - ``clk``
+     - in 73
+     - in 74
+   * - ``scan_out[0]``
+     - ``clk``
+     - out 67
+     - out 66
+   * - ``ring_si``
+     - ``ring_clk``
+     - in 52
+     - in 51
+   * - ``ring_en``
+     - ``ring_clk``
+     - in 76
+     - in 74
+   * - ``ring_upd``
+     - ``ring_clk``
+     - in 76
+     - in 74
+   * - ``ring_so``
+     - ``ring_clk``
+     - out 77
+     - out 51
+   * - ``scan_in[1]``
+     - ``ring_clk``
+     - in 76
+     - in 75
+   * - ``scan_out[1]``
+     - ``ring_clk``
+     - out 74
+     - out 74
+
+The budgets are handed off as ``<level>_budgets.sdc`` and are already
+resolved in the SDC of each mode (section "Hand-off views"). The top's
+wiring and the partition on the other side were closed against the rest of
+each period. A partition that is timed or closed again during integration,
+with other parasitics, other corners or a changed top, must therefore still
+meet these budgets at its ports. A bus that needs more room on one side
+takes it from the other side, and the pair is then checked again by flat
+timing across both levels (``make flat-timing``).
 
 Clocks and resets
 -----------------
 
-- ``clk`` enters at the middle of the south edge, ``ring_clk`` at the west
-  edge. The neighbours close their synchronous interfaces against an
-  insertion delay of at most 590 ps. The built trees reach 437.5 ps at SS
-  with 36.2 ps of skew across both levels, and 238.5 ps at FF (run R06).
-- Both resets are asynchronous and active low, and each level synchronizes
-  them with two flops. ``rst_n`` and ``ring_rst_n`` may be asserted and
-  released independently; the interface note gives each one's effect.
-- In scan shift, ``scan_en`` and ``test_mode`` are high and both clocks run
-  at 100 MHz. Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds the
-  ``clk`` flops of every level and chain 1 the ``ring_clk`` flops, joined
-  through lockup latches ahead of each partition. Every stage inverts, and
-  the chain file (``build/zfp_top/scan_chains.txt``) gives the order and
-  the polarity at the output.
+- ``clk`` enters at the middle of the top's south edge, beside the
+  coordinator. ``ring_clk`` enters at the west edge, with the resets and the
+  scan ports. The two clocks are asynchronous.
+- Insertion delay from the top's ``clk`` pin to every flop or macro clock
+  pin must stay within 590 ps, with skew within 100 ps, at every corner.
+  ``ring_clk`` is held to the same figures. Each partition's tree is built
+  to 265 to 295 ps at SS from its own ``clk`` pin, and the top's trunk taps
+  each partition so that the partitions' mean flop arrivals line up.
+- The 590 ps limit is also the latest edge at which the estimator and the
+  applier may clock their interface flops, counted from the edge at our
+  ``clk`` pin (section "Timing at the ports").
 
-Power
------
+.. list-table:: Clock trees at SS (run R07)
+   :header-rows: 1
 
-The top's supply pins are its M9 straps. The IR-drop share of the block is
-2.5% in the top's grid and 0.5% in each partition, with the chip's bumps on
-a 50 um grid for each rail (VDD and VSS half a pitch apart), each bump fed
-over its 16 um pad. ``signoff/zfp_top_bumps.toml`` holds the feed points
-that the sign-off run uses, generated from the routed DEF by
-``scripts/bump_sources.py``.
+   * - Tree
+     - Latency (ps)
+     - Skew (ps)
+     - Measured as
+   * - Lane, ``clk``, from its own pin
+     - 287.5
+     - 11.9
+     - mean arrival at the port registers, sign-off of the lane
+   * - Coordinator, ``clk``, from its own pin
+     - 283.2
+     - 13.2
+     - mean arrival at the port registers, sign-off of the coordinator
+   * - Top, ``clk``, across both levels
+     - 434.6
+     - 27.1
+     - latest of 16,410 clock pins, 18 of them on macros
+   * - Top, ``ring_clk``, across both levels
+     - 500.8
+     - 70.7
+     - latest of 1,043 clock pins
+
+Across both levels ``clk`` reaches 309.9 ps at TT and 241.7 ps at FF, and
+``ring_clk`` 362.5 and 283.1 ps. These figures come from
+``make clock-figures``.
+
+Both resets are asynchronous and active low. Each level synchronizes them
+with two flops, which ``test_mode`` bypasses. The top's constraints bound
+each reset from its pin to the synchronizers within one ``clk`` period and
+check no removal, so a reset may be released at any time against either
+clock.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum width
+   * - ``rst_n``
+     - ``clk``
+     - 40 ns, four ``ring_clk`` periods
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 20 ns, two ``ring_clk`` periods
+
+``rst_n`` must last four ``ring_clk`` periods so that the ring side of
+every station sees it through its synchronizer. The outcome of a shorter
+pulse of either reset is not specified. ``rst_n`` and
+``ring_rst_n`` may be asserted and released independently. The interface
+note gives each one's effect (Hsinchu-ZFP interfaces, section "Resets").
+After ``rst_n`` rises, ``ch_ready`` rises after the third and no later than
+the fifth rising ``clk`` edge.
 
 Timing at the ports
 -------------------
@@ -39,17 +300,228 @@ Timing at the ports
 The stream ports are registered at their pins (``wt_ready`` steers the
 output registers in the cycle of the transfer), with 460 ps of input delay
 and 410 ps of output delay counted from the mean clock arrival at the port
-registers, driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The ring
-ports have 5 ns against ``ring_clk``.
+registers, driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. That mean
+arrival was 432.0 ps at SS, 305.2 ps at TT and 233.2 ps at FF in run R07.
+The ring ports have 5 ns against ``ring_clk``, and the scan ports half the
+period of their chain's clock.
 
 The estimator and the applier may clock their interface flops up to 590 ps
 after the edge at our ``clk`` pin. The top's constraints therefore count the
 stream inputs' 460 ps from that later edge, and hold the stream outputs
 until after it at every corner, with delay cells on the output paths. The
-own check ``neighbor_ports`` times both against a neighbour clock at 590 ps
-at SS and at the same fraction of our tree's latency at FF (321.6 ps): in
-run R06 the earliest output change leaves 176.2 ps of hold at SS and 68.0 ps
-at FF, and the latest input leaves 101.1 ps of setup at SS.
+outputs are held past our port registers' mean arrival by the neighbours'
+lead over it plus 10 ps (196 ps at SS, 145 ps at TT and 120 ps at FF, from
+the trees of run R06). The minimum input delay is 0 from the same mean
+arrival. The stream constraints therefore cover a neighbour clock anywhere
+between that arrival and 590 ps.
+
+The check ``make neighbor-ports`` times both sides against a neighbour
+clock at 590 ps at SS and at the same fraction of our tree's latency at FF
+(328.2 ps). In run R07 the earliest output change leaves 196.3 ps of hold at
+SS and 71.5 ps at FF, and the latest input leaves 114.7 ps of setup at SS.
+
+Power
+-----
+
+Each partition has M1 and M2 rails, M5 and M6 straps, and M5 straps at a
+finer pitch across its macros. Its supply pins are the M6 straps, 0.288 um
+wide at a 5.4 um pitch (18 for each rail in the lane, 8 in the
+coordinator). The top lays M7 straps over the partitions, which join their
+M6 pins to its M8 and M9 mesh. The top's supply pins are its M9 straps,
+1.6 um wide at a 12.5 um pitch, 30 for each rail.
+
+.. list-table:: Top grid above the partitions
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M7
+     - 0.544 um at 5.4 um
+   * - M8
+     - 1.6 um at 10.8 um
+   * - M9
+     - 1.6 um at 12.5 um (supply pins)
+
+The chip feeds the M9 straps from bumps on a 50 um grid for each rail, with
+VDD and VSS bumps half a pitch apart in both directions. Sign-off models
+each bump as feed points along its rail's M9 straps under its 16 um pad
+(208 points on VDD and 126 on VSS in run R07). The top's share holds for
+this array, so a sparser or shifted bump array must be analysed again.
+
+The 3% IR-drop limit of each rail is shared out as 0.5% inside each
+partition and 2.5% in the top's grid. Each level is analysed on its own
+(static, with ideal supplies at its own pins), and ``make ir-sum`` adds the
+three levels. The sum is pessimistic, because a cell sits in one partition
+only.
+
+.. list-table:: Static IR drop (run R07)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - Lane
+     - 0.5%
+     - 0.417%
+     - 0.399%
+   * - Coordinator
+     - 0.5%
+     - 0.287%
+     - 0.270%
+   * - Top grid
+     - 2.5%
+     - 2.230%
+     - 1.705%
+   * - Sum
+     - 3.0%
+     - 2.934%
+     - 2.374%
+
+The read-back change adds about 0.16 mW to each lane. We estimate this at
+0.003 points of the lane's drop and 0.012 points of the top's, which would
+bring the VDD sum to about 2.95%. The ECO's own sign-off measures it.
+
+Scan
+----
+
+In scan shift ``scan_en`` and ``test_mode`` are high and both clocks run at
+100 MHz. Each level has one chain for each clock domain, stitched by
+location. The top joins them into two chains, with a lockup latch
+(``DLLx1_ASAP7_75t_R``, open while its clock is low) ahead of each
+partition's segment, so that skew between the levels cannot break hold
+while shifting. Only the four reset-synchronizer flops of each level stay
+out of the chains.
+
+.. list-table:: Chains of the top (run R07)
+   :header-rows: 1
+
+   * - Segment, in order from ``scan_in``
+     - Chain 0, ``clk``
+     - Chain 1, ``ring_clk``
+   * - Top's own flops
+     - 1,862
+     - 171
+   * - ``u_lane3``
+     - 3,294
+     - 171
+   * - ``u_lane2``
+     - 3,294
+     - 171
+   * - ``u_coord``
+     - 1,337
+     - 171
+   * - ``u_lane1``
+     - 3,294
+     - 171
+   * - ``u_lane0``
+     - 3,294
+     - 171
+   * - Total
+     - 16,375
+     - 1,026
+
+Every flop on a chain inverts, and so do some repeaters. In run R07 the
+pattern at ``scan_out[0]`` is the inverse of the one shifted in, and at
+``scan_out[1]`` it is true, as ``make scan-shift`` reports. The order of
+every chain is in the top's folder (``build/zfp_top_eco/scan_chains.txt``),
+which is not part of the hand-off set.
+
+The read-back change's 90 flops in each lane are not on any chain. Adding
+them would change the chains' lengths and reroute the chains on the frozen
+layout. A flop that the ECO removes leaves its chain, and
+``build/zfp_lane_eco/scan_chains.txt`` gives the lane's chains as they stand
+after the ECO.
+
+Every SRAM wrapper holds its macro's read and write enables off while
+``scan_en`` is high (design review case F1), so a shift leaves the stores
+as they are. In run R07 a shift through both chains changed none of the
+top's 768 macro words. The lanes with the read-back change also hold the
+enables off while their main reset is asserted. A scan dump must end in
+this order, so that the first functional edge cannot act on the shifted
+enable registers:
+
+#. ``rst_n`` is driven low while ``scan_en`` is still high.
+#. ``scan_en`` falls.
+#. ``rst_n`` stays low for at least two ``clk`` edges with ``scan_en`` low.
+#. ``rst_n`` rises, and ``test_mode`` may fall.
+
+This keeps the lanes' channel and residual stores, which can then be read
+back after a new halt, as long as no input reaches the loader in between.
+It does not protect the coordinator's output buffers, which keep only the
+hold during shift. The exit may write them, but they are refilled by the
+next gather and are not read back.
+
+Register ring and read-back
+---------------------------
+
+The ring is a daisy chain of six 84-bit frames, in the order top,
+``u_lane0``, ``u_lane1``, ``u_coord``, ``u_lane2`` and ``u_lane3`` from
+``ring_si``. The host shifts 504 bits with ``ring_en`` high, raises
+``ring_upd`` for one ``ring_clk`` edge with ``ring_en`` low, waits 16
+cycles, and shifts again, which also brings out the answers. The frame, the
+registers and the halt are given in the interface note (Hsinchu-ZFP
+interfaces, sections "Register ring", "Ring frame", "Registers" and
+"Halt").
+
+Each lane returns any word of its channel store and its residual store
+while the scheduler is halted. Every station takes its own access in each
+update, so a debug host dumps the four lanes side by side:
+
+#. Write ``CONTROL`` in the coordinator's frame with the halt mode (1 at the
+   next step, 2 at the end of the current RB, 3 after ``HALT_COUNT`` RBs).
+#. Read the coordinator's ``STATUS`` in each update until bit 0
+   (``halted``) reads 1. In the same frames write ``READBACK_ADDR`` in every
+   lane with the first index (0 for a whole dump), and read ``RB_IN`` and
+   ``STATUS`` in the top's frame. A write of ``READBACK_ADDR`` is taken
+   while the scheduler runs, so it can go in any of these updates.
+#. From the next update on, read ``READBACK_DATA`` in all four lanes, 128
+   times. Each read that returns a word steps ``READBACK_ADDR`` on by one,
+   so the words come in the order channel bank 0, channel bank 1, residual
+   bank 0, residual bank 1.
+#. After a mode-1 halt, read ``READBACK_POSITION`` in each lane once to
+   learn the last step taken.
+#. Shift once more to bring out the last answers, then write ``CONTROL``
+   with mode 0 to release the halt.
+
+A whole dump takes at least 130 updates of about 520 ``ring_clk`` cycles
+and a last shift of 504 bits, which is 68,104 cycles or about 0.68 ms at
+100 MHz. A halt at the end of an RB or after a count adds the updates spent
+polling ``STATUS``, and a mode-1 halt adds one update for
+``READBACK_POSITION``.
+
+The host checks ``done``, ``err`` and ``nak`` of every answer:
+
+- A read of ``READBACK_DATA`` that finds the lane not halted, or the word
+  not yet fetched, returns ``err`` with data 0 and leaves
+  ``READBACK_ADDR`` as it was. A word from an earlier halt is never
+  returned. The read in the update where ``STATUS`` first shows ``halted``,
+  and the read in the releasing update, may return the word or ``err``.
+  A refused read can simply be repeated, since the index has not moved.
+- During a main reset every access returns ``nak``. Afterwards the halt
+  control is back in mode 0 and ``READBACK_ADDR`` is 0, so the host halts
+  again and rewrites the index. The stores keep their words, but both
+  channel banks are free, so the dump is meaningful only while
+  ``ch_valid`` stays low until it ends.
+- After a ring reset a read may have advanced ``READBACK_ADDR`` without its
+  word reaching the frame. The host reads ``READBACK_ADDR`` and writes the
+  index of the next word it wants.
+
+Every meeting of a read-back access with other activity is listed in the
+interface note (section "Read-back requests", cases D1 to D17).
+
+What the stores hold depends on the halt form. The table "Stores at a halt"
+in the interface note (section "Read-back") gives each case. In short:
+
+- After a halt at the end of RB ``n`` (mode 2, or mode 3 with RB ``n`` the
+  last one counted), channel bank ``n mod 2`` holds the RB's channel and
+  residual bank ``n mod 2`` its final weights.
+- After a mode-1 halt inside an RB, each residual column holds its value
+  after its last step so far, and ``READBACK_POSITION`` names that step.
+- The other channel bank holds the next RB only as far as the loader has
+  come. It is complete once the top's ``RB_IN`` reads ``n + 2`` or more.
+- Before the first step after a main reset, the residual banks hold the
+  words from before the reset.
 
 Hand-off views
 --------------
@@ -57,14 +529,17 @@ Hand-off views
 We hand off the lane, the coordinator and the top with ``make handoff``,
 which collects the views of each level in ``build/handoff/<level>/``. The
 target reads the routed layouts as they stand and rebuilds none of them.
-The layout, and for the lane the ECO stage, must therefore be finished
-first. The lane is read from ``HANDOFF_LANE_DIR``, by default the folder of
-the ECO stage, ``build/zfp_lane_eco``. While that folder holds no complete
-lane the target stops with a message, and
-``make handoff HANDOFF_LANE_DIR=build/zfp_lane`` hands off the frozen lane
-instead. The coordinator and the top are read from ``HANDOFF_COORD_DIR`` and
-``HANDOFF_TOP_DIR`` (``build/zfp_coord`` and ``build/zfp_top``). A file is
-written again only when the content of its inputs changes.
+The layout, and for the lane the ECO stage and the top's merge with the
+changed lane, must therefore be finished first. The lane is read from
+``HANDOFF_LANE_DIR``, by default the folder of the ECO stage,
+``build/zfp_lane_eco``. While that folder holds no complete lane the target
+stops with a message. The coordinator and the top are read from
+``HANDOFF_COORD_DIR`` and ``HANDOFF_TOP_DIR`` (``build/zfp_coord`` and
+``build/zfp_top_eco``). The top's folder holds the frozen top's database,
+netlist and parasitics with a GDS merged again with the changed lane
+(``make eco-top``). ``make handoff HANDOFF_LANE_DIR=build/zfp_lane
+HANDOFF_TOP_DIR=build/zfp_top`` hands off the frozen assembly instead. A
+file is written again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +578,8 @@ written again only when the content of its inputs changes.
        checkout had changes) and the folder that each level was read from
 
 The GDS of the top holds the partitions as they were when it was merged.
-After an ECO of the lane, the top is merged again with the new lane and its
-folder is given as ``HANDOFF_TOP_DIR``.
+After a further ECO of the lane, the top must be merged again with the new
+lane before it is handed off.
 
 Corners
 ~~~~~~~
@@ -123,10 +598,11 @@ Corners
 
 The LEF and Liberty of the partitions are the views that the layout flow
 writes for the floorplan of the top. Those of the top are written by the
-target into ``build/zfp_top/views/`` from the final database of the top,
-each corner in a separate session and from the constraints without driving
-cells, as for the partitions. The partitions inside the top are timed with
-their handed-off views.
+target into the ``views`` folder of the top's folder
+(``build/zfp_top_eco/views/`` by default) from the final database of the
+top, each corner in a separate session and from the constraints without
+driving cells, as for the partitions. The partitions inside the top are
+timed with their handed-off views.
 
 Each SPEF comes from a separate extraction of the final database of the
 level. Because the platform has one extraction rules file with a single
@@ -155,7 +631,7 @@ The SRAMs (``fakeregfile_64x64`` in the lane, ``fakeram7_128x64`` in the
 coordinator) have a single typical Liberty view, which each corner reads
 with a 10% derate. Any figure at SS or FF on a path through an SRAM, in the
 Liberty of the partitions and the top and in their timing, is therefore an
-estimate.
+estimate (section "Estimates").
 
 Constraints
 ~~~~~~~~~~~
@@ -192,3 +668,29 @@ SDC of each mode, which must name no missing object and leave no loaded net
 without parasitics. The worst slacks of these sessions are kept in
 ``build/handoff/checks/``. A failed step leaves the folder without a
 manifest.
+
+Estimates
+---------
+
+Some figures in these notes rest on models that are not sign-off views.
+
+- SRAM timing. Every SS and FF figure on a path through an SRAM is an
+  estimate, because the SRAM Liberty is one typical view read at every
+  corner with twice the cells' derate. This covers the sign-off slack of
+  every level, flat timing, and the Liberty views of the partitions and the
+  top.
+- SRAM power. Macro power rests on the typical Liberty and on the stated
+  3 mW for each 1R1W macro and 4 mW for each 128x64 macro. Power and IR
+  drop at every level are therefore estimates. In run R07 the macros
+  account for 16.8 of the lane's 24.2 mW and 13.5 of the coordinator's
+  16.0 mW (workload at TT).
+- Partition abstracts. The top is placed, routed and signed off against the
+  partitions' LEF and Liberty views. Its sign-off slack and its Liberty rest
+  on those views, and its 116.7 mW counts each partition with the power of
+  the partition's own run. Its IR drop covers the top's grid alone, and the
+  partitions' drops are added to it. Flat timing and the clock figures
+  (``make own-checks``) read both levels' netlists together and do not rest
+  on the abstracts.
+- The read-back change. The figures of run R07 are those of the frozen
+  lane. The ECO's own sign-off gives the changed lane's timing, power and IR
+  drop.

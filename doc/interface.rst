@@ -963,7 +963,8 @@ Each case is numbered for the testbench. "Halted" is the lane's view, one
    * - D17
      - Scan shift during a halt
      - The stores' enables are held off while ``scan_en`` is high, so their
-       words stay. The read-back registers take scan data. The shift must
+       words stay. The read-back registers are not on a chain and keep their
+       values. The shift must
        end with ``rst_n`` low before ``scan_en`` falls, held for at least two
        ``clk`` edges with ``scan_en`` low, because the lane holds the
        enables off while its reset is asserted (specification, section

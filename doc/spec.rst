@@ -817,7 +817,9 @@ The coordinator's output buffers keep only the hold during shift, so this
 exit may still write them. They are refilled by the next gather and are not
 read back.
 
-The new flops are scan flops on the lane's ``clk`` chain, which grows by 90.
+The new flops stay out of the scan chains. Stitching them in would change
+the chains' lengths, which the top's chains count, and reroute the chains
+on the frozen layout. They hold debug state, which the ring reads.
 A scan dump ended in this way leaves the stores as they are. They can then be
 read back after the main reset and a new halt, as long as no input reaches
 the loader in between.
@@ -873,12 +875,12 @@ The floorplan keeps three strips at half density for this change. Two are
 5.9 by 28.0 um beside the macros' pin edges, and one is 6.8 by 8.0 um above
 the ring pins and lies mostly inside the east strip. Together they cover
 about 336 um2, and in the routed lane of run R06 they hold only filler cells.
-At half density they take about 168 um2, nearly three times what the change
-needs. We place the capture register and its multiplexer in the east strip,
-beside the residual store's pin edge and next to the ring pins, and the
-address register, the position and the control above the ring pins. The
-channel word crosses the datapath from the west store, and the west strip is
-left for the buffers that this route may need.
+The ECO places its new cells from these strips outward. The layout ECO of
+run R08 added 864 cells (the synthesis estimate above did not count the
+cones that had to be copied whole, nor their buffers) and removed 135. 574
+of the new cells lie inside the strips and the rest within 43 um of them,
+on rows that held filler; no frozen cell moved. The channel word crosses the
+datapath from the west store.
 
 The copy adds a load on every read-data bit of both macros, which already
 drive the step datapath and, for the residual store, the gather register.

@@ -27,7 +27,7 @@ Results
      - Verdict
      - Setup (ps)
      - Hold (ps)
-     - Clock (ps)
+     - ``clk`` tree (ps)
      - IR VDD
      - Cells
    * - ``zfp_lane``
@@ -48,7 +48,7 @@ Results
      - SIGNOFF OPEN (mutants)
      - +51.7
      - +12.6
-     - 451.4 / 22.5 skew
+     - 434.6 / 27.1 skew (both levels)
      - 2.230%
      - 10,705
 
