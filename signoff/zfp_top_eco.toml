@@ -1,6 +1,8 @@
 include = ["signoff/zfp_top_eco.limits.toml", "signoff/zfp_top_bumps.toml"]
 # The frozen top assembled with the lane of the read-back change: its RTL and
-# bench carry the patches in eco/, and its GDS holds the changed lane.
+# bench carry the patches in eco/, and its GDS holds the changed lane. Its DEF
+# is the frozen top's, copied unchanged, so it has no [frozen] table: sign-off
+# refuses one whose start is the final layout itself.
 design = "build/eco/zfp_top_eco.json"
 
 # The top's flat RTL holds all five partitions (about 16,000 flops). With the
@@ -10,13 +12,9 @@ patience = 20
 
 [files]
 synth = "build/zfp_top/synth/zfp_top.v"
-def = "build/zfp_top/final.def"
+def = "build/zfp_top_eco/final.def"
 gds = "build/zfp_top_eco/final.gds"
 
-[frozen]
-start = "build/zfp_top/final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the top is not changed by the lane's ECO: it takes the changed lane's views and GDS only"
 
 # Shift mode keeps the functional port budgets of the specification.
 [[timing.port]]
