@@ -11,7 +11,7 @@ ECO_DESIGNS  ?= $(BUILD)/eco
 
 eco-designs: $(ECO_DESIGNS)/zfp_lane_eco.json $(ECO_DESIGNS)/zfp_top_eco.json
 eco-top: $(ECO_TOP_DIR)/final.gds
-eco-assembly: eco eco-designs eco-top $(ECO_ASSEMBLY)/zfp_top
+eco-assembly: eco eco-designs eco-top $(ECO_ASSEMBLY)/zfp_top $(ECO_DIR)/route.png
 
 # DESIGN DESCRIPTIONS
 # Sign-off reads the patched RTL, model and bench from the copy.
@@ -36,6 +36,11 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/inputs.sha
 	$(GDS_TOOL) -zz -r flow/lib/merge_gds.py -rd design=zfp_top -rd def_file=$(ECO_TOP_DIR)/final.def -rd out=$@ \
 		-rd tech=$(PNR_LYT) -rd lefs='$(eco_top_lefs)' -rd gds='$(eco_top_cells)' -rd allow_empty='^fake' \
 		-rd pin_metal=0 > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+
+$(ECO_DIR)/route.png: $(ECO_DIR)/final.def flow/lib/save_image.tcl
+	BLOCK=zfp_lane BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=final IMAGE_FILE=route.png IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+		$(IMAGE_TOOL) -no_init -exit flow/lib/save_image.tcl > $(ECO_DIR)/logs/image.log 2>&1 || \
+		{ tail -20 $(ECO_DIR)/logs/image.log; exit 1; }
 
 # The own checks read one folder a level, and the IR sum one sign-off run a
 # level.

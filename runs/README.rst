@@ -89,5 +89,15 @@ clock tree and routing.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 3,097 / 1,125 / 1,543
+   * - R08
+     - ``44aab0c``
+     - read-back ECO on R07's lane, sign-off of the changed lane and top
+     - changed lane / top with it
+     - +10.8 / \- (flat +5.4)
+     - 0 / 0
+     - +10.4 / \- (flat +10.7 at FF)
+     - 0 / 0
+     - 0 / 0
+     - 3,176 / \-
 
 Each run has a short record in this folder under its number.
