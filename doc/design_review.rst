@@ -145,7 +145,7 @@ The state of each covering run is kept in the README's results table.
        and only the step datapath is on the gated clock. The specification
        names the clock of each, and the ECO's run checks them in the
        netlist.
-     - bench ``readback_halt_step`` (every word of both stores while the
+     - bench ``halt_step`` (every word of both stores while the
        step clock is stopped)
    * - E2
      - After a halt at the next step boundary (mode 1) no register shows the
@@ -155,7 +155,7 @@ The state of each covering run is kept in the README's results table.
      - A read-only lane register ``READBACK_POSITION`` (0x0022) holds the
        bank, layer and column of the last step the lane registered and its
        index in the RB, 0 to 191 and saturating at 255, in 16 flops.
-     - bench ``readback_halt_step``
+     - bench ``halt_step``
    * - E3
      - The collision check took the loader's write ahead of its port
        registers, not the registers at the channel macro's write pins, and
@@ -167,7 +167,7 @@ The state of each covering run is kept in the README's results table.
        loader's port registers, which the macro all samples at ``F+1``. A
        match leaves the capture stage clear and fetches again. Neither the
        copy nor the step datapath takes the unknown word.
-     - bench ``readback_loader`` (cover point on a repeated fetch)
+     - bench ``halt_rb`` (cover point on a repeated fetch)
    * - E4
      - A main reset shorter than the ring side's sampling can leave a
        station's request and acknowledge waiting for each other.
@@ -175,8 +175,8 @@ The state of each covering run is kept in the README's results table.
      - ``rst_n`` must stay low for at least four ``ring_clk`` periods
        (40 ns) and ``ring_rst_n`` for at least two. The outcome of a shorter
        pulse is not specified.
-     - bench ``readback_reset_main`` and ``readback_reset_ring``, each at
-       the minimum width
+     - bench ``reset_main`` (main reset) and ``halt_count`` (ring reset),
+       each at the minimum width
    * - E5
      - Scan shift followed by a reset writes the stores. The first ``clk``
        edge with ``scan_en`` low acts on the shifted enable flops before
@@ -196,8 +196,7 @@ The state of each covering run is kept in the README's results table.
        input stopped. The host reads ``RB_IN`` and ``STATUS`` before it
        takes bank ``1-b``, and the stores at a halt before the first step
        are given.
-     - bench ``readback_reset_ring``, ``readback_reset_main``,
-       ``readback_halt_rb`` and ``readback_halt_count``
+     - bench ``halt_count``, ``reset_main`` and ``halt_rb``
    * - E7
      - The dump time left out the updates of the halt and the last shift,
        and the copy's load on the macros' read data was outside the ECO's
@@ -206,5 +205,5 @@ The state of each covering run is kept in the README's results table.
      - A dump takes at least 130 x 520 + 504 ``ring_clk`` cycles, about
        0.68 ms. The ECO's timing covers every path from a macro's read data
        to a register.
-     - bench ``readback_halt_rb`` (updates of a whole dump) and the ECO's
+     - bench ``halt_rb`` (updates of a whole dump) and the ECO's
        timing run
