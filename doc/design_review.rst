@@ -185,7 +185,8 @@ The state of each covering run is kept in the README's results table.
      - The lane also holds its stores' enables off while its main reset is
        asserted. A shift ends with ``rst_n`` low before ``scan_en`` falls,
        held for at least two ``clk`` edges with ``scan_en`` low.
-     - own check ``scan-shift``, ending each shift with that sequence
+     - own check ``scan-shift --exit`` on the changed lane and the top with
+       it: every lane store unchanged after the exit (run R08)
    * - E6
      - Cases left open: a short ring reset in D12, a dump after a main reset
        while input arrives (D9), channel bank ``1-b`` taken as complete
