@@ -35,6 +35,24 @@ zfp_lane,setup_slack_ns,0.018715
 zfp_lane,synth_cells,19102
 zfp_lane,timed_endpoints,14284
 zfp_lane,wire_length_um,92973.4
+zfp_lane_eco,bench_first_rb_cycles,1832
+zfp_lane_eco,bench_rb_cycles,1536
+zfp_lane_eco,bench_slot_cycles,419624
+zfp_lane_eco,bench_stream_end_ns,31939
+zfp_lane_eco,bench_stream_start_ns,57
+zfp_lane_eco,cell_area_um2,3176.12
+zfp_lane_eco,core_area_um2,6058.75
+zfp_lane_eco,die_area_um2,6404.94
+zfp_lane_eco,excepted_endpoints,2012
+zfp_lane_eco,exceptions,8
+zfp_lane_eco,hold_slack_ns,0.010385
+zfp_lane_eco,max_delays_ns,14.8733
+zfp_lane_eco,period_ns,1.01725
+zfp_lane_eco,power_mw,24.4501
+zfp_lane_eco,setup_slack_ns,0.010806
+zfp_lane_eco,synth_cells,19517
+zfp_lane_eco,timed_endpoints,14465
+zfp_lane_eco,wire_length_um,120487
 zfp_top,bench_first_rb_cycles,1832
 zfp_top,bench_rb_cycles,1536
 zfp_top,bench_slot_cycles,419624
@@ -53,3 +71,21 @@ zfp_top,setup_slack_ns,0.051737
 zfp_top,synth_cells,6424
 zfp_top,timed_endpoints,9800
 zfp_top,wire_length_um,104251
+zfp_top_eco,bench_first_rb_cycles,1832
+zfp_top_eco,bench_rb_cycles,1536
+zfp_top_eco,bench_slot_cycles,419624
+zfp_top_eco,bench_stream_end_ns,31939
+zfp_top_eco,bench_stream_start_ns,57
+zfp_top_eco,cell_area_um2,1542.93
+zfp_top_eco,core_area_um2,13487.3
+zfp_top_eco,die_area_um2,50968.9
+zfp_top_eco,excepted_endpoints,2842
+zfp_top_eco,exceptions,8
+zfp_top_eco,hold_slack_ns,0.012649
+zfp_top_eco,max_delays_ns,11.0173
+zfp_top_eco,period_ns,1.01725
+zfp_top_eco,power_mw,117.487
+zfp_top_eco,setup_slack_ns,0.051737
+zfp_top_eco,synth_cells,6424
+zfp_top_eco,timed_endpoints,9800
+zfp_top_eco,wire_length_um,104251
