@@ -99,5 +99,15 @@ clock tree and routing.
      - 0 / 0
      - 0 / 0
      - 3,176 / \-
+   * - R09
+     - ``f27e668`` (``ea58b60``)
+     - clean ``make signoff``: every level, the ECO and both assemblies
+     - lane / coord / top / changed lane
+     - +18.7 / +33.8 / +51.7 / +10.8 (flat +6.4; +5.4 changed)
+     - 0 / 0 / 0 / 0
+     - +12.2 / +8.5 / +12.6 / +10.4 (flat +10.7 at FF)
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 3,097 / 1,125 / 1,543 / 3,176
 
 Each run has a short record in this folder under its number.
