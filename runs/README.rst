@@ -109,5 +109,15 @@ clock tree and routing.
      - 0 / 0 / 0 / 0
      - 0 / 0 / 0 / 0
      - 3,097 / 1,125 / 1,543 / 3,176
+   * - R10
+     - ``715fb47``
+     - release runs: changed lane, coordinator, top with the changed lane
+     - changed lane / coord / top
+     - +10.8 / +33.8 / +51.7
+     - 0 / 0 / 0
+     - +10.4 / +8.5 / +12.6
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,176 / 1,125 / 1,543
 
 Each run has a short record in this folder under its number.

@@ -1,5 +1,5 @@
 R07: stores held in scan shift, budgets regenerated, mutant attempts
-===================================================================
+====================================================================
 
 Layout from commit ``a58cb8c`` (RTL with the scan hold, outlines fixed):
 ``make layout`` from an empty build folder with 8 threads, then ``signoff

@@ -1,5 +1,5 @@
 R08: the read-back ECO on R07's frozen lane, first sign-off of both changed configurations
-=========================================================================================
+==========================================================================================
 
 ``make eco-assembly`` and ``make eco-signoff`` on R07's build with the
 commits up to ``44aab0c``, in a worktree. The ECO stage read the frozen
