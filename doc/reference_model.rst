@@ -337,6 +337,18 @@ with truncation in place of ``rnd`` fails four of these tests, and one that
 rounds a single partial sum over all 32 antennas instead of one for each lane
 fails the vector comparison.
 
+Read-back
+~~~~~~~~~
+
+The read-back change's patch (``eco/2_readback_bench.patch``) extends the
+model for the lane's store dump. ``fixed_point`` takes the number of steps
+after which an RB stops, ``stores_at_halt`` gives both banks of the channel
+and residual stores after a halt in each form, and ``readback_dump``,
+``readback_index`` and ``readback_position`` give the words, their order and
+the position register as a host reads them over the ring (specification,
+"Read-back of the stores"). Its tests are ``tests/test_readback.py`` in the
+patched copy, which the landing checks run.
+
 Not covered
 ~~~~~~~~~~~
 
