@@ -103,7 +103,7 @@ Hand-off
 --------
 
 ``make handoff`` in the same clone after the run took 2.2 minutes and wrote
-the 40 files of the manifest: for each level GDS, LEF, Liberty at SS, TT and
+the 36 files of its manifest: for each level GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF at each corner and SDC of each mode, the partitions'
 budgets and the ECO database. Its read-back found the LEF pins equal to
 every corner's Liberty (191, 413 and 132 signal pins) and loaded each
