@@ -16,6 +16,11 @@ What changed against R06:
   1,125.4 against 1,102.8 um2, and was recorded again); the lane to 19,102.
 - The outlines are fixed sizes in the floorplan settings: 67.392 x 95.04,
   66.528 x 44.28 and 380.592 x 133.92 um, the locked ``die_area_um2`` goals.
+  The floorplan's own check fails on an outline too small for its contents,
+  tried once at each kind of level: a lane 34 um wide ("outline 34.000 um
+  wide leaves 31.840 um of core for 35.770 um of pins") and a top 360 um
+  wide ("partition row 368.096 x 95.040 um with spine 36.72 um does not fit
+  the outline 360.000 x 133.920 um").
 
 Results
 -------
