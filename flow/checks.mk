@@ -36,8 +36,11 @@ clock-figures:
 neighbor-ports:
 	python3 scripts/neighbor_ports.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
 
+# Budgets are judged against the committed ones, as make budgets would
+# write them.
 flat-timing:
-	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS) \
+		--committed constraints
 
 # Writes the partitions' port budgets from the last flat timing into
 # constraints/ and signoff/, to be committed; BUDGET_SOURCE names the run.

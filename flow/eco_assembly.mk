@@ -70,6 +70,7 @@ eco-signoff: eco-assembly
 	signoff run signoff/zfp_lane_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed zfp_lane_eco"; \
 	signoff run signoff/zfp_top_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed zfp_top_eco"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	python3 scripts/signoff_verdict.py zfp_lane_eco zfp_top_eco || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The patched sources in the order of the frozen bench's file list
