@@ -118,6 +118,18 @@ Top level (``zfp_top``)
 The channel input and weight output ports and ``clk`` sit on the south edge
 next to the coordinator. The ring, scan and reset ports sit on the west edge.
 
+``scan_en`` and ``test_mode`` are low in functional operation. ``scan_en``
+is raised only for scan shift, with ``test_mode`` high, and a shift ends
+with the exit sequence of the specification (section "Read-back of the
+stores"). While ``scan_en`` is high, every flop on a chain takes its chain
+neighbour's value at each edge of its clock, in every level, so the state
+and the outputs of the block are not defined until the reset of that exit
+sequence. The stores keep their words, because their enables are held off,
+and what they return after the reset comes from reads made after it. The
+RTL has no chains, so in RTL simulation a raised ``scan_en`` only blocks the
+stores. That is not the behaviour of the block, and the testbench keeps
+``scan_en`` low.
+
 Channel input stream
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -607,6 +619,15 @@ so while halted the channel bank of the last computed RB and its residual
 bank keep ``H(n)`` and ``W(n)`` together, and ``ch_ready`` falls once the
 other bank is full. This holds also when the halt comes while the block is
 idle between slots.
+
+Up to four beats of the RB after that are still taken into the top's input
+FIFO. ``ch_ready`` falls at the edge at which the third of them enters the
+FIFO, and that edge transfers a fourth. They stay in the FIFO during the
+halt. After the release they are written in order to the channel bank that
+the next RB's first step frees, and the rest of that RB follows once
+``ch_ready`` rises, so nothing is lost or repeated. The read-back does not
+show them, since they are in neither store, and ``RB_IN`` counts that RB
+only at its ``ch_last``.
 
 Read-back
 ~~~~~~~~~
