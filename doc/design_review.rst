@@ -4,10 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second pass over the plan added cases
 S1 to S3, and a reading of the first full pass added F1 to F4. The read-back
-plan of the late change had the same review, which added E1 to E7. Each row
-gives the failing case, its severity, the fix taken into
-the specification, and the bench run, assertion or layout run that covers it.
-The state of each covering run is kept in the README's results table.
+plan of the late change had the same review, which added E1 to E7, and E8
+records a read-back case that the bench had not reached. Each row gives the
+failing case, its severity, the fix taken into the specification, and the
+bench run, assertion or layout run that covers it. The state of each covering
+run is kept in the README's results table.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +209,17 @@ The state of each covering run is kept in the README's results table.
        to a register.
      - bench ``halt_rb`` (updates of a whole dump) and the ECO's
        timing run
+   * - E8
+     - The bench never reached the refused answer of D3. Every read of
+       ``READBACK_DATA`` in the update that first showed ``halted`` came
+       after the lanes' fetch and returned the word, so a lane that answered
+       a read of a word not yet fetched with its stale copy and no ``err``
+       would have passed.
+     - low
+     - None needed in the RTL. The bench places its poll across the halt,
+       one cycle earlier on each of ten RBs, and fails unless at least one
+       such read is refused with data 0 and ``READBACK_ADDR`` unchanged and
+       the next read returns the word. A lane changed to return its stale
+       copy there fails the run.
+     - bench ``halt_count`` (cover line ``COVER refused read at the
+       halt``)
