@@ -119,5 +119,36 @@ clock tree and routing.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 3,176 / 1,125 / 1,543
+   * - R11
+     - ``e2559f8``, ``2d3a1bd``
+     - the tops' mutant survivors traced one by one, on R09's and R12's builds
+     - top / top with the changed lane
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R12
+     - ``4d23f78``
+     - clean ``make signoff`` with the refused read-back answer in the bench
+     - lane / coord / top / changed lane
+     - +18.7 / +33.8 / +51.7 / +10.8 (flat +6.4; +5.4 changed)
+     - 0 / 0 / 0 / 0
+     - +12.2 / +8.5 / +12.6 / +10.4 (flat +10.7 at FF)
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 3,097 / 1,125 / 1,543 / 3,176
+   * - R13
+     - ``2d3a1bd``
+     - release runs of release 1.0.1: changed lane, coordinator, top with
+       the changed lane
+     - changed lane / coord / top
+     - +10.8 / +33.8 / +51.7
+     - 0 / 0 / 0
+     - +10.4 / +8.5 / +12.6
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,176 / 1,125 / 1,543
 
 Each run has a short record in this folder under its number.
