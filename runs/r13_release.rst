@@ -30,7 +30,11 @@ lock check ran against the locked copy and the record check against
 At a release an open item fails, so the pending row
 ``zfp_top_eco:mutants`` turns the top's verdict into FAIL, as in R10.
 Release 1.0.1 is therefore not signed off. The survivors are those of R09
-and R12, taken one by one in R11.
+and R12, taken one by one in R11. The worst setup path at SS and the worst
+hold path at FF of the flat timing of the handed-off assembly are in R12's
+record (section "Worst flat paths"): +5.4 ps from lane 0's station request
+to its result word, and +10.7 ps on a scan link in the coordinator's
+reduction.
 
 Report lines
 ------------
