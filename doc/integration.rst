@@ -382,6 +382,168 @@ The read-back change adds about 0.16 mW to each lane. We estimate this at
 0.003 points of the lane's drop and 0.012 points of the top's, which would
 bring the VDD sum to about 2.95%. The ECO's own sign-off measures it.
 
+Spare cells
+-----------
+
+From release 1.1 every level carries spare cells, so that a fix after
+tape-out can be made in the metal layers alone. The frozen layouts of
+release 1.0.1 have none. Their spare regions were empty room, and the
+read-back ECO used that room up.
+
+Where the spares enter
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen ``zfp_lane``, ``zfp_coord`` and ``zfp_top`` keep their RTL and
+scripts and are rebuilt by make exactly as in release 1.0.1. The spares
+come from one scripted stage, the spare stage, that runs on a routed
+database and writes a new one, like the read-back ECO. The final step of
+the frozen flow (fill, DEF, netlist and extraction) then runs on its
+result unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Configuration
+     - Layout that it judges
+     - Start of the spare stage
+   * - ``zfp_lane``, ``zfp_coord``, ``zfp_top``
+     - the frozen levels, as in release 1.0.1
+     - none
+   * - ``zfp_lane_eco``
+     - the lane with the read-back change, the 90 flops on the chains and
+       spares
+     - the ECO's routed database (``build/zfp_lane_eco/readback``)
+   * - ``zfp_coord_eco``
+     - the coordinator with spares
+     - the frozen routed coordinator
+   * - ``zfp_top_eco``
+     - the top with spares, assembling ``zfp_lane_eco`` and
+       ``zfp_coord_eco``
+     - the frozen routed top
+
+The hand-off set is ``zfp_lane_eco``, ``zfp_coord_eco`` and ``zfp_top_eco``.
+Each of the three has a ``[frozen]`` table against its frozen level's final
+DEF that keeps pins, pin order, outline, placement and the clock tree. The
+placement item fails on any frozen cell that moved or went, the macros and
+the partitions among them, so it shows that outline, pin positions and macro
+placement stay as frozen at every level. The spare report of each level
+(below) compares the outline, the pins and the macro and partition places
+with the frozen DEF by its own script as well.
+
+Inside the stage every cell of the start database is locked, and only the
+spares, their tie cells and, in the lane, the 90 swapped flops are placed.
+The fill is taken out first and put back by the final step. Only new nets
+and nets whose pins changed lose their wires before the incremental route.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The spares are placed in groups. Each group has ten spare cells and one tie
+cell, all in RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - two-input logic, and with an inverter AND and OR
+   * - ``INVx1``
+     - 2
+     - inversion, or a pair as a delay
+   * - ``BUFx2``
+     - 1
+     - repeater or hold delay
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - complex gates for enables and qualifiers
+   * - ``XOR2x1``
+     - 1
+     - parity, compare and inversion under control
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer, with one inverter on the select
+   * - ``SDFHx1``
+     - 1
+     - a scan flop for a new state bit
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group
+
+The kit has no multiplexer cell, so ``AO22x1`` stands in for one. Cells
+with ``xp`` drives are barred from the flow, so the smallest legal drive of
+each function is used.
+
+The number of groups at each level is the larger of two figures. One is
+what gives at least 1.5% of the level's placed standard cells, counted
+without fill, tap cells, macros, partitions and the spares themselves. The
+other is what places every such cell within 11 um of a group's centre in a
+partition and within 20 um at the top, which leaves room for legalization
+against the targets of about 15 and 25 um. The centres are chosen by
+farthest-point selection over the placed cells: each next centre is the
+cell farthest from every centre so far. The centres therefore follow the
+logic and never fall on a macro or a partition. The cells of a group are
+legalized onto free sites around their centre.
+
+.. list-table:: Planned minimum number of groups
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - 1.5% of them
+     - Groups at least
+   * - ``zfp_lane_eco``
+     - 21,456
+     - 322
+     - 33
+   * - ``zfp_coord_eco``
+     - 7,733
+     - 116
+     - 12
+   * - ``zfp_top_eco`` (top's own cells)
+     - 10,705
+     - 161
+     - 17
+
+Ties, pins and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group's spares is tied low by the group's ``TIELOx1``,
+and every output is left open. The spare flop's ``D``, ``SI``, ``SE`` and
+``CLK`` are tied low as well, so it never toggles, is no sink of the clock
+tree and is on no chain. The spares and their tie nets are marked
+dont-touch in the database, so that repair neither resizes, buffers nor
+removes them, and the stages after the spare stage only add fill.
+
+A fix uses a spare by cutting the needed pins from the tie net and wiring
+them in metal. A spare flop reaches the clock through the nearest leaf net
+of the clock tree: its ``CLK`` is cut from the tie net and wired to that
+leaf, which adds one load to a leaf buffer that drives at most a few dozen
+sinks. The fix's own sign-off then judges hold and skew at that flop. A
+spare flop that joins the logic stays off the chains unless the fix also
+splices its ``SI`` and ``QN`` into a chain.
+
+Reports
+~~~~~~~
+
+The stage writes the list of its spares (name, cell, group and place) to
+``reports/spares.txt``. ``make spare-report`` reads it with each level's
+final DEF and netlist and fails unless:
+
+- the count of each kind matches the stage's list, and the spares make up
+  at least 1.5% of the placed cells;
+- every placed cell is within 15 um (partitions) or 25 um (top) of a
+  group's centre;
+- every spare input is on a tie cell's net, and no spare output is
+  connected;
+- every spare stands at the place and with the cell that the stage gave
+  it.
+
+``make handoff`` gives each level's spare list with the views.
+
 Scan
 ----
 
@@ -427,11 +589,59 @@ pattern at ``scan_out[0]`` is the inverse of the one shifted in, and at
 every chain is in the top's folder (``build/zfp_top_eco/scan_chains.txt``),
 which is not part of the hand-off set.
 
-The read-back change's 90 flops in each lane are not on any chain. Adding
-them would change the chains' lengths and reroute the chains on the frozen
-layout. A flop that the ECO removes leaves its chain, and
-``build/zfp_lane_eco/scan_chains.txt`` gives the lane's chains as they stand
-after the ECO.
+From release 1.1 the read-back change's 90 flops in each lane are on chain
+0 of the lane. They were left out in release 1.0.1. The spare stage of the
+changed lane (section "Spare cells") puts them on the chain:
+
+- Each of the 90 flops is clocked by ``clk`` and is a ``DFFHQNx1`` or
+  ``DFFHQNx2``. It is replaced by its scan twin (``SDFHx1`` or ``SDFHx2``)
+  under the same name, with the same ``D``, ``CLK`` and ``QN`` nets.
+- The 90 flops are ordered by location, in bands as the frozen chains are,
+  and spliced into chain 0 as one segment. The segment goes between the two
+  neighbouring chain flops whose link it lengthens least.
+- Each new flop takes ``SE`` from the net that drives ``SE`` of its nearest
+  chain flop, so no ``scan_en`` buffer gains more than a few loads.
+- The lane's chains each hold the flops of one clock, and the segment is on
+  ``clk`` like the rest of chain 0. No chain passes from one clock's flops to
+  another's inside a partition, so the lane needs no lockup latch. Where the
+  top's chains pass from its own flops into a partition's segment, the
+  lockup latches described above stay as they are.
+- No pin is added. The lane's ``scan_in[0]`` and ``scan_out[0]`` are
+  unchanged, so the top's wiring between the segments is unchanged too.
+- The new links are repaired for hold in the spare stage, with ``scan_en``
+  free, on the new cells alone. Their hold at FF in shift mode is then
+  judged by flat timing across both levels (``make own-checks``).
+
+Every flop of the ECO has a scan twin in the kit. The kit has no scan flop
+with an asynchronous set or reset, so the four flops of the two reset
+synchronizers (``DFFASRHQNx1``) in each level stay off the chains, as in
+release 1.0.1. They are the only listed exceptions, and ``make scan-shift``
+counts the changed lane's flops on no chain against them. Spare flops
+(section "Spare cells") are not functional flops and are on no chain.
+
+.. list-table:: Chain lengths that the top's scan checks count
+   :header-rows: 1
+
+   * - Chain
+     - Lane, 1.0.1
+     - Lane, 1.1
+     - Top, 1.0.1
+     - Top, 1.1
+   * - 0, ``clk``
+     - 3,294
+     - 3,384
+     - 16,375
+     - 16,735
+   * - 1, ``ring_clk``
+     - 171
+     - 171
+     - 1,026
+     - 1,026
+
+The coordinator's chains (1,337 and 171) and the top's own flops (1,862
+and 171) are unchanged. ``build/zfp_lane_eco/scan_chains.txt`` and
+``build/zfp_top_eco/scan_chains.txt`` give the chains of the changed lane
+and of the top that assembles it.
 
 Every SRAM wrapper holds its macro's read and write enables off while
 ``scan_en`` is high (design review case F1), so a shift leaves the stores
