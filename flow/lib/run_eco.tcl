@@ -10,6 +10,7 @@ source $flow_dir/$design/clock.tcl
 source_hooks
 set report_dir $build_dir/reports
 file mkdir $report_dir
+source $flow_dir/lib/eco_edit.tcl
 source $::env(ECO_PATCH)
 
 # FROZEN LAYOUT
@@ -23,14 +24,6 @@ set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-# Names with brackets are kept escaped in the database.
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\[ [ \\] ]} $name]] }
-  if {$inst eq "NULL"} { fail "no instance $name in the frozen layout" }
-  return $inst
-}
 
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -70,14 +63,6 @@ proc source_net {origin} {
     port { return [port_source $name] }
   }
   fail "unknown source $origin"
-}
-
-proc loads {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
 }
 
 proc sweepable {inst} {
@@ -406,57 +391,6 @@ if {[catch {check_placement -verbose} message]} { fail "placement: $message" }
 # cell and net is held with dont_touch meanwhile, and the frozen placement
 # stays locked. A net that gained loads can break its slew limit, and a new
 # path its hold.
-proc worst_through {nets kind} {
-  set worst 1e9
-  foreach path [find_timing_paths -through $nets -path_delay $kind -group_path_count 1000 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-proc limit_violations {} {
-  set text [capture_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
-  return [llength [regexp -all -inline {VIOLATED} $text]]
-}
-
-proc hold_frozen {} {
-  set ::open [dict create]
-  foreach inst $::new_insts { dict set ::open [$inst getName] 1 }
-  foreach name $::touched { dict set ::open $name 1 }
-  set ::before [dict create]
-  foreach inst [$::block getInsts] {
-    dict set ::before [$inst getName] 1
-    if {![dict exists $::open [$inst getName]]} { $inst setDoNotTouch 1 }
-  }
-  foreach net [$::block getNets] {
-    if {![dict exists $::open [$net getName]]} { $net setDoNotTouch 1 }
-  }
-}
-
-# Returns the cells that repair added. The new cells that remain and the
-# added ones become the new cells, and the nets of the added ones count as
-# touched.
-proc release_frozen {} {
-  set added {}
-  set kept {}
-  foreach inst [$::block getInsts] {
-    $inst setDoNotTouch 0
-    set name [$inst getName]
-    if {![dict exists $::before $name]} {
-      lappend added $inst
-      lappend kept $inst
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend ::touched [[$iterm getNet] getName] }
-      }
-    } elseif {[dict exists $::open $name]} {
-      lappend kept $inst
-    }
-  }
-  foreach net [$::block getNets] { $net setDoNotTouch 0 }
-  set ::new_insts $kept
-  return $added
-}
-
 estimate_parasitics -placement
 set new_nets [get_nets eco_net_*]
 set setup_slack [worst_through $new_nets max]
@@ -491,40 +425,8 @@ foreach name [lsort -unique [concat $touched $released_names]] {
 }
 global_route -end_incremental
 
-# A router that finds no access to a pin on a net it did not touch stops
-# (DRT-1231). The wires of the nets it names are then taken off too, and the
-# route runs once more.
-proc named_nets {message} {
-  set nets {}
-  foreach word [regexp -all -inline {[^\s'",;()]+} $message] {
-    set net [$::block findNet $word]
-    if {$net ne "NULL"} {
-      lappend nets $net
-      continue
-    }
-    set slash [string last / $word]
-    if {$slash < 0} continue
-    set inst [$::block findInst [string range $word 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
-  return $nets
-}
-
-set route_options [list -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-  set again [named_nets $message]
-  if {[llength $again] == 0} { fail "detailed route: $message" }
-  puts "ECO route stopped: $message"
-  foreach net $again {
-    puts "ECO wires taken off [$net getName]"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend rerouted [$net getName]
-  }
-  detailed_route {*}$route_options
-}
+lappend rerouted {*}[route_changed [list -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer \
+  $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]]
 
 # REPAIR ON EXTRACTED WIRES
 # As the frozen flow does after its route, on the new logic alone. The
