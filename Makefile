@@ -6,6 +6,8 @@ include flow/scan_shift.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/eco_assembly.mk
+include flow/spares.mk
+include flow/metal_eco.mk
 include flow/handoff.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
@@ -75,9 +77,9 @@ signoff: layout signoff/zfp_top_bumps.toml
 	@failed=""; \
 	$(MAKE) eco-assembly || failed="$$failed eco"; \
 	for block in $(BLOCKS); do signoff run signoff/$$block.toml $(SIGNOFF_FLAGS) || failed="$$failed $$block"; done; \
-	$(MAKE) own-checks scan-shift xcheck slot || failed="$$failed own-checks"; \
+	$(MAKE) own-checks scan-shift-frozen xcheck slot || failed="$$failed own-checks"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
-	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_top_eco || failed="$$failed verdicts"; \
+	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_coord_eco zfp_top_eco || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:

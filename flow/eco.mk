@@ -77,16 +77,33 @@ $(ECO_DIR)/eco/patch.tcl: $(ECO_DIR)/eco/inputs.sha
 # frozen flow's file names, so that its final steps run unchanged.
 eco_env = BLOCK=zfp_lane BUILD_DIR=$(ECO_DIR) ECO_FROZEN=$(ECO_FROZEN) ECO_PATCH=$(ECO_DIR)/eco/patch.tcl \
 	NETLIST=$(ECO_DIR)/synth/zfp_lane.v SDC=$(ECO_SDC) PNR_HOOKS=$(PNR_HOOKS)
-eco_step = mkdir -p $(ECO_DIR)/logs && $(3) $(eco_env) $(PNR) -threads $(PNR_THREADS) -exit flow/lib/$(1).tcl \
+eco_step = mkdir -p $(ECO_DIR)/logs && $(3) $(eco_env) $(4) $(PNR) -threads $(PNR_THREADS) -exit flow/lib/$(1).tcl \
 	> $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }
-eco_layout_scripts = $(PNR_LIBS) flow/lib/clock_tree.tcl flow/zfp_lane/setup.tcl flow/zfp_lane/clock.tcl $(PNR_HOOKS)
+eco_layout_scripts = $(PNR_LIBS) flow/lib/clock_tree.tcl flow/lib/eco_edit.tcl flow/zfp_lane/setup.tcl \
+	flow/zfp_lane/clock.tcl $(PNR_HOOKS)
+
+# The read-back change is routed into a folder of its own. The spare stage
+# then adds the spares and puts the new flops on the chains, and the final
+# steps read its database.
+ECO_READBACK := $(ECO_DIR)/readback
 
 $(ECO_DIR)/layout.sha: $(ECO_DIR)/eco/patch.tcl FORCE
 	$(call content_stamp,$(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/1_floorplan.def $(ECO_FROZEN)/scan_chains.txt \
 		$(ECO_DIR)/eco/patch.tcl flow/lib/run_eco.tcl $(eco_layout_scripts) $(ECO_SDC),)
 
-$(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/layout.sha
-	$(call eco_step,run_eco,5_eco,SDC_SCAN_FREE=1)
+$(ECO_READBACK)/5_2_route.odb: $(ECO_DIR)/layout.sha
+	$(call eco_step,run_eco,5_eco,SDC_SCAN_FREE=1,BUILD_DIR=$(ECO_READBACK))
+
+$(ECO_DIR)/spares.sha: $(ECO_READBACK)/5_2_route.odb FORCE
+	$(call content_stamp,$(ECO_READBACK)/5_2_route.odb $(ECO_READBACK)/scan_chains.txt flow/lib/run_spares.tcl \
+		$(ECO_READBACK)/reports/eco_cells.txt flow/lib/scan.tcl $(eco_layout_scripts) $(ECO_SDC),$(SPARE_FRACTION) \
+		$(SPARE_RADIUS_PARTITION) $(SPARE_SETUP_MARGIN))
+
+$(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/spares.sha
+	$(call eco_step,run_spares,5_spares,SDC_SCAN_FREE=1,SPARE_START=$(ECO_READBACK)/5_2_route.odb \
+		SPARE_CHAINS=$(ECO_READBACK)/scan_chains.txt SPARE_STITCH=1 SPARE_FRACTION=$(SPARE_FRACTION) \
+		SPARE_RADIUS=$(SPARE_RADIUS_PARTITION) SPARE_OPEN=$(ECO_READBACK)/reports/eco_cells.txt \
+		SPARE_SETUP_MARGIN=$(SPARE_SETUP_MARGIN))
 
 $(ECO_DIR)/final.sha: $(ECO_DIR)/5_2_route.odb FORCE
 	$(call content_stamp,$(ECO_DIR)/5_2_route.odb flow/lib/run_final.tcl $(eco_layout_scripts),)

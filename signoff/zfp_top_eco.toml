@@ -1,8 +1,7 @@
 include = ["signoff/zfp_top_eco.limits.toml", "signoff/zfp_top_bumps.toml"]
-# The frozen top assembled with the lane of the read-back change: its RTL and
-# bench carry the patches in eco/, and its GDS holds the changed lane. Its DEF
-# is the frozen top's, copied unchanged, so it has no [frozen] table: sign-off
-# refuses one whose start is the final layout itself.
+# The top of the hand-off set: its RTL and bench carry the patches in eco/,
+# its layout is the spare stage on the frozen routed top, and it assembles
+# the changed lane and the coordinator with spares.
 design = "build/eco/zfp_top_eco.json"
 
 # The top's flat RTL holds all five partitions (about 16,000 flops). With the
@@ -14,6 +13,12 @@ patience = 20
 synth = "build/zfp_top/synth/zfp_top.v"
 def = "build/zfp_top_eco/final.def"
 gds = "build/zfp_top_eco/final.gds"
+
+[frozen]
+start = "build/zfp_top/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "spare cells added on the frozen routed top: pins, their order, the outline, every placed cell (the partitions among them) and the clock tree stay; the spares are new cells, and their flops, with clock pins tied low, count as added clock-tree cells"
 
 
 # Shift mode keeps the functional port budgets of the specification.
@@ -79,10 +84,10 @@ lib = { slow = "build/zfp_lane_eco/views/zfp_lane_SS.lib", typical = "build/zfp_
 
 [[macro]]
 name = "zfp_coord"
-lef = "build/zfp_coord/views/zfp_coord.lef"
-gds = "build/zfp_coord/final.gds"
-report = "build/signoff/zfp_coord/report.json"
-lib = { slow = "build/zfp_coord/views/zfp_coord_SS.lib", typical = "build/zfp_coord/views/zfp_coord_TT.lib", fast = "build/zfp_coord/views/zfp_coord_FF.lib" }
+lef = "build/zfp_coord_eco/views/zfp_coord.lef"
+gds = "build/zfp_coord_eco/final.gds"
+report = "build/signoff/zfp_coord_eco/report.json"
+lib = { slow = "build/zfp_coord_eco/views/zfp_coord_SS.lib", typical = "build/zfp_coord_eco/views/zfp_coord_TT.lib", fast = "build/zfp_coord_eco/views/zfp_coord_FF.lib" }
 
 # RESETS
 [[crossing]]
