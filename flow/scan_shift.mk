@@ -3,12 +3,32 @@
 # routed one where it exists, else the placed one) and compares every macro
 # word with what was loaded before the shift. SCAN_SHIFT_ARGS=--exit also ends
 # the shift with the reset sequence of a scan dump and compares every word again.
+# Each level first counts its flops on no chain against the kit's exceptions
+# and the spare list in reports/spares.txt beside the netlist.
 SCAN_SHIFT_LEVELS := zfp_lane zfp_coord zfp_top
+SCAN_SHIFT_ECO_LEVELS := $(addsuffix _eco,$(SCAN_SHIFT_LEVELS))
 SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_WORK ?= build/scan
+SCAN_SHIFT_ECO_BUILD ?= $(or $(ECO_ASSEMBLY),build/eco_assembly)
 
-.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+.PHONY: scan-shift scan-shift-frozen scan-shift-eco \
+	$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS) $(SCAN_SHIFT_ECO_LEVELS))
 
-scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+scan-shift: scan-shift-frozen scan-shift-eco
+
+# FROZEN LEVELS
+scan-shift-frozen: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
 
 $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
-	python3 scripts/scan_shift.py $* --netlist $(firstword $(wildcard build/$*/final.v) build/$*/3_place.v) $(SCAN_SHIFT_ARGS)
+	python3 scripts/scan_shift.py $* --netlist $(firstword $(wildcard build/$*/final.v) build/$*/3_place.v) \
+		--work $(SCAN_SHIFT_WORK)/$* $(SCAN_SHIFT_ARGS)
+
+# HAND-OFF SET
+# Each level is read through the assembly folder, so the top takes the
+# partitions' netlists and chains of the hand-off set. The lanes hold their
+# stores through the exit from shift, so these runs always end with it.
+scan-shift-eco: $(addprefix scan-shift-,$(SCAN_SHIFT_ECO_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_SHIFT_ECO_LEVELS)): scan-shift-%_eco:
+	python3 scripts/scan_shift.py $* --build $(SCAN_SHIFT_ECO_BUILD) --netlist $(SCAN_SHIFT_ECO_BUILD)/$*/final.v \
+		--exit --work $(SCAN_SHIFT_WORK)/$*_eco $(SCAN_SHIFT_ARGS)

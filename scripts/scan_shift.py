@@ -20,9 +20,9 @@ STORE_SEED = 0x5EED
 SHOWN_MISMATCHES = 10
 EXIT_EDGES = 3  # one more than the two the exit from shift asks for
 VT_TAGS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-LIB_GROUPS = ("INVBUF_{vt}_SS_nldm_220122.lib.gz", "SEQ_{vt}_SS_nldm_220123.lib",
-              "SIMPLE_{vt}_SS_nldm_211120.lib.gz", "AO_{vt}_SS_nldm_211120.lib.gz",
-              "OA_{vt}_SS_nldm_211120.lib.gz")
+SEQ_GROUP = "SEQ_{vt}_SS_nldm_220123.lib"
+LIB_GROUPS = ("INVBUF_{vt}_SS_nldm_220122.lib.gz", SEQ_GROUP, "SIMPLE_{vt}_SS_nldm_211120.lib.gz",
+              "AO_{vt}_SS_nldm_211120.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz")
 CELL_RE = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 
 
@@ -191,6 +191,7 @@ class Liberty:
     def __init__(self):
         self.texts = {}
         self.cells = {}
+        self.scan_flops = {}
 
     def text(self, path):
         if path not in self.texts:
@@ -223,6 +224,12 @@ class Liberty:
                 pins[pin.group(1)] = (direction.group(1) if direction else None,
                                       function.group(1) if function else None)
             ff = re.search(r"\bff\s*\((\w+)\s*,\s*(\w+)\)\s*\{[^{}]*next_state\s*:\s*\"([^\"]*)\"", body)
+            controls = None
+            if ff:
+                group = re.search(r"\bff\s*\(\w+\s*,\s*\w+\)\s*\{([^{}]*)", body).group(1)
+                controls = tuple(re.search(rf'\b{key}\s*:\s*"([^"]*)"', group)
+                                 for key in ("clocked_on", "clear", "preset"))
+                controls = tuple(found.group(1) if found else None for found in controls)
             latch = None
             group = re.search(r"\blatch\s*\((\w+)\s*,\s*(\w+)\)\s*\{([^{}]*)", body)
             if group:
@@ -230,9 +237,23 @@ class Liberty:
                 enable = re.search(r'enable\s*:\s*"([^"]*)"', group.group(3))
                 if data and enable:
                     latch = (group.group(1), group.group(2), data.group(1), enable.group(1))
-            self.cells[name] = {"pins": pins, "ff": ff.groups() if ff else None, "latch": latch}
+            self.cells[name] = {"pins": pins, "ff": ff.groups() if ff else None, "controls": controls,
+                                "latch": latch}
             return self.cells[name]
         raise CheckError(f"cell {name} is in no {vt} library")
+
+    def scan_twin(self, name):
+        # A kit scan flop on the same clock edge with the same asynchronous set and reset
+        vt = VT_TAGS[CELL_RE.match(name).group(2)]
+        if vt not in self.scan_flops:
+            path = os.path.join(kit_dir(), "lib", "NLDM", "asap7sc7p5t_" + SEQ_GROUP.format(vt=vt))
+            names = re.findall(r"^\s*cell\s*\((\w+)\)", self.text(path), re.M)
+            self.scan_flops[vt] = [cell for cell in names
+                                   if self.cell(cell)["ff"] and {"SI", "SE"} <= set(self.cell(cell)["pins"])]
+            if not self.scan_flops[vt]:
+                raise CheckError(f"no scan flop in {path}")
+        wanted = self.cell(name)["controls"]
+        return next((cell for cell in self.scan_flops[vt] if self.cell(cell)["controls"] == wanted), None)
 
 
 def evaluate(expression, values):
@@ -494,6 +515,84 @@ def file_polarity(chain, module, liberty, segment=None):
             raise CheckError(f"{stage[1]} has no connected output")
         inversions += shift_inversion(liberty, cell, output)
     return inversions
+
+
+# SPARES AND FLOP COUNT
+def read_spares(path):
+    # One line a spare: name, master, group, group centre x y, place x y, orientation
+    if not os.path.isfile(path):
+        return None
+    spares = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 8 or not words[2].isdigit() or not all(re.fullmatch(r"-?\d+(\.\d+)?", word)
+                                                                for word in words[3:7]):
+            raise CheckError(f"{path}:{number}: expected 'name master group cx cy x y orient', got '{line.strip()}'")
+        name = plain(words[0])
+        if name in spares:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        spares[name] = (words[1], int(words[2]))
+    if not spares:
+        raise CheckError(f"{path}: no spares")
+    return spares
+
+
+def count_flops(label, module, chains, spare_path, liberty, models):
+    spares = read_spares(spare_path)
+    chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    cells = {name: cell for cell, name, _ in module["instances"]}
+    problems = []
+    for name, (master, group) in sorted((spares or {}).items()):
+        if name not in cells:
+            problems.append(f"spare {name} of group {group} in {spare_path} is not in the netlist")
+        elif cells[name] != master:
+            problems.append(f"spare {name} is a {cells[name]} in the netlist, {master} in {spare_path}")
+
+    chained = 0
+    exceptions = {}
+    unchained = []
+    spare_flops = []
+    for cell, name, _ in module["instances"]:
+        match = CELL_RE.match(cell)
+        if not match:
+            continue
+        model = models.get(f"{match.group(1)}_ASAP7_75t_R")
+        if model is None:
+            raise CheckError(f"no model for {cell}")
+        if not model[0] or not liberty.cell(cell)["ff"]:
+            continue
+        if spares and name in spares:
+            spare_flops.append(name)
+            if name in chain_of:
+                problems.append(f"spare flop {name} is on chain {chain_of[name]}")
+        elif name in chain_of:
+            chained += 1
+        elif liberty.scan_twin(cell) is None:
+            exceptions.setdefault(match.group(1), []).append(name)
+        else:
+            unchained.append((name, cell))
+
+    excepted = sum(len(names) for names in exceptions.values())
+    reasons = "; ".join(f"{cell} without scan twin: {', '.join(sorted(names))}"
+                        for cell, names in sorted(exceptions.items()))
+    line = f"flops {label}: {chained} on chains, {len(unchained)} on no chain, {excepted} kit exceptions"
+    if reasons:
+        line += f" ({reasons})"
+    if spares is None:
+        line += f", no spare list at {spare_path}, a level without spares"
+    else:
+        off = sum(name not in chain_of for name in spare_flops)
+        line += f", {off} spares off the chains"
+        if off < len(spare_flops):
+            line += f" and {len(spare_flops) - off} on a chain"
+        line += f" ({len(spares)} spare cells listed)"
+    listing = [f"  on no chain: {name} {cell}" for name, cell in sorted(unchained)]
+    if unchained:
+        problems.append(f"{label}: {len(unchained)} flops on no chain although their cells have a scan twin "
+                        f"in the kit, listed under the flop count")
+    return line, listing, problems
 
 
 # STORES
@@ -812,12 +911,14 @@ def report_exit(level, stores, exit_plan, log, simulator_failed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed netlist "
-                                                 "and check that no macro word changes.")
+    parser = argparse.ArgumentParser(description="Count the flops on no scan chain, shift a pattern through every "
+                                                 "chain of a placed netlist and check that no macro word changes.")
     parser.add_argument("level", choices=("zfp_lane", "zfp_coord", "zfp_top"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--netlist", help="netlist to simulate (default build/LEVEL/3_place.v)")
     parser.add_argument("--chains", help="chain file (default build/LEVEL/scan_chains.txt)")
+    parser.add_argument("--spares", help="spare list (default reports/spares.txt beside the netlist, none for a "
+                                         "level without spares)")
     parser.add_argument("--partition-netlist", action="append", default=[], metavar="PARTITION=FILE",
                         help="a partition's netlist for zfp_top (default the file of the same name in "
                              "build/PARTITION)")
@@ -832,9 +933,13 @@ def main():
     level = args.level
     netlist = args.netlist or os.path.join(args.build, level, "3_place.v")
     chain_file = args.chains or os.path.join(args.build, level, "scan_chains.txt")
+    spare_file = args.spares or os.path.join(os.path.dirname(netlist) or ".", "reports", "spares.txt")
     work = args.work or os.path.join(args.build, "scan", level)
     start = time.time()
+    coverage = []
     try:
+        if args.spares and not os.path.isfile(args.spares):
+            raise CheckError(f"no spare list {args.spares}")
         chains = read_chains(chain_file)
         module = read_module(netlist, level)
         os.makedirs(work, exist_ok=True)
@@ -864,6 +969,7 @@ def main():
                 inner = read_module(path, partition)
                 partitions[partition] = {
                     "module": inner,
+                    "spares": os.path.join(os.path.dirname(path) or ".", "reports", "spares.txt"),
                     "chains": {chain["index"]: chain for chain in
                                read_chains(os.path.join(args.build, partition, "scan_chains.txt"))},
                 }
@@ -890,22 +996,22 @@ def main():
         if unknown:
             raise CheckError(f"no model for {', '.join(unknown)}")
 
-        # Every scan flop in exactly one chain
-        scan_cells = set()
-        for cell in used:
-            match = CELL_RE.match(cell)
-            model = models.get(f"{match.group(1)}_ASAP7_75t_R") if match else None
-            if model and {"SI", "SE"} <= set(model[1]):
-                scan_cells.add(cell)
+        # Every functional flop on a chain, bar the kit's exceptions and the spares
+        liberty = Liberty()
+        counted = [(level, module, chains, spare_file)]
+        counted += [(f"{partition} in {level}", inner["module"], list(inner["chains"].values()), inner["spares"])
+                    for partition, inner in partitions.items()]
+        for label, counted_module, counted_chains, counted_spares in counted:
+            line, listing, problems = count_flops(label, counted_module, counted_chains, counted_spares, liberty,
+                                                  models)
+            print(line)
+            for entry in listing:
+                print(entry)
+            coverage += problems
         chained = [flop for chain in chains for flop in chain["flops"]]
-        members = set(chained)
-        repeated = len(chained) - len(members)
-        unchained = [name for cell, name, _ in module["instances"] if cell in scan_cells and name not in members]
-        coverage = []
+        repeated = len(chained) - len(set(chained))
         if repeated:
             coverage.append(f"{repeated} flops listed twice")
-        if unchained:
-            coverage.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
         for chain in chains:
             passed = sorted(stage[1] for stage in chain["stages"] if stage[0] == "segment")
             wanted = sorted(name for cell, name, _ in module["instances"] if cell in partitions)
@@ -914,7 +1020,6 @@ def main():
                                 f"{wanted}")
 
         # Polarity of every chain
-        liberty = Liberty()
         expected = {}
         traces = {}
         segments = {}
@@ -973,6 +1078,8 @@ def main():
 
         status, log, log_path = simulate(work, "scan_tb", cell_list, design_list, args.timeout)
     except CheckError as error:
+        for problem in coverage:
+            print(f"scan {level}: FAIL ({problem})")
         print(f"scan {level}: FAIL ({error})")
         return 1
 
