@@ -70,8 +70,24 @@ The layout script then:
 - routes incrementally, with the wires of every net whose pins changed
   taken off.
 
-New flops stay out of the scan chains. Adding them would change the
-chains' lengths, which the top's chains and scan checks count, and would
-reroute the chains. ``eco/cones.rpt`` lists them. A removed flop leaves its
-chain, and ``build/zfp_lane_eco/scan_chains.txt`` gives the chains as they
-stand after the ECO.
+The ECO routes into ``build/zfp_lane_eco/readback/``. The spare stage
+(``flow/lib/run_spares.tcl``) then starts from that database. It replaces
+the new flops by their scan twins and splices them into chain 0, adds the
+lane's spare groups, repairs the changed paths and routes incrementally
+(integration notes, sections "Spare cells" and "Scan"). The final steps
+read its database. A flop that the ECO removes leaves its chain, and
+``build/zfp_lane_eco/scan_chains.txt`` gives the chains as they stand after
+both stages.
+
+Metal-only fixes
+----------------
+
+A fix after tape-out rewires spares in the metal layers alone. ``make
+metal-eco METAL_CHANGE=eco/metal/<fix>.tcl`` runs ``flow/lib/run_metal_eco.tcl``
+on the changed lane's final database (``METAL_START``, by default
+``build/zfp_lane_eco``) and writes the result to ``METAL_OUT``. The change
+file lists the new nets, the spare pins that leave their tie net and the
+load pins that move. No cell is added, moved or resized, and the fill
+stays. ``eco/metal/trial_spare_buffer.tcl`` is the trial of the stage
+(``make metal-trial``): it puts a spare buffer ahead of one load of a net,
+and is never handed off. ``make eco-src`` ignores ``eco/metal/``.
