@@ -11,7 +11,7 @@ endif
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_LANE_DIR  ?= build/zfp_lane_eco
-HANDOFF_COORD_DIR ?= build/zfp_coord
+HANDOFF_COORD_DIR ?= build/zfp_coord_eco
 HANDOFF_TOP_DIR   ?= build/zfp_top_eco
 HANDOFF_STAMPS    := $(HANDOFF_DIR)/stamps
 HANDOFF_CHECKS    := $(HANDOFF_DIR)/checks
@@ -40,7 +40,12 @@ handoff_views    = $(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$
 handoff_level    = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(call handoff_views,$(HANDOFF_DIR)/$(1),$(1)) \
 	$(if $(filter $(1),$(PNR_PARTITIONS)),$(HANDOFF_DIR)/$(1)/$(1)_budgets.sdc)
-HANDOFF_FILES    = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) $(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb
+# Each level of the hand-off set lists its spare cells. The frozen levels
+# have none: hand them off with HANDOFF_SPARES= as well.
+HANDOFF_SPARES   ?= 1
+handoff_spare_lists = $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_spares.txt))
+HANDOFF_FILES    = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) $(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb \
+	$(handoff_spare_lists)
 HANDOFF_REPORTS  = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_pins.rpt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_$(mode).rpt))
 handoff_partition_views = $(foreach p,$(PNR_PARTITIONS),$(call handoff_views,$(HANDOFF_DIR)/$(p),$(p)))
@@ -49,7 +54,8 @@ handoff_scripts  = flow/lib/platform.tcl flow/lib/common.tcl flow/lib/handoff.tc
 	tools/tools.mk flow/handoff.mk
 handoff_constraints = $(call constraints,$(1)) $(wildcard constraints/$(1)_budgets.sdc) $(HANDOFF_SDC_HELPER)
 handoff_level_sources = $(call handoff_odb,$(handoff_src_$(1))) $(addprefix $(handoff_src_$(1))/,final.gds final.v) \
-	$(if $(filter $(1),$(PNR_PARTITIONS)),$(call handoff_views,$(handoff_src_$(1))/views,$(1))) $(call handoff_constraints,$(1))
+	$(if $(filter $(1),$(PNR_PARTITIONS)),$(call handoff_views,$(handoff_src_$(1))/views,$(1))) $(call handoff_constraints,$(1)) \
+	$(if $(HANDOFF_SPARES),$(handoff_src_$(1))/reports/spares.txt)
 
 # A session of the router on one level's layout, logged under the hand-off
 # folder, since the levels' own folders are only read. Every step that
@@ -98,6 +104,8 @@ $(foreach p,$(PNR_PARTITIONS),\
 		$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(p)/$(p)_$(corner).lib,$(handoff_src_$(p))/views/$(p)_$(corner).lib)))\
 	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(p)/$(p)_budgets.sdc,constraints/$(p)_budgets.sdc)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb,$(call handoff_odb,$(HANDOFF_LANE_DIR))))
+$(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),\
+	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_spares.txt,$(handoff_src_$(level))/reports/spares.txt))))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_top/zfp_top.lef,$(HANDOFF_TOP_DIR)/views/zfp_top.lef,\
 	$(HANDOFF_TOP_DIR)/views/zfp_top.lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_top/zfp_top_$(corner).lib,\

@@ -28,7 +28,14 @@ set in [open $sdc_file]
 set text [read $in]
 close $in
 set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+
+# The spare cells and their tie nets are held, so that optimization at the
+# chip level neither removes the unloaded spares nor buffers a tie.
+set spares [llength [get_cells -quiet spare_*]]
+if {$spares > 0} {
+  append text "\n# SPARE CELLS\nset_dont_touch \[get_cells spare_*\]\nset_dont_touch \[get_nets spare_*_low\]\n"
+}
 set out [open $sdc_file w]
 puts -nonewline $out $text
 close $out
-puts "HANDOFF $mode: [llength [all_clocks]] clocks, $count driving cells"
+puts "HANDOFF $mode: [llength [all_clocks]] clocks, $count driving cells, $spares spare cells held"
