@@ -7,6 +7,7 @@ include flow/checks.mk
 include flow/eco.mk
 include flow/eco_assembly.mk
 include flow/spares.mk
+include flow/spare_pictures.mk
 include flow/metal_eco.mk
 include flow/handoff.mk
 
