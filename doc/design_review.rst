@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second pass over the plan added cases
 S1 to S3, and a reading of the first full pass added F1 to F4. The read-back
 plan of the late change had the same review, which added E1 to E7, and E8
-records a read-back case that the bench had not reached. Each row gives the
+records a read-back case that the bench had not reached. The plan of
+release 1.1 (spare cells at every level, and the read-back flops on the
+chains) had one review pass, which added P1 to P6. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run, assertion or layout run that covers it. The state of each covering
 run is kept in the README's results table.
@@ -223,3 +225,62 @@ run is kept in the README's results table.
        copy there fails the run.
      - bench ``halt_count`` (cover line ``COVER refused read at the
        halt``)
+   * - P1
+     - The scan twins add 16 to 22 ps of data setup at SS to all 90
+       read-back flops. In the ECO's sign-off the worst setup endpoints
+       were ``u_readback.copy[1]`` and ``copy[42]`` at 10.8 and 13.8 ps, so
+       both would fall to about -5 ps. Most twins also have no room beside
+       the old flop and must move.
+     - high
+     - The spare stage repairs setup and hold after the swap, with the
+       ECO's own cells open to resizing and buffering (they are not cells of
+       the frozen layout), and reroutes every net of a swapped or resized
+       cell.
+     - the spare stage's log (setup at the swapped flops before and after
+       repair), sign-off ``slack`` of ``zfp_lane_eco`` and flat setup at SS
+   * - P2
+     - Sign-off's ``frozen`` check lists every cell with a clock pin in the
+       clock tree, a tied one too, so every spare flop reads as an added
+       clock-tree cell at all three levels.
+     - high
+     - Every spare is named ``spare_*``, and each ``[frozen]`` table lists
+       that pattern under ``except`` with its reason. The lane's generated
+       table adds it when the layout has spares.
+     - sign-off ``frozen`` of ``zfp_lane_eco``, ``zfp_coord_eco`` and
+       ``zfp_top_eco``
+   * - P3
+     - The scan shift check fails on every scan flop that is on no chain,
+       so the spare flops would fail it, while the plan lists only the
+       reset synchronizers as exceptions.
+     - medium
+     - Spare flops are a class of their own, read from each level's spare
+       list and required to be on no chain. Functional flops on no chain
+       must be exactly the kit exceptions.
+     - ``make scan-shift`` on the three levels of the hand-off set
+   * - P4
+     - The top's chain file was copied from the frozen top (16,375, lane
+       segments of 3,294), and the assembly and ``zfp_top_eco`` still named
+       the frozen coordinator, so the new lane's chain and the coordinator's
+       spares would never be judged at the top.
+     - medium
+     - The top's spare stage writes its chain file from the chain files of
+       the partitions that it assembles. The assembly, the top's GDS merge
+       and ``zfp_top_eco`` name ``zfp_coord_eco``.
+     - ``make scan-shift`` at the top (chain 0 of 16,735), sign-off
+       ``levels`` of ``zfp_top_eco``
+   * - P5
+     - Taking ``SE`` from the nearest chain flop put 54 of the 90 new loads
+       on one ``scan_en`` buffer (30 to 84 loads).
+     - low
+     - No ``SE`` net takes more than eight new loads. The next nearest net
+       takes the rest.
+     - the spare stage's log, sign-off ``electrical`` and shift-mode timing
+       of ``zfp_lane_eco``
+   * - P6
+     - The repair scaffolding clears every dont-touch mark, so marks set on
+       the spares before a repair are lost.
+     - low
+     - The stage marks the spares and tie nets again after each repair. The
+       spare report checks that no later stage resized, moved or removed a
+       spare.
+     - ``make spare-report``

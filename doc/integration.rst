@@ -433,6 +433,8 @@ with the frozen DEF by its own script as well.
 
 Inside the stage every cell of the start database is locked, and only the
 spares, their tie cells and, in the lane, the 90 swapped flops are placed.
+In the lane the repair of the swapped flops' paths may also resize and move
+the cells that the read-back ECO added (section "Scan").
 The fill is taken out first and put back by the final step. Only new nets
 and nets whose pins changed lose their wires before the incremental route.
 
@@ -595,12 +597,14 @@ changed lane (section "Spare cells") puts them on the chain:
 
 - Each of the 90 flops is clocked by ``clk`` and is a ``DFFHQNx1`` or
   ``DFFHQNx2``. It is replaced by its scan twin (``SDFHx1`` or ``SDFHx2``)
-  under the same name, with the same ``D``, ``CLK`` and ``QN`` nets.
+  under the same name, with the same ``D``, ``CLK`` and ``QN`` nets. The
+  twin's multiplexer costs about 20 ps of setup, so the stage then repairs
+  the flops' data paths, and repair may size a twin up (``SDFHx3``).
 - The 90 flops are ordered by location, in bands as the frozen chains are,
   and spliced into chain 0 as one segment. The segment goes between the two
   neighbouring chain flops whose link it lengthens least.
 - Each new flop takes ``SE`` from the net that drives ``SE`` of its nearest
-  chain flop, so no ``scan_en`` buffer gains more than a few loads.
+  chain flop, and no such net takes more than eight of the new loads.
 - The lane's chains each hold the flops of one clock, and the segment is on
   ``clk`` like the rest of chain 0. No chain passes from one clock's flops to
   another's inside a partition, so the lane needs no lockup latch. Where the
@@ -608,8 +612,10 @@ changed lane (section "Spare cells") puts them on the chain:
   lockup latches described above stay as they are.
 - No pin is added. The lane's ``scan_in[0]`` and ``scan_out[0]`` are
   unchanged, so the top's wiring between the segments is unchanged too.
-- The new links are repaired for hold in the spare stage, with ``scan_en``
-  free, on the new cells alone. Their hold at FF in shift mode is then
+- The new links are repaired for hold, and the swapped flops' data paths
+  for setup, in the spare stage with ``scan_en`` free. The repair may
+  resize, move or buffer the cells that the read-back ECO added, never a
+  cell of the frozen lane. The links' hold at FF in shift mode is then
   judged by flat timing across both levels (``make own-checks``).
 
 Every flop of the ECO has a scan twin in the kit. The kit has no scan flop
