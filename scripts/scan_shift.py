@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -539,6 +540,11 @@ def read_spares(path):
     return spares
 
 
+# The kit has no scan flop with an asynchronous set or reset, so the two
+# reset synchronizers of each level stay off the chains. No other flop may.
+KIT_EXCEPTIONS = ("u_rst_sync/stage*", "u_ring_rst_sync/stage*")
+
+
 def count_flops(label, module, chains, spare_path, liberty, models):
     spares = read_spares(spare_path)
     chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
@@ -574,6 +580,11 @@ def count_flops(label, module, chains, spare_path, liberty, models):
         else:
             unchained.append((name, cell))
 
+    for cell, names in sorted(exceptions.items()):
+        for name in sorted(names):
+            if not any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in KIT_EXCEPTIONS):
+                problems.append(f"{label}: {name} ({cell}) has no scan twin and is on no chain, but is not a listed "
+                                f"kit exception ({', '.join(KIT_EXCEPTIONS)})")
     excepted = sum(len(names) for names in exceptions.values())
     reasons = "; ".join(f"{cell} without scan twin: {', '.join(sorted(names))}"
                         for cell, names in sorted(exceptions.items()))

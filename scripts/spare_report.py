@@ -337,12 +337,18 @@ def check_ties(nets, spares, library, source):
         for connection in connections:
             on_net.setdefault(connection, []).append(net)
 
+    # Every input is tied low by its own group's tie cell.
     ties = {name for name, spare in spares.items() if TIE.match(spare['master'])}
     tie_nets = set()
+    group_net = {}
     for tie in ties:
         macro = library.get(spares[tie]['master'])
+        if not spares[tie]['master'].startswith('TIELO'):
+            failures.append(f'{source}: tie cell {tie} is a {spares[tie]["master"]}, not a TIELO')
         for pin in macro.signal_pins('OUTPUT') if macro else []:
-            tie_nets.update(on_net.get((tie, pin), []))
+            for net in on_net.get((tie, pin), []):
+                tie_nets.add(net)
+                group_net[spares[tie]['group']] = net
 
     inputs = 0
     for name in sorted(spares):
@@ -358,6 +364,8 @@ def check_ties(nets, spares, library, source):
                 failures.append(f'{source}: {name} {pin} is on no net')
             elif net[0] not in tie_nets:
                 failures.append(f'{source}: {name} {pin} is on {net[0]}, which no spare tie cell drives')
+            elif net[0] != group_net.get(spares[name]['group']):
+                failures.append(f'{source}: {name} {pin} is on {net[0]}, not on the tie net of its group')
         for pin in sorted(macro.signal_pins('OUTPUT')):
             for net in on_net.get((name, pin), []):
                 failures.append(f'{source}: output {name} {pin} is connected to {net}')
