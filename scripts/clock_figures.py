@@ -2,6 +2,7 @@
 """Clock insertion delay and skew across both levels, and each partition's own tree."""
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -15,12 +16,51 @@ CLOCKS = ("clk", "ring_clk")
 SCRIPT = os.path.join(ROOT, "flow", "lib", "flat_clock.tcl")
 
 
-def read_arrivals(path):
-    """{clock: [(pin, kind, mid)]}; any gap in the file is an error."""
+# SPARE FLOPS
+# A spare flop's clock pin is tied low until a fix wires it to the tree, so
+# it has no arrival. Only the flops of the levels' spare lists are excused.
+PARTITION_RE = re.compile(r"^\s*(zfp_lane|zfp_coord)\s+(\S+)\s*\(")
+
+
+def spare_flops(build, level):
+    path = os.path.join(build, level, "reports", "spares.txt")
+    if not os.path.isfile(path):
+        return set()
+    names = set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) != 8:
+            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+        if re.match(r"(SDF|DFF)", words[1]):
+            names.add(words[0])
+    return names
+
+
+def spare_clock_pins(build, level):
+    """Clock pins of the spare flops as the session of LEVEL names them."""
+    pins = {f"{name}/CLK" for name in spare_flops(build, level)}
+    inner = {partition: spare_flops(build, partition) for partition in ("zfp_lane", "zfp_coord")}
+    if level == "zfp_top" and any(inner.values()):
+        netlist = os.path.join(build, "zfp_top", "final.v")
+        if not os.path.isfile(netlist):
+            raise CheckError(f"no netlist {netlist}")
+        for line in open(netlist):
+            match = PARTITION_RE.match(line)
+            if match:
+                instance = match.group(2).lstrip("\\")
+                pins |= {f"{instance}/{name}/CLK" for name in inner[match.group(1)]}
+    return pins
+
+
+def read_arrivals(path, excused=frozenset()):
+    """{clock: [(pin, kind, mid)]}; any gap in the file is an error, but for
+    the excused pins, which must have none."""
     if not os.path.isfile(path):
         raise CheckError(f"no arrivals in {path}")
     found = {}
     ended = False
+    missing = None
+    without = set()
     for number, line in enumerate(open(path), 1):
         line = line.rstrip("\n")
         if line == "# end":
@@ -28,8 +68,9 @@ def read_arrivals(path):
             continue
         if line.startswith("# unannotated_loaded"):
             words = line.split()
-            if words[2] != "0" or words[6] != "0":
-                raise CheckError(f"{path}: {words[2]} loaded drivers without parasitics, {words[6]} clock pins without arrival")
+            if words[2] != "0":
+                raise CheckError(f"{path}: {words[2]} loaded drivers without parasitics")
+            missing = int(words[6])
             continue
         if line.startswith("#"):
             continue
@@ -37,6 +78,11 @@ def read_arrivals(path):
         if len(fields) != 5:
             raise CheckError(f"{path}:{number}: unparsed line '{line}'")
         pin, clock, kind, early, late = fields
+        if pin in excused:
+            if clock != "-" or early != "-":
+                raise CheckError(f"{path}:{number}: spare flop pin {pin} has a clock")
+            without.add(pin)
+            continue
         try:
             middle = (float(early) + float(late)) / 2
         except ValueError:
@@ -44,6 +90,11 @@ def read_arrivals(path):
         found.setdefault(clock, []).append((pin, kind, middle))
     if not ended:
         raise CheckError(f"{path} is cut short")
+    if missing is None:
+        raise CheckError(f"{path} has no count of pins without arrival")
+    if missing != len(without) or without != set(excused):
+        raise CheckError(f"{path}: {missing} clock pins without arrival, {len(without)} of {len(excused)} "
+                         f"listed spare flops among them")
     return found
 
 
@@ -53,9 +104,9 @@ def spread(entries):
     return low, high
 
 
-def judge_flat(path, label):
+def judge_flat(path, label, excused):
     ok = True
-    arrivals = read_arrivals(path)
+    arrivals = read_arrivals(path, excused)
     for clock in CLOCKS:
         entries = arrivals.get(clock)
         if not entries:
@@ -76,9 +127,9 @@ def judge_flat(path, label):
     return ok
 
 
-def judge_partition(path, label):
+def judge_partition(path, label, excused):
     ok = True
-    arrivals = read_arrivals(path)
+    arrivals = read_arrivals(path, excused)
     for clock in CLOCKS:
         entries = arrivals.get(clock)
         flops = [entry for entry in entries or [] if entry[1] == "flop"]
@@ -124,7 +175,7 @@ def main():
                     env = session_env("zfp_top", args.build, netlists, corner, mode, args.out)
                     run_timer(args.timer, args.threads, SCRIPT,
                               env, os.path.join(args.out, f"clock_zfp_top_{corner}_{mode}.log"), args.timeout)
-                ok &= judge_flat(path, f"{corner} {mode}")
+                ok &= judge_flat(path, f"{corner} {mode}", spare_clock_pins(args.build, "zfp_top"))
 
         # The window is set at SS in the functional mode
         for partition in ("zfp_lane", "zfp_coord"):
@@ -133,7 +184,7 @@ def main():
                 env = session_env(partition, args.build, netlists, "SS", "func", args.out)
                 run_timer(args.timer, args.threads, SCRIPT,
                           env, os.path.join(args.out, f"clock_{partition}_SS_func.log"), args.timeout)
-            ok &= judge_partition(path, f"{partition} alone SS func")
+            ok &= judge_partition(path, f"{partition} alone SS func", spare_clock_pins(args.build, partition))
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1

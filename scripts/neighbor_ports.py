@@ -42,11 +42,12 @@ def read_ports(path):
     return outputs, inputs
 
 
-def read_insertion(out, corner):
+def read_insertion(build, out, corner):
     # The own clock figures' arrivals give each corner's insertion across both levels
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-    from clock_figures import read_arrivals
-    entries = read_arrivals(os.path.join(out, f"clock_zfp_top_{corner}_func.tsv")).get("clk")
+    from clock_figures import read_arrivals, spare_clock_pins
+    entries = read_arrivals(os.path.join(out, f"clock_zfp_top_{corner}_func.tsv"),
+                            spare_clock_pins(build, "zfp_top")).get("clk")
     if not entries:
         raise CheckError(f"no clk arrivals at {corner}")
     return max(entry[2] for entry in entries)
@@ -64,7 +65,7 @@ def main():
 
     ok = True
     try:
-        insertion = {corner: read_insertion(args.out, corner) for corner in ("SS", "FF")}
+        insertion = {corner: read_insertion(args.build, args.out, corner) for corner in ("SS", "FF")}
         if not args.reuse:
             netlists = prepare_netlists(args.build, args.out)
         for corner in ("SS", "FF"):
