@@ -17,6 +17,24 @@ zfp_coord,setup_slack_ns,0.033846
 zfp_coord,synth_cells,6480
 zfp_coord,timed_endpoints,6582
 zfp_coord,wire_length_um,39377.9
+zfp_coord_eco,bench_first_rb_cycles,1832
+zfp_coord_eco,bench_rb_cycles,1536
+zfp_coord_eco,bench_slot_cycles,419624
+zfp_coord_eco,bench_stream_end_ns,31900
+zfp_coord_eco,bench_stream_start_ns,18
+zfp_coord_eco,cell_area_um2,1143.33
+zfp_coord_eco,core_area_um2,2711.18
+zfp_coord_eco,die_area_um2,2945.86
+zfp_coord_eco,excepted_endpoints,2028
+zfp_coord_eco,exceptions,8
+zfp_coord_eco,hold_slack_ns,0.008699
+zfp_coord_eco,max_delays_ns,14.8733
+zfp_coord_eco,period_ns,1.01725
+zfp_coord_eco,power_mw,15.9616
+zfp_coord_eco,setup_slack_ns,0.033846
+zfp_coord_eco,synth_cells,6480
+zfp_coord_eco,timed_endpoints,6582
+zfp_coord_eco,wire_length_um,39469.2
 zfp_lane,bench_first_rb_cycles,1832
 zfp_lane,bench_rb_cycles,1536
 zfp_lane,bench_slot_cycles,419624
@@ -40,19 +58,19 @@ zfp_lane_eco,bench_rb_cycles,1536
 zfp_lane_eco,bench_slot_cycles,419624
 zfp_lane_eco,bench_stream_end_ns,31939
 zfp_lane_eco,bench_stream_start_ns,57
-zfp_lane_eco,cell_area_um2,3176.12
+zfp_lane_eco,cell_area_um2,3229.88
 zfp_lane_eco,core_area_um2,6058.75
 zfp_lane_eco,die_area_um2,6404.94
 zfp_lane_eco,excepted_endpoints,2012
 zfp_lane_eco,exceptions,8
-zfp_lane_eco,hold_slack_ns,0.010385
+zfp_lane_eco,hold_slack_ns,0.010374
 zfp_lane_eco,max_delays_ns,14.8733
 zfp_lane_eco,period_ns,1.01725
-zfp_lane_eco,power_mw,24.4501
-zfp_lane_eco,setup_slack_ns,0.010806
+zfp_lane_eco,power_mw,24.453
+zfp_lane_eco,setup_slack_ns,0.018403
 zfp_lane_eco,synth_cells,19517
-zfp_lane_eco,timed_endpoints,14465
-zfp_lane_eco,wire_length_um,120487
+zfp_lane_eco,timed_endpoints,14645
+zfp_lane_eco,wire_length_um,121214
 zfp_top,bench_first_rb_cycles,1832
 zfp_top,bench_rb_cycles,1536
 zfp_top,bench_slot_cycles,419624
@@ -76,7 +94,7 @@ zfp_top_eco,bench_rb_cycles,1536
 zfp_top_eco,bench_slot_cycles,419624
 zfp_top_eco,bench_stream_end_ns,31939
 zfp_top_eco,bench_stream_start_ns,57
-zfp_top_eco,cell_area_um2,1542.93
+zfp_top_eco,cell_area_um2,1575
 zfp_top_eco,core_area_um2,13487.3
 zfp_top_eco,die_area_um2,50968.9
 zfp_top_eco,excepted_endpoints,2842
@@ -84,8 +102,8 @@ zfp_top_eco,exceptions,8
 zfp_top_eco,hold_slack_ns,0.012649
 zfp_top_eco,max_delays_ns,11.0173
 zfp_top_eco,period_ns,1.01725
-zfp_top_eco,power_mw,117.487
-zfp_top_eco,setup_slack_ns,0.051737
+zfp_top_eco,power_mw,117.499
+zfp_top_eco,setup_slack_ns,0.051714
 zfp_top_eco,synth_cells,6424
 zfp_top_eco,timed_endpoints,9800
-zfp_top_eco,wire_length_um,104251
+zfp_top_eco,wire_length_um,104407
