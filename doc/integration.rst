@@ -5,12 +5,14 @@ We hand off the block at three levels. The lane partition (``zfp_lane``)
 and the coordinator partition (``zfp_coord``) are hardened on their own,
 and the top (``zfp_top``) holds four copies of the lane and one coordinator.
 Chip integration places ``zfp_top`` as a macro. The lane carries the
-read-back of its stores, which was made as an ECO of its frozen layout. The
-ECO adds no pin, macro or clock gate, and it keeps the lane's outline, pin
-positions and macro placement. The top's layout is therefore unchanged, and
-only its GDS is merged again with the changed lane. Ports, stream protocols,
-the ring and the resets are given in the interface note (Hsinchu-ZFP
-interfaces).
+read-back of its stores, which was made as an ECO of its frozen layout, and
+every level carries spare cells, which a stage on each frozen routed
+database added (section "Spare cells"). Neither adds a pin, macro or clock
+gate, and every level keeps its outline, pin positions and macro placement.
+The hand-off set is the changed lane (``zfp_lane_eco``), the coordinator
+with spares (``zfp_coord_eco``) and the top with spares that assembles them
+(``zfp_top_eco``). Ports, stream protocols, the ring and the resets are
+given in the interface note (Hsinchu-ZFP interfaces).
 
 The figures below come from run R07, the last layout and sign-off of all
 three levels. Run R07 was built before the read-back change, so its lane
@@ -546,6 +548,50 @@ final DEF and netlist and fails unless:
 
 ``make handoff`` gives each level's spare list with the views.
 
+As built
+~~~~~~~~
+
+Run R15 (the clean ``make signoff`` of release 1.1) gave the following. The
+placed cells are counted as in the plan. The distance is from each placed
+cell's centre to the nearest group's centre in the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares (tie cells)
+     - Placed cells without and with spares
+     - Spares of placed cells
+     - Largest distance
+   * - ``zfp_lane_eco``
+     - 36
+     - 360 (36)
+     - 21,477 and 21,873
+     - 1.68%
+     - 10.9 um
+   * - ``zfp_coord_eco``
+     - 14
+     - 140 (14)
+     - 7,733 and 7,887
+     - 1.81%
+     - 10.9 um
+   * - ``zfp_top_eco``
+     - 25
+     - 250 (25)
+     - 10,705 and 10,980
+     - 2.34%
+     - 19.4 um
+
+The lane's count without spares is 21 above the plan's, because the spare
+stage's repair of the swapped flops' paths added cells. Over the whole
+block the placed cells are 104,346 without spares and 106,359 with them.
+
+A metal-only fix uses ``make metal-eco`` (``eco/README.rst``). Its trial
+put a spare buffer of the changed lane ahead of one load of a two-pin net.
+Sign-off's ``frozen`` check with ``base_layers`` kept every cell, the fill
+among them, at its place, with three nets rerouted (R15).
+
 Scan
 ----
 
@@ -745,17 +791,23 @@ Hand-off views
 We hand off the lane, the coordinator and the top with ``make handoff``,
 which collects the views of each level in ``build/handoff/<level>/``. The
 target reads the routed layouts as they stand and rebuilds none of them.
-The layout, and for the lane the ECO stage and the top's merge with the
-changed lane, must therefore be finished first. The lane is read from
-``HANDOFF_LANE_DIR``, by default the folder of the ECO stage,
-``build/zfp_lane_eco``. While that folder holds no complete lane the target
-stops with a message. The coordinator and the top are read from
-``HANDOFF_COORD_DIR`` and ``HANDOFF_TOP_DIR`` (``build/zfp_coord`` and
-``build/zfp_top_eco``). The top's folder holds the frozen top's database,
-netlist and parasitics with a GDS merged again with the changed lane
-(``make eco-top``). ``make handoff HANDOFF_LANE_DIR=build/zfp_lane
-HANDOFF_TOP_DIR=build/zfp_top`` hands off the frozen assembly instead. A
-file is written again only when the content of its inputs changes.
+The layout, the lane's ECO, the spare stages and the top's merge with the
+changed partitions (``make eco-assembly``) must therefore be finished first.
+The lane is read from ``HANDOFF_LANE_DIR``, by default the folder of the
+ECO stage, ``build/zfp_lane_eco``. While that folder holds no complete lane
+the target stops with a message. The coordinator and the top are read from
+``HANDOFF_COORD_DIR`` and ``HANDOFF_TOP_DIR`` (``build/zfp_coord_eco`` and
+``build/zfp_top_eco``). ``make handoff HANDOFF_LANE_DIR=build/zfp_lane
+HANDOFF_COORD_DIR=build/zfp_coord HANDOFF_TOP_DIR=build/zfp_top
+HANDOFF_SPARES=`` hands off the frozen assembly instead, which has no
+spares. A file is written again only when the content of its inputs
+changes.
+
+Each level's spare list (``<level>_spares.txt``) gives every spare and tie
+cell with its cell, group, the group's target centre and its place, as the
+spare stage wrote it. Both SDC files of each level end with
+``set_dont_touch`` on the level's own spares (``spare_*``) and their tie
+nets (``spare_*_low``), so that optimization at the chip level keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -788,6 +840,9 @@ file is written again only when the content of its inputs changes.
      - lane
      - Final database of the handed-off lane, where the next ECO starts. It
        is read only by the place-and-route tool named in ``tools/``.
+   * - ``<level>_spares.txt``
+     - all
+     - Spare and tie cells with their groups and places
    * - ``MANIFEST``
      - \-
      - Size and SHA-256 of each file, the commit (marked ``dirty`` when the
