@@ -551,7 +551,8 @@ final DEF and netlist and fails unless:
 As built
 ~~~~~~~~
 
-Run R15 (the clean ``make signoff`` of release 1.1) gave the following. The
+Runs R15 and R16 (R16 is the clean ``make signoff`` of release 1.1) gave
+the following, equal in both. The
 placed cells are counted as in the plan. The distance is from each placed
 cell's centre to the nearest group's centre in the final layout.
 
@@ -590,7 +591,8 @@ block the placed cells are 104,346 without spares and 106,359 with them.
 A metal-only fix uses ``make metal-eco`` (``eco/README.rst``). Its trial
 put a spare buffer of the changed lane ahead of one load of a two-pin net.
 Sign-off's ``frozen`` check with ``base_layers`` kept every cell, the fill
-among them, at its place, with three nets rerouted (R15).
+among them, at its place, with three nets rerouted (R15, and again on
+R16's build).
 
 Scan
 ----

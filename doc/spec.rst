@@ -817,9 +817,10 @@ The coordinator's output buffers keep only the hold during shift, so this
 exit may still write them. They are refilled by the next gather and are not
 read back.
 
-The new flops stay out of the scan chains. Stitching them in would change
-the chains' lengths, which the top's chains count, and reroute the chains
-on the frozen layout. They hold debug state, which the ring reads.
+Release 1.0.1 left the new flops off the scan chains. From release 1.1 the
+spare stage that follows the ECO puts them on chain 0 of the lane as scan
+flops (integration notes, "Scan"), so chain 0 holds 3,384 flops in the lane
+and 16,735 at the top.
 A scan dump ended in this way leaves the stores as they are. They can then be
 read back after the main reset and a new halt, as long as no input reaches
 the loader in between.

@@ -33,7 +33,8 @@ Stages
        ``eco/cones.rpt`` beside it
    * - ``make eco-layout``
      - the edited, placed and routed database
-       (``build/zfp_lane_eco/5_2_route.odb``)
+       (``build/zfp_lane_eco/readback/5_2_route.odb``), and after the spare
+       stage ``build/zfp_lane_eco/5_2_route.odb``
    * - ``make eco-final``
      - fill, final DEF, netlist, SPEF and timing reports at SS and FF, under
        the frozen lane's file names

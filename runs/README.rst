@@ -150,5 +150,40 @@ clock tree and routing.
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 3,176 / 1,125 / 1,543
+   * - R14
+     - ``af65874``
+     - the spare stage on the three levels of the hand-off set, and the
+       read-back flops on chain 0
+     - changed lane / coord with spares / top with spares
+     - +2.0, then +5.9 (flow); sign-off +18.4 / +33.8 / +51.7
+     - 0
+     - +10.4 / +8.7 / +12.6
+     - 0
+     - 0
+     - 3,230 / 1,143 / 1,575
+   * - R15
+     - ``2e28386``
+     - clean ``make signoff`` with spares at every level; clock figures
+       failed on the spare flops' tied clocks
+     - lane / coord / top / changed lane / coord with spares / top with
+       spares
+     - +18.7 / +33.8 / +51.7 / +18.4 / +33.8 / +51.7 (flat +6.4; +5.9)
+     - 0
+     - +12.2 / +8.5 / +12.6 / +10.4 / +8.7 / +12.6 (flat +10.7 at FF)
+     - 0
+     - 0
+     - 3,097 / 1,125 / 1,543 / 3,230 / 1,143 / 1,575
+   * - R16
+     - ``dd1de87``
+     - clean ``make signoff`` of release 1.1, every own check passing; the
+       metal-only trial on its build
+     - lane / coord / top / changed lane / coord with spares / top with
+       spares
+     - +18.7 / +33.8 / +51.7 / +18.4 / +33.8 / +51.7 (flat +6.4; +5.9)
+     - 0
+     - +12.2 / +8.5 / +12.6 / +10.4 / +8.7 / +12.6 (flat +10.7 at FF)
+     - 0
+     - 0
+     - 3,097 / 1,125 / 1,543 / 3,230 / 1,143 / 1,575
 
 Each run has a short record in this folder under its number.
