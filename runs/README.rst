@@ -185,5 +185,16 @@ clock tree and routing.
      - 0
      - 0
      - 3,097 / 1,125 / 1,543 / 3,230 / 1,143 / 1,575
+   * - R17
+     - ``d34ed66``
+     - release runs of release 1.1 and ``make handoff`` on R16's build;
+       release 1.0.1 rebuilt from ``2d3a1bd``
+     - changed lane / coord with spares / top with spares
+     - +18.4 / +33.8 / +51.7
+     - 0
+     - +10.4 / +8.7 / +12.6
+     - 0
+     - 0
+     - 3,230 / 1,143 / 1,575
 
 Each run has a short record in this folder under its number.
