@@ -17,12 +17,12 @@ define metal_eco_rules
 $(4)/inputs.sha: FORCE
 	@test -f $(2)/6_final.odb || { echo "metal ECO: no start database $(2)/6_final.odb"; exit 1; }
 	@test -f $(3) || { echo "metal ECO: no change file $(3)"; exit 1; }
-	$$(call content_stamp,$(2)/6_final.odb $(3) $(PNR_LIBS) flow/lib/eco_edit.tcl flow/lib/run_metal_eco.tcl \
-		flow/$(1)/setup.tcl $(PNR_HOOKS),$(1))
+	$$(call content_stamp,$(2)/6_final.odb $(2)/scan_chains.txt $(2)/reports/spares.txt $(3) $(PNR_LIBS) \
+		flow/lib/eco_edit.tcl flow/lib/metal_edit.tcl flow/lib/run_metal_eco.tcl flow/$(1)/setup.tcl $(PNR_HOOKS),$(1))
 
 $(4)/final.def: $(4)/inputs.sha
 	mkdir -p $(4)/logs && BLOCK=$(1) BUILD_DIR=$(4) METAL_START=$(2)/6_final.odb METAL_CHANGE=$(3) \
-		PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -exit flow/lib/run_metal_eco.tcl \
+		METAL_CHAINS=$(2)/scan_chains.txt METAL_SPARES=$(2)/reports/spares.txt PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -exit flow/lib/run_metal_eco.tcl \
 		> $(4)/logs/metal_eco.log 2>&1 || { tail -20 $(4)/logs/metal_eco.log; exit 1; }
 	@cat $(4)/reports/metal_eco.rpt
 endef
@@ -35,6 +35,40 @@ else
 metal-eco:
 	@echo "metal-eco: give the change file, as METAL_CHANGE=eco/metal/NAME.tcl"; exit 1
 endif
+
+# RELEASE 1.2: HALT ON ERROR
+# The coordinator with spares takes the change in eco/metal/, and its folder
+# holds the final database, DEF, netlist and SPEF as the other levels' do.
+COORD_MECO_DIR ?= $(BUILD)/zfp_coord_meco
+MECO_CHANGE    ?= eco/metal/halt_on_error.tcl
+
+.PHONY: meco-layout
+meco-layout: $(COORD_MECO_DIR)/final.def
+
+ifneq ($(COORD_MECO_DIR),$(METAL_OUT))
+$(eval $(call metal_eco_rules,zfp_coord,$(COORD_ECO_DIR),$(MECO_CHANGE),$(COORD_MECO_DIR)))
+endif
+
+# New paths at SS and FF: planned on the start database with the edit made
+# in memory and wires estimated from the placement, then on the result with
+# its extraction. scan_en is free, so that the splices count.
+meco_paths_env = BLOCK=zfp_coord BUILD_DIR=$(COORD_MECO_DIR) METAL_CHANGE=$(MECO_CHANGE) SDC=constraints/zfp_coord.sdc \
+	SDC_SCAN_FREE=1 PNR_HOOKS=$(PNR_HOOKS)
+meco_paths_scripts = flow/lib/run_metal_paths.tcl flow/lib/metal_edit.tcl $(PNR_LIBS) flow/lib/eco_edit.tcl \
+	flow/zfp_coord/setup.tcl constraints/zfp_coord.sdc $(PNR_HOOKS)
+
+.PHONY: meco-paths
+meco-paths: $(foreach stage,plan final,$(foreach corner,SS FF,$(COORD_MECO_DIR)/reports/metal_paths_$(stage)_$(corner).rpt))
+
+$(COORD_MECO_DIR)/reports/metal_paths_plan_%.rpt: $(COORD_MECO_DIR)/inputs.sha $(meco_paths_scripts)
+	mkdir -p $(COORD_MECO_DIR)/logs && $(meco_paths_env) CORNER=$* METAL_PLAN=1 METAL_DB=$(COORD_ECO_DIR)/6_final.odb \
+		METAL_CHAINS=$(COORD_ECO_DIR)/scan_chains.txt $(PNR) -threads $(PNR_THREADS) -exit flow/lib/run_metal_paths.tcl \
+		> $(COORD_MECO_DIR)/logs/metal_paths_plan_$*.log 2>&1 || { tail -20 $(COORD_MECO_DIR)/logs/metal_paths_plan_$*.log; exit 1; }
+
+$(COORD_MECO_DIR)/reports/metal_paths_final_%.rpt: $(COORD_MECO_DIR)/final.def $(meco_paths_scripts)
+	$(meco_paths_env) CORNER=$* METAL_PLAN=0 METAL_DB=$(COORD_MECO_DIR)/6_final.odb METAL_SPEF=$(COORD_MECO_DIR)/final.spef \
+		$(PNR) -threads $(PNR_THREADS) -exit flow/lib/run_metal_paths.tcl \
+		> $(COORD_MECO_DIR)/logs/metal_paths_final_$*.log 2>&1 || { tail -20 $(COORD_MECO_DIR)/logs/metal_paths_final_$*.log; exit 1; }
 
 # TRIAL
 # A spare buffer of the changed lane put into a two-pin net ahead of its

@@ -13,6 +13,7 @@ file mkdir $report_dir
 set metal_new_nets {}
 set metal_spare_pins {}
 set metal_moved_loads {}
+set metal_chain_inserts {}
 if {![file exists $::env(METAL_CHANGE)]} { fail "no change file $::env(METAL_CHANGE)" }
 source $::env(METAL_CHANGE)
 if {[llength $metal_spare_pins] + [llength $metal_moved_loads] == 0} { fail "$::env(METAL_CHANGE) makes no connection" }
@@ -40,144 +41,22 @@ foreach inst [$block getInsts] { dict set start_places [$inst getName] [placemen
 set start_wires [dict create]
 foreach net [$block getNets] { dict set start_wires [$net getName] [wire_key $net] }
 
-# CHECKS OF THE CHANGE
-# Every name must resolve before anything is edited, so that a wrong file
-# leaves no partial change behind.
-set spare_kinds {nand2 nor2 inv_a inv_b buf aoi21 oai21 xor2 ao22 flop}
-
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { set net [$::block findNet [string map {\\[ [ \\] ]} $name]] }
-  return $net
-}
-
-proc change_pin {record list} {
-  if {[llength $record] != 3} { fail "$list: '$record' is not {cell pin net}" }
-  lassign $record name pin -
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\[ [ \\] ]} $name]] }
-  if {$inst eq "NULL"} { fail "$list: no cell $name in the start database" }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { fail "$list: $name ([[$inst getMaster] getName]) has no pin $pin" }
-  if {[$iterm getSigType] in {POWER GROUND}} { fail "$list: $name/$pin is a supply pin" }
-  return $iterm
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-set new_names [dict create]
-foreach name $metal_new_nets {
-  if {[find_net $name] ne "NULL"} { fail "metal_new_nets: $name exists in the start database" }
-  if {[dict exists $new_names $name]} { fail "metal_new_nets: $name is listed twice" }
-  dict set new_names $name 0
-}
-
-set moves {}
-set seen [dict create]
-foreach list {metal_spare_pins metal_moved_loads} {
-  foreach record [set $list] {
-    set iterm [change_pin $record $list]
-    set name [[$iterm getInst] getName]
-    set target [lindex $record 2]
-    if {[dict exists $seen [pin_name $iterm]]} { fail "$list: [pin_name $iterm] is changed twice" }
-    dict set seen [pin_name $iterm] 1
-    if {$list eq "metal_spare_pins"} {
-      if {![regexp {^spare_(\d+)_(\w+)$} $name -> group kind] || $kind ni $spare_kinds} {
-        fail "metal_spare_pins: [pin_name $iterm] is not a spare's pin"
-      }
-    } else {
-      if {[regexp {^spare_\d+_} $name]} { fail "metal_moved_loads: [pin_name $iterm] belongs to a spare; list it in metal_spare_pins" }
-      if {[$iterm getIoType] ne "INPUT"} { fail "metal_moved_loads: [pin_name $iterm] is not an input" }
-    }
-    if {[dict exists $new_names $target]} {
-      dict incr new_names $target
-    } else {
-      set net [find_net $target]
-      if {$net eq "NULL"} { fail "$list: no net $target in the start database, and it is not in metal_new_nets" }
-      if {[$net getSigType] in {POWER GROUND}} { fail "$list: $target is a supply net" }
-      set target [$net getName]
-    }
-    lappend moves [list $iterm $target]
-  }
-}
-dict for {name uses} $new_names {
-  if {$uses == 0} { fail "metal_new_nets: nothing joins $name" }
-}
-
-# NETLIST EDIT
-# The spares and their tie nets are dont-touch, which odb also holds against
-# reconnection, so each touched cell and net is released for the edit and
-# held again after it.
+# CHANGE AND NETLIST EDIT
+# The router's incremental mode records what the edit touches.
 global_route -start_incremental
+source $flow_dir/lib/metal_edit.tcl
 
-dict for {name -} $new_names { odb::dbNet_create $block $name }
-set held {}
-foreach move $moves {
-  lassign $move iterm target
-  foreach object [list [$iterm getInst] [$iterm getNet] [$block findNet $target]] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend held $object
-    }
+# CHAIN FILE
+if {[info exists ::env(METAL_CHAINS)]} {
+  if {[llength $chain_lines] == 0} {
+    set handle [open $::env(METAL_CHAINS)]
+    set chain_lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
   }
+  set out [open $build_dir/scan_chains.txt w]
+  puts $out [join $chain_lines "\n"]
+  close $out
 }
-
-set changed_nets {}
-set moved_pins {}
-set touched_cells {}
-foreach move $moves {
-  lassign $move iterm target
-  set old [$iterm getNet]
-  set old_name [expr {$old eq "NULL" ? "(open)" : [$old getName]}]
-  if {$old_name eq $target} { fail "[pin_name $iterm] is on $target already" }
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    lappend changed_nets $old_name
-  }
-  $iterm connect [$block findNet $target]
-  lappend changed_nets $target
-  lappend moved_pins [list [pin_name $iterm] $old_name $target]
-  lappend touched_cells [[$iterm getInst] getName]
-}
-set changed_nets [lsort -unique $changed_nets]
-set touched_cells [lsort -unique $touched_cells]
-foreach object $held { $object setDoNotTouch 1 }
-
-# CONNECTIVITY
-# Each changed net needs exactly one driver once it has a load.
-proc drivers_of {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] in {OUTPUT INOUT}} { lappend drivers [pin_name $iterm] }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] in {INPUT INOUT}} { lappend drivers [$bterm getName] }
-  }
-  return $drivers
-}
-
-set emptied {}
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-    lappend emptied $name
-    continue
-  }
-  set drivers [drivers_of $net]
-  if {[llength $drivers] > 1} { fail "net $name would have [llength $drivers] drivers: [join $drivers {, }]" }
-  if {[llength $drivers] == 1} continue
-  foreach iterm [$net getITerms] {
-    if {[regexp {^spare_\d+_} [[$iterm getInst] getName]]} { fail "spare input [pin_name $iterm] would float on $name, which has no driver" }
-  }
-  if {[loads $net] > 0} { fail "net $name would have [loads $net] loads and no driver" }
-}
-foreach name $emptied {
-  odb::dbNet_destroy [$block findNet $name]
-  set changed_nets [lsearch -all -inline -not -exact $changed_nets $name]
-}
-puts "METAL [llength $moved_pins] pins moved, [llength $changed_nets] nets changed, [llength $touched_cells] cells touched"
 
 # ROUTING
 # Only the changed nets lose their wires. No cell is placed or legalized, and
@@ -246,3 +125,32 @@ puts $out "routing violations $violations"
 puts $out "cells [dict size $start_places] as at the start, fill $fill; every master, place, orientation and status equal"
 close $out
 puts "METAL [llength $rewired] other nets rewired by the router, [llength $again] after DRT-1231"
+
+# SPARE LIST
+# The level's list again, each spare marked used when the change wired it
+# in, so that a later fix takes only the free ones.
+if {[info exists ::env(METAL_SPARES)]} {
+  if {![file exists $::env(METAL_SPARES)]} { fail "no spare list $::env(METAL_SPARES)" }
+  set handle [open $::env(METAL_SPARES)]
+  set spare_lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set listed {}
+  set out [open $report_dir/spares.txt w]
+  foreach line $spare_lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 8} { fail "$::env(METAL_SPARES): '$line' is not a spare list line" }
+    set name [lindex $words 0]
+    set mark [expr {$name in $touched_cells ? "used" : "free"}]
+    if {[llength $words] == 9 && [lindex $words 8] eq "used"} { set mark used }
+    if {$mark eq "used"} { lappend listed $name }
+    puts $out [join [concat [lrange $words 0 7] $mark]]
+  }
+  close $out
+  foreach name $touched_cells {
+    if {[regexp {^spare_\d+_} $name] && $name ni $listed} { fail "$name is used but not on $::env(METAL_SPARES)" }
+  }
+  set out [open $report_dir/metal_eco.rpt a]
+  puts $out "spares used ([llength $listed]): [join $listed { }]"
+  close $out
+  puts "METAL [llength $listed] spares used, [expr {[llength $spare_lines] - [llength $listed]}] listed free or tie"
+}
