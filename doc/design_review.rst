@@ -7,7 +7,9 @@ S1 to S3, and a reading of the first full pass added F1 to F4. The read-back
 plan of the late change had the same review, which added E1 to E7, and E8
 records a read-back case that the bench had not reached. The plan of
 release 1.1 (spare cells at every level, and the read-back flops on the
-chains) had one review pass, which added P1 to P6. Each row gives the
+chains) had one review pass, which added P1 to P6. The plan of release 1.2
+(halt on error as a metal-only change of the coordinator) came with H1 to
+H4, and its review pass added the rows that follow them. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run, assertion or layout run that covers it. The state of each covering
 run is kept in the README's results table.
@@ -284,3 +286,52 @@ run is kept in the README's results table.
        spare report checks that no later stage resized, moved or removed a
        spare.
      - ``make spare-report``
+   * - H1
+     - Back-to-back RBs, ``halt_on_error`` at 1, step 191 of RB ``n`` issued
+       at edge ``S`` saturates. The event is registered at ``S + 14``. A
+       wait that only holds RB ``n + 1``'s first step until ``error_halt``
+       is set lets step 0 issue at ``S + 16``, since ``step_go`` was
+       registered from the older ``hold``. ``cb_release`` frees ``H(n)``'s
+       bank, the loader writes ``H(n + 2)`` over it, and the dump no longer
+       holds the RB that saturated. Steps up to 190 are caught in time.
+     - high
+     - The qualified event goes straight into ``hold``'s input in the cycle
+       in which it is formed, and ``error_halt`` keeps ``hold`` high after
+       it. The first step waits one step slot after the last step of the
+       RB before. ``step_issue``, with about fifty loads, is not gated by a
+       spare.
+     - bench run with a saturation in an RB's last step, or an assertion
+       on the first-step wait (tb README)
+   * - H2
+     - ``flow/eco.mk`` applies every ``eco/*.patch`` to one copy, which
+       ``zfp_top_eco`` also reads. A coordinator patch there gives
+       ``zfp_top_eco`` halt on error and ``ID`` 0x0101 in its RTL and bench
+       while its coordinator netlist has neither, and the lane ECO reruns.
+     - medium
+     - The release's patches are kept in ``eco/halt/`` and applied in a
+       second copy on top of the read-back patches, read only by
+       ``zfp_coord_meco`` and ``zfp_top_meco``.
+     - ``make signoff``: ``zfp_lane_eco``, ``zfp_coord_eco`` and
+       ``zfp_top_eco`` unchanged from release 1.1, and the lane ECO not
+       rerun
+   * - H3
+     - With the bit at 1 the wait moves each RB boundary by one step slot.
+       A 273-RB slot then takes about 421,808 cycles against 419,758, so the
+       breakpoint, armed on a loaded radio, overruns every slot by about
+       2 us.
+     - low
+     - The specification states the interval with the bit at 1 and that
+       427 us then holds 271 RBs. The slot target is for the bit at 0.
+     - bench: the interval with the bit at 1, ``rb_cycles`` and
+       ``slot_cycles`` unchanged with it at 0
+   * - H4
+     - The metal stage writes no spare list, and the hand-off copies each
+       level's ``reports/spares.txt``. The hand-off then stops, or shows the
+       used flops and gates as free, and a later fix could take the flop
+       that holds ``error_halt``.
+     - low
+     - The stage writes the level's spare list with each spare marked used
+       or free, the hand-off takes it, and the spare report runs on
+       ``zfp_coord_meco`` with the used spares excepted.
+     - ``make spare-report`` on ``zfp_coord_meco``, the hand-off's spare
+       list

@@ -594,6 +594,278 @@ Sign-off's ``frozen`` check with ``base_layers`` kept every cell, the fill
 among them, at its place, with three nets rerouted (R15, and again on
 R16's build).
 
+Halt on error in metal
+----------------------
+
+Release 1.2 adds halt on error (specification, section "Halt on error") to
+the coordinator with its spare cells and metal alone. The change file
+``eco/metal/halt_on_error.tcl`` is applied by ``make meco-layout`` to the
+final routed database of ``zfp_coord_eco``, and the result is
+``zfp_coord_meco``. The RTL patch in ``eco/halt/`` gives the same function,
+and the stage's netlist is compared with its synthesis.
+
+The gates
+~~~~~~~~~
+
+The new logic reads existing nets of the coordinator. ``rst`` is the
+synchronized reset (nets ``_03834_`` and ``net70``), and ``QN`` is the only
+output of the kit's scan flop, so each new register is read inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Output net
+     - Function
+   * - ``spare_10_flop``
+     - ``halt_on_error_n``
+     - ``halt_on_error``, read as its inverse
+   * - ``spare_10_ao22``
+     - ``halt_on_error_next_n``
+     - ``write_control ? !reg_wdata[2] : !halt_on_error`` (from ``_05753_``,
+       ``_01231_``, ``_05754_``)
+   * - ``spare_10_nor2``
+     - ``halt_on_error_d``
+     - ``!rst && !halt_on_error_next_n``
+   * - ``spare_6_flop``
+     - ``error_halt_n``
+     - ``error_halt``, read as its inverse
+   * - ``spare_0_nor2``
+     - ``error_event``
+     - ``sat_event && halt_on_error`` (from ``sat_event``'s ``QN``, ``_01499_``)
+   * - ``spare_6_inv_a``
+     - ``error_halt_q``
+     - ``error_halt``
+   * - ``spare_6_aoi21``
+     - ``error_stop_n``
+     - ``!(error_halt && !write_control || error_event)``
+   * - ``spare_6_nor2``
+     - ``error_halt_d``
+     - ``!rst && !error_stop_n``
+   * - ``spare_10_inv_a``
+     - ``hold_old_n``
+     - inverse of ``hold``'s old next state (``_06476_``)
+   * - ``spare_5_oai21``
+     - ``hold_d``
+     - old next state ``|| !rst && !error_stop_n``, into ``hold``'s ``D``
+   * - ``spare_5_nor2``
+     - ``first_step_last``
+     - ``halt_on_error && step_pipe[6]`` (``_00534_`` is ``step_pipe[6]``'s ``QN``)
+   * - ``spare_5_aoi21``
+     - ``step_go_enable``
+     - ``!rst && !(first_step_last && !running)``, in place of ``!rst``
+       (``net62``) on the ``AND5`` that forms ``step_go``'s next state
+   * - ``spare_10_nand2``
+     - ``id_read_n``
+     - ``!(held_addr == ID && held_op == read)`` (``_05514_``, ``_05191_``)
+   * - ``spare_6_nand2``
+     - ``result_bit0``
+     - read data bit 0, ``|| id_read``, so that the coordinator's ``ID``
+       reads revision 0x0101
+   * - ``spare_10_inv_b``, ``spare_10_oai21``
+     - ``result_bit2``
+     - read data bit 2, ``|| held_addr == CONTROL && halt_on_error``
+       (``_05521_``, ``_05492_``)
+   * - ``spare_6_oai21``
+     - ``result_bit3``
+     - read data bit 3, ``|| held_addr == STATUS && op valid && error_halt``
+       (``_05550_``, ``_05527_``)
+
+Each of the seven changed register inputs (the two new registers, ``hold``,
+``step_go`` and bits 0, 2 and 3 of the station's ``result_data``) was
+compared with the synthesized patched RTL by SAT sweeping over the shared
+registers before the stage was written, and all seven were proved equal.
+Sign-off's ``equiv`` and ``rtl`` checks make the comparison again on the
+final netlist.
+
+Nets cut and joined
+~~~~~~~~~~~~~~~~~~~
+
+Besides the spares' own pins, which leave their group's tie net or join
+the new nets, seven pins of existing cells move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - From
+     - To
+   * - ``u_scheduler.hold`` ``D``
+     - ``_06476_``
+     - ``hold_d``
+   * - ``_11465_`` ``B`` (``step_go``'s ``AND5``)
+     - ``net62``
+     - ``step_go_enable``
+   * - ``_10488_`` ``A1`` (``result_data[0]``)
+     - ``_05504_``
+     - ``result_bit0``
+   * - ``_10501_`` ``A2`` (``result_data[2]``)
+     - ``_05521_``
+     - ``result_bit2``
+   * - ``_10508_`` ``A1`` (``result_data[3]``)
+     - ``_05528_``
+     - ``result_bit3``
+   * - ``u_reduce.sat_event`` ``SI``
+     - ``_01212_``
+     - ``halt_on_error_n``
+   * - ``u_station.result_data[14]`` ``SI``
+     - ``_01086_``
+     - ``error_halt_n``
+
+The inverters ``_10483_`` and ``_10507_`` then drive nothing. They stay,
+since a metal-only change removes no cell.
+
+Spares, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses 17 of the coordinator's 140 spares: both flops and five
+gates of group 10, the flop and five gates of group 6, three gates of
+group 5 and the ``NOR2`` of group 0. These four groups lie within 13 um of
+the cells that they join. Left are 12 flops and 111 gates in 14 groups, and
+the stage's spare list marks each spare ``used`` or ``free``.
+
+Each new flop takes ``clk`` from the nearest leaf net of the ``clk`` tree:
+
+- ``spare_10_flop`` from ``clknet_leaf_27_clk``, whose buffer stands 3.5 um
+  away and also clocks ``u_scheduler.hold``;
+- ``spare_6_flop`` from ``clknet_leaf_22_clk``, 5.6 um away, which also
+  clocks ``u_station.result_data``. Two ``ring_clk`` leaves are nearer but
+  belong to the other clock.
+
+Both flops go on chain 0 (``clk``), spliced in metal. ``spare_10_flop``
+takes its ``SI`` from ``u_registers.halt_mode[1]`` and feeds
+``u_reduce.sat_event``, and ``spare_6_flop`` sits between
+``u_station.result_data[3]`` and ``result_data[14]``. Their ``SE`` comes
+from the scan-enable buffers of those neighbours (``net13`` and ``net15``).
+Chain 0 grows from 1,337 to 1,339 flops. The stage checks each splice
+against the chain file and writes the new file.
+
+Layers
+~~~~~~
+
+The 46 nets whose pins change lose their wires and are routed again on M1
+to M6, the layers that they used before. No cell is added, removed,
+resized or moved, and the fill stays. The router changed the wires of no
+other net.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make meco-paths`` reports the worst setup and hold path through each new
+output and each moved pin, with ``scan_en`` free so that the splices count.
+The plan is made on the start database, with the edit done in memory and
+wires estimated from the placement, before the stage runs. The result is
+read on the final database with its extraction. Slack in ps, from run R18
+on R16's build of ``zfp_coord_eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through
+     - Plan setup SS
+     - Plan hold SS
+     - Plan setup FF
+     - Plan hold FF
+     - Result setup SS
+     - Result hold FF
+   * - ``spare_10_flop`` ``QN``
+     - 591.5
+     - 106.8
+     - 805.2
+     - 45.1
+     - 639.8
+     - 39.2
+   * - ``halt_on_error_d``
+     - 391.4
+     - 181.5
+     - 717.9
+     - 75.8
+     - 398.8
+     - 69.6
+   * - ``spare_6_flop`` ``QN``
+     - 707.0
+     - 76.9
+     - 855.0
+     - 29.6
+     - 725.9
+     - 30.2
+   * - ``error_event``
+     - 591.5
+     - 215.1
+     - 805.2
+     - 92.0
+     - 639.8
+     - 81.9
+   * - ``error_stop_n``
+     - 340.2
+     - 167.9
+     - 693.9
+     - 69.7
+     - 368.4
+     - 64.3
+   * - ``error_halt_d``
+     - 368.2
+     - 167.9
+     - 706.9
+     - 69.7
+     - 385.5
+     - 65.1
+   * - ``hold_d``
+     - 340.2
+     - 169.3
+     - 693.9
+     - 73.6
+     - 368.4
+     - 64.3
+   * - ``step_go_enable``
+     - 401.0
+     - 146.6
+     - 711.8
+     - 61.6
+     - 414.7
+     - 56.9
+   * - ``result_bit0``
+     - 321.3
+     - 180.6
+     - 683.9
+     - 77.2
+     - 326.9
+     - 77.0
+   * - ``result_bit2``
+     - 390.1
+     - 157.6
+     - 718.7
+     - 67.9
+     - 399.0
+     - 66.1
+   * - ``result_bit3``
+     - 310.3
+     - 128.0
+     - 672.6
+     - 53.8
+     - 309.4
+     - 54.6
+   * - ``u_reduce.sat_event`` ``SI``
+     - 774.2
+     - 106.8
+     - 890.8
+     - 45.1
+     - 790.9
+     - 39.2
+   * - ``result_data[14]`` ``SI``
+     - 845.1
+     - 76.9
+     - 920.9
+     - 29.6
+     - 843.6
+     - 30.2
+
+``id_read_n`` is reached from the ring domain's held words only, so it has
+no hold check (the ring crossings are bounded by a maximum delay, see
+"Constraints"). Every new path meets its setup and hold with margin, so
+the change needs no delay or repair from the spares. The coordinator's
+worst slack is unchanged: setup 19.6 ps at SS and hold 10.7 ps at FF.
+
 Scan
 ----
 

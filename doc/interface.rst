@@ -509,7 +509,8 @@ Every station:
      - RO
      - \-
      - ``0x5A46_5000_0000_0100 | kind << 24 | index << 16``; index is the
-       lane number for lanes, 0 otherwise
+       lane number for lanes, 0 otherwise. From release 1.2 the coordinator
+       gives revision 0x0101 in bits 15:0
    * - 0x0001
      - ``SCRATCH``
      - RW
@@ -581,7 +582,8 @@ Coordinator station:
      - RW
      - 0
      - bits 1:0 halt mode: 0 run, 1 at the next step, 2 at the end of the
-       current RB, 3 after ``HALT_COUNT`` RBs
+       current RB, 3 after ``HALT_COUNT`` RBs; bit 2 ``halt_on_error``
+       (release 1.2)
    * - 0x0011
      - ``HALT_COUNT``
      - RW
@@ -592,7 +594,8 @@ Coordinator station:
      - mixed
      - 0
      - bit 0 ``halted`` (RO), bit 1 ``zero_norm`` (W1C), bit 2 ``err_sat``
-       (W1C), bits 15:8 ``zero_layers`` (W1C, one bit for each layer)
+       (W1C), bit 3 ``error_halt`` (RO, release 1.2), bits 15:8
+       ``zero_layers`` (W1C, one bit for each layer)
    * - 0x0013
      - ``RB_DONE``
      - RO
@@ -628,6 +631,12 @@ the next RB's first step frees, and the rest of that RB follows once
 ``ch_ready`` rises, so nothing is lost or repeated. The read-back does not
 show them, since they are in neither store, and ``RB_IN`` counts that RB
 only at its ``ch_last``.
+
+From release 1.2, with ``CONTROL.halt_on_error`` at 1, a saturated step
+error sets ``STATUS.error_halt``, and the scheduler stops as in mode 1
+within one step of it, before the next RB's first step. A write to
+``CONTROL`` clears ``error_halt``. The specification gives the timing, the
+first-step wait and its cost in the section "Halt on error".
 
 Read-back
 ~~~~~~~~~

@@ -924,3 +924,109 @@ on every path from the macros' read data, and no more logic stages than in
 run R06 on the worst setup paths into the stores' read-address and
 read-enable registers. The own scan-shift check must end each shift with the
 exit sequence above and compare every store word after it.
+
+Halt on error
+-------------
+
+Release 1.2 adds a breakpoint for silicon debug of a bad weight set: the
+scheduler stops close to the first saturated error ``E``, the event that sets
+``STATUS.err_sat``, with the stores of that RB intact for the read-back. It
+lives in the coordinator only and is made with the coordinator's spare cells
+and metal alone (integration notes, section "Halt on error in metal").
+
+.. list-table:: Registers of the coordinator station
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Name
+     - Access
+     - Reset
+   * - ``CONTROL`` (0x0010)
+     - 2
+     - ``halt_on_error``
+     - RW
+     - 0
+   * - ``STATUS`` (0x0012)
+     - 3
+     - ``error_halt``
+     - RO
+     - 0
+
+The coordinator station's ``ID`` gives revision 0x0101 in bits 15:0, so that
+software can tell that bit 2 exists. The top's and the lanes' ``ID`` keep
+0x0100.
+
+The stop
+~~~~~~~~
+
+A step issued at edge ``S`` whose error saturates raises the event in the
+``er`` register at ``S + 14`` (table "Step timing"). While
+``halt_on_error`` is 1 the event goes straight into the scheduler's
+``hold``, which is 1 from ``S + 15``, and sets ``error_halt`` at the same
+edge. ``error_halt`` then keeps ``hold`` at 1, whatever ``CONTROL`` bits 1:0
+hold, and the scheduler stops as in mode 1. The step of the next step slot
+(``S + 8``) is already issued by then, and the one at ``S + 16`` is not. So
+if step ``k`` of an RB is the first whose error saturates, the last step
+issued is step ``k`` or ``k + 1`` of the same RB, never a step of the next
+RB, and the lanes' ``READBACK_POSITION`` names that step. ``STATUS.halted``
+reads 1 once the work in flight has finished, and the read-back then shows
+the channel words of the RB that saturated and its residual words after the
+step in ``READBACK_POSITION``.
+
+First-step wait
+~~~~~~~~~~~~~~~
+
+The first step of an RB releases the channel bank of the RB before, so a
+saturation in an RB's last step must stop the scheduler before the next RB's
+first step. With ``halt_on_error`` at 1, an RB's first step is therefore not
+issued in the step slot right after the last step of the RB before. It waits
+one step slot, to ``S + 16``, when ``hold`` already stands if that last step
+saturated.
+
+The wait costs one step slot between back-to-back RBs. With the bit at 1
+the interval is 1,544 cycles, and 427 us holds 271 RBs of a slot
+(``1,840 + 270 * 1,544 = 418,720`` cycles against 419,758), not 273. The
+slot target of "Latency and slot time" is for the bit at 0, where the
+interval stays 1,536.
+
+Writes, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A write to ``CONTROL`` clears ``error_halt`` and then acts on bits 1:0 as
+  before. Writing mode 0 resumes, and writing mode 2 or 3 arms that mode
+  from the current ``RB_DONE``.
+- When an event and a ``CONTROL`` write meet in one cycle, the event wins:
+  ``error_halt`` is set, qualified by ``halt_on_error`` as it stood before
+  the write.
+- An event with ``halt_on_error`` at 0, or while ``error_halt`` is 1, only
+  sets ``err_sat``, as before. The step issued after the saturating one may
+  raise such a second event.
+- The main reset clears ``halt_on_error`` and ``error_halt``. Mode 1 to 3
+  halts act as before, and ``error_halt`` only adds to them.
+- A running-vector saturation in a lane (the lane station's ``STATUS.sat``)
+  does not stop the scheduler, since no partition pin carries it to the
+  coordinator.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench must show, each as a check that fails the run:
+
+- with ``halt_on_error`` at 1 and a channel set whose error saturates, the
+  stop within the bound above, ``error_halt`` and ``halted`` in ``STATUS``,
+  every lane's dump equal to the model (the channel words of that RB and its
+  residual words after ``READBACK_POSITION`` steps), the resume by a mode 0
+  write, and every later weight set bit-exact, the stopped RB included;
+- a saturation in an RB's last step, with the dump still showing that RB's
+  channel words, or, where no channel set can place it there, an assertion
+  on the first-step wait;
+- with the bit at 0, no stop on a saturation and every earlier run
+  unchanged;
+- ``CONTROL`` writes of modes 0, 2 and 3 while ``error_halt`` is 1;
+- the interval with the bit at 1, and ``rb_cycles`` and ``slot_cycles``
+  unchanged with it at 0;
+- the coordinator's ``ID`` revision and the other stations' ``ID`` unchanged.
+
+The metal-only change must be equivalent to the patched RTL, use spare
+cells and metal alone, and meet every target of this specification.
