@@ -335,3 +335,45 @@ run is kept in the README's results table.
        ``zfp_coord_meco`` with the used spares excepted.
      - ``make spare-report`` on ``zfp_coord_meco``, the hand-off's spare
        list
+   * - H5
+     - The held ring words now reach three ``clk`` flops that the
+       coordinator's qualified crossing does not list: ``u_scheduler.hold``
+       and the new ``error_halt`` through ``write_control``, and the new
+       ``halt_on_error`` through ``held_data[2]``. Sign-off's ``crossings``
+       check would fail on ``zfp_coord_meco``.
+     - medium
+     - ``zfp_coord_meco`` lists ``u_scheduler.hold``, ``spare_10_flop`` and
+       ``spare_6_flop`` in the qualified crossing of the held words, since
+       ``write_control`` carries the synchronized request and ``ack``.
+     - sign-off ``crossings`` of ``zfp_coord_meco``
+   * - H6
+     - The ``[frozen]`` table of ``zfp_coord_meco`` must except the used
+       spares, and ``clock_tree`` also counts the two new sinks on
+       ``clknet_leaf_27_clk`` and ``clknet_leaf_22_clk``.
+     - medium
+     - ``except`` names the 17 used spares, each group's with its reason,
+       and the two spare flops cover the new sinks.
+     - sign-off ``frozen`` of ``zfp_coord_meco``
+   * - H7
+     - ``halt_on_error`` set in the 8 cycles before an RB's last step
+       saturates: the first-step wait was decided with the bit at 0, so the
+       next RB's first step issues and releases the channel bank before the
+       stop.
+     - low
+     - The specification states that the bound holds for steps issued after
+       the write that sets the bit, and gives this window. A fix in logic
+       would need the bit as it stood at each step's issue.
+     - none: no channel set saturates an RB's last step (specification,
+       "First-step wait"), so no run reaches the window
+   * - H8
+     - A saturated error and a ``CONTROL`` write in one cycle: the rule
+       that an event while ``error_halt`` is 1 only sets ``err_sat`` and the
+       rule that a write clears ``error_halt`` give a resume, while the RTL
+       keeps ``error_halt`` at 1. The interface note had no row for the
+       meeting.
+     - low
+     - The event wins, qualified by ``halt_on_error`` before the write. The
+       interface note's "Requests that meet" has the row, and the
+       specification's rule names the exception.
+     - bench ``halt_error_meet``, which forces the coordinator's event in
+       the cycle of the write, since the ring cannot place it from the ports

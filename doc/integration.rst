@@ -718,9 +718,9 @@ since a metal-only change removes no cell.
 Spares, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change uses 17 of the coordinator's 140 spares: both flops and five
-gates of group 10, the flop and five gates of group 6, three gates of
-group 5 and the ``NOR2`` of group 0. These four groups lie within 13 um of
+The change uses 17 of the coordinator's 140 spares: the flop and six gates
+of group 10, the flop and five gates of group 6, three gates of group 5 and
+the ``NOR2`` of group 0. These four groups lie within 13 um of
 the cells that they join. Left are 12 flops and 111 gates in 14 groups, and
 the stage's spare list marks each spare ``used`` or ``free``.
 

@@ -886,6 +886,10 @@ Requests that meet
        the last write-back and the last gather read.
    * - Two writes to ``CONTROL``
      - The later one defines the mode and the base.
+   * - Saturated error and a ``CONTROL`` write in one cycle (release 1.2)
+     - The event wins. ``error_halt`` is 1 after the write if
+       ``halt_on_error`` was 1 before it, whatever ``error_halt`` was, and
+       the write's bits 1:0 and 2 take effect as usual.
 
 Read-back requests
 ~~~~~~~~~~~~~~~~~~

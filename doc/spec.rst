@@ -972,7 +972,8 @@ issued is step ``k`` or ``k + 1`` of the same RB, never a step of the next
 RB, and the lanes' ``READBACK_POSITION`` names that step. ``STATUS.halted``
 reads 1 once the work in flight has finished, and the read-back then shows
 the channel words of the RB that saturated and its residual words after the
-step in ``READBACK_POSITION``.
+step in ``READBACK_POSITION``. In every stop of the bench's runs the last
+step issued was step ``k + 1``.
 
 First-step wait
 ~~~~~~~~~~~~~~~
@@ -985,10 +986,18 @@ one step slot, to ``S + 16``, when ``hold`` already stands if that last step
 saturated.
 
 The wait costs one step slot between back-to-back RBs. With the bit at 1
-the interval is 1,544 cycles, and 427 us holds 271 RBs of a slot
-(``1,840 + 270 * 1,544 = 418,720`` cycles against 419,758), not 273. The
-slot target of "Latency and slot time" is for the bit at 0, where the
-interval stays 1,536.
+the interval is 1,544 cycles and the first RB's latency 1,834, so 427 us
+holds 271 RBs of a slot (``1,834 + 270 * 1,544 = 418,714`` cycles against
+419,758), not 273. The slot target of "Latency and slot time" is for the bit
+at 0, where the interval stays 1,536. These figures are from the bench run
+``halt_error_rate`` and the ``slot`` run of release 1.2 (run R18).
+
+No channel set was found whose first saturated error falls in an RB's last
+step: step 191 is the diagonal step of column 7, and a search of about
+18,500 random channel sets and a hill climb on the reference model never
+brought its error near the limit. The bench therefore holds the first-step
+wait with an assertion, and reaches a first saturation in step 190, the
+latest that a channel set placed.
 
 Writes, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -999,9 +1008,16 @@ Writes, resets and modes
 - When an event and a ``CONTROL`` write meet in one cycle, the event wins:
   ``error_halt`` is set, qualified by ``halt_on_error`` as it stood before
   the write.
-- An event with ``halt_on_error`` at 0, or while ``error_halt`` is 1, only
-  sets ``err_sat``, as before. The step issued after the saturating one may
-  raise such a second event.
+- Outside a ``CONTROL`` write, an event with ``halt_on_error`` at 0, or
+  while ``error_halt`` is 1, only sets ``err_sat``, as before. The step
+  issued after the saturating one may raise such a second event, and if it
+  meets a ``CONTROL`` write, ``error_halt`` stays 1 by the rule above.
+- The stop bound holds for steps issued after the write that sets
+  ``halt_on_error``. The first-step wait is decided in the cycle after edge
+  ``S + 6``, so if the bit is set in the 8 cycles before an RB's last step
+  saturates at ``S + 14``, the next RB's first step is already issued, and
+  the stop comes after it, with the channel bank of the RB that saturated
+  released.
 - The main reset clears ``halt_on_error`` and ``error_halt``. Mode 1 to 3
   halts act as before, and ``error_halt`` only adds to them.
 - A running-vector saturation in a lane (the lane station's ``STATUS.sat``)
