@@ -9,6 +9,7 @@ include flow/eco_assembly.mk
 include flow/spares.mk
 include flow/spare_pictures.mk
 include flow/metal_eco.mk
+include flow/meco.mk
 include flow/handoff.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
@@ -66,11 +67,12 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 SIGNOFF_FLAGS ?=
 
 # Every level from the netlists to GDS and the lane's ECO, then the sign-off
-# command at each level, frozen and changed, and the project's own checks on
-# both assemblies. A failing level does not stop the others. The sign-off
-# command exits 0 for an OPEN verdict, so the target reads every
-# configuration's verdict from its report and fails at the end unless each
-# one is PASS and every own check passed.
+# command at each level, frozen, changed and after the metal-only change of
+# release 1.2, and the project's own checks on the three assemblies. A
+# failing level does not stop the others. The sign-off command exits 0 for an
+# OPEN verdict, so the target reads every configuration's verdict from its
+# report and fails at the end unless each one is PASS and every own check
+# passed.
 layout: place final-zfp_lane final-zfp_coord views-zfp_lane views-zfp_coord gds-zfp_lane gds-zfp_coord \
 	final-zfp_top gds-zfp_top
 
@@ -80,7 +82,9 @@ signoff: layout signoff/zfp_top_bumps.toml
 	for block in $(BLOCKS); do signoff run signoff/$$block.toml $(SIGNOFF_FLAGS) || failed="$$failed $$block"; done; \
 	$(MAKE) own-checks scan-shift-frozen xcheck slot || failed="$$failed own-checks"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
-	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_coord_eco zfp_top_eco || failed="$$failed verdicts"; \
+	$(MAKE) meco-signoff || failed="$$failed meco-signoff"; \
+	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_coord_eco zfp_top_eco zfp_coord_meco zfp_top_meco \
+		|| failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:

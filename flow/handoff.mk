@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
-# make handoff, or with HANDOFF_LANE_DIR=build/zfp_lane HANDOFF_TOP_DIR=build/zfp_top
-# for the frozen assembly. The levels' layouts are read as they stand and never rebuilt here.
+# make handoff hands off release 1.2, HANDOFF_RELEASE=1.1 the set of release
+# 1.1. For the frozen assembly give HANDOFF_RELEASE=1.1 HANDOFF_SPARES= and
+# the frozen folders as HANDOFF_LANE_DIR, HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
+# The levels' layouts are read as they stand and never rebuilt here.
 
 ifndef pnr_step
 include flow/pnr.mk
@@ -9,10 +11,21 @@ ifndef content_stamp
 include flow/rtl_files.mk flow/synth.mk
 endif
 
+HANDOFF_RELEASE   ?= 1.2
+handoff_coord_1.1 := build/zfp_coord_eco
+handoff_top_1.1   := build/zfp_top_eco
+handoff_coord_1.2 := build/zfp_coord_meco
+handoff_top_1.2   := build/zfp_top_meco
+ifeq ($(handoff_coord_$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.2 or 1.1)
+endif
+
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_LANE_DIR  ?= build/zfp_lane_eco
-HANDOFF_COORD_DIR ?= build/zfp_coord_eco
-HANDOFF_TOP_DIR   ?= build/zfp_top_eco
+HANDOFF_COORD_DIR ?= $(handoff_coord_$(HANDOFF_RELEASE))
+HANDOFF_TOP_DIR   ?= $(handoff_top_$(HANDOFF_RELEASE))
+# The record of the metal-only change goes with the coordinator of release 1.2.
+HANDOFF_METAL_REPORT ?= $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(HANDOFF_COORD_DIR)/reports/metal_eco.rpt)
 HANDOFF_STAMPS    := $(HANDOFF_DIR)/stamps
 HANDOFF_CHECKS    := $(HANDOFF_DIR)/checks
 HANDOFF_LEVELS    := zfp_lane zfp_coord zfp_top
@@ -44,8 +57,9 @@ handoff_level    = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(foreach corner
 # have none: hand them off with HANDOFF_SPARES= as well.
 HANDOFF_SPARES   ?= 1
 handoff_spare_lists = $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_spares.txt))
+handoff_metal_report = $(if $(HANDOFF_METAL_REPORT),$(HANDOFF_DIR)/zfp_coord/zfp_coord_metal_eco.rpt)
 HANDOFF_FILES    = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) $(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb \
-	$(handoff_spare_lists)
+	$(handoff_spare_lists) $(handoff_metal_report)
 HANDOFF_REPORTS  = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_pins.rpt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_$(mode).rpt))
 handoff_partition_views = $(foreach p,$(PNR_PARTITIONS),$(call handoff_views,$(HANDOFF_DIR)/$(p),$(p)))
@@ -55,7 +69,7 @@ handoff_scripts  = flow/lib/platform.tcl flow/lib/common.tcl flow/lib/handoff.tc
 handoff_constraints = $(call constraints,$(1)) $(wildcard constraints/$(1)_budgets.sdc) $(HANDOFF_SDC_HELPER)
 handoff_level_sources = $(call handoff_odb,$(handoff_src_$(1))) $(addprefix $(handoff_src_$(1))/,final.gds final.v) \
 	$(if $(filter $(1),$(PNR_PARTITIONS)),$(call handoff_views,$(handoff_src_$(1))/views,$(1))) $(call handoff_constraints,$(1)) \
-	$(if $(HANDOFF_SPARES),$(handoff_src_$(1))/reports/spares.txt)
+	$(if $(HANDOFF_SPARES),$(handoff_src_$(1))/reports/spares.txt) $(if $(filter zfp_coord,$(1)),$(HANDOFF_METAL_REPORT))
 
 # A session of the router on one level's layout, logged under the hand-off
 # folder, since the levels' own folders are only read. Every step that
@@ -73,7 +87,8 @@ handoff_step = rm -f $(HANDOFF_DIR)/MANIFEST && mkdir -p $(HANDOFF_DIR)/logs $(H
 
 handoff: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_REPORTS)
 	@cat $(HANDOFF_REPORTS)
-	@echo "hand-off views in $(HANDOFF_DIR), lane from $(HANDOFF_LANE_DIR)"
+	@echo "hand-off views of release $(HANDOFF_RELEASE) in $(HANDOFF_DIR), lane from $(HANDOFF_LANE_DIR)," \
+		"coordinator from $(HANDOFF_COORD_DIR), top from $(HANDOFF_TOP_DIR)"
 
 handoff-sources:
 	@missing=; for file in $(call handoff_level_sources,zfp_lane); do test -s $$file || missing="$$missing $$file"; done; \
@@ -104,8 +119,22 @@ $(foreach p,$(PNR_PARTITIONS),\
 		$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(p)/$(p)_$(corner).lib,$(handoff_src_$(p))/views/$(p)_$(corner).lib)))\
 	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(p)/$(p)_budgets.sdc,constraints/$(p)_budgets.sdc)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb,$(call handoff_odb,$(HANDOFF_LANE_DIR))))
+$(if $(HANDOFF_METAL_REPORT),$(eval $(call handoff_copy,$(handoff_metal_report),$(HANDOFF_METAL_REPORT))))
+
+# SPARE LISTS
+# The spares that a metal-only change used are part of the logic now, so the
+# lists handed off hold the free spares alone.
+define handoff_spares
+$(HANDOFF_STAMPS)/$(notdir $(1)).sha: FORCE | handoff-sources
+	$$(call content_stamp,$(2) scripts/free_spares.py scripts/spare_report.py,)
+
+$(1): $(HANDOFF_STAMPS)/$(notdir $(1)).sha
+	@rm -f $(HANDOFF_DIR)/MANIFEST
+	@mkdir -p $$(@D)
+	python3 scripts/free_spares.py $(2) -o $$@
+endef
 $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),\
-	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_spares.txt,$(handoff_src_$(level))/reports/spares.txt))))
+	$(eval $(call handoff_spares,$(HANDOFF_DIR)/$(level)/$(level)_spares.txt,$(handoff_src_$(level))/reports/spares.txt))))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_top/zfp_top.lef,$(HANDOFF_TOP_DIR)/views/zfp_top.lef,\
 	$(HANDOFF_TOP_DIR)/views/zfp_top.lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_top/zfp_top_$(corner).lib,\
@@ -195,6 +224,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 $(HANDOFF_DIR)/MANIFEST: FORCE $(HANDOFF_FILES) $(HANDOFF_REPORTS)
 	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
 	{ echo "commit $$commit$${changes:+ dirty}"; \
+	  echo "release $(HANDOFF_RELEASE)"; \
 	  $(foreach level,$(HANDOFF_LEVELS),echo "source $(level) $(handoff_src_$(level))";) \
 	  cd $(HANDOFF_DIR) && for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)); do \
 	    hash=$$(sha256sum < $$file) && size=$$(stat -c %s $$file) || exit 1; \

@@ -10,11 +10,13 @@ SCAN_SHIFT_ECO_LEVELS := $(addsuffix _eco,$(SCAN_SHIFT_LEVELS))
 SCAN_SHIFT_ARGS ?=
 SCAN_SHIFT_WORK ?= build/scan
 SCAN_SHIFT_ECO_BUILD ?= $(or $(ECO_ASSEMBLY),build/eco_assembly)
+SCAN_SHIFT_MECO_LEVELS := zfp_coord_meco zfp_top_meco
+SCAN_SHIFT_MECO_BUILD ?= $(or $(MECO_ASSEMBLY),build/meco_assembly)
 
-.PHONY: scan-shift scan-shift-frozen scan-shift-eco \
-	$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS) $(SCAN_SHIFT_ECO_LEVELS))
+.PHONY: scan-shift scan-shift-frozen scan-shift-eco scan-shift-meco \
+	$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS) $(SCAN_SHIFT_ECO_LEVELS) $(SCAN_SHIFT_MECO_LEVELS))
 
-scan-shift: scan-shift-frozen scan-shift-eco
+scan-shift: scan-shift-frozen scan-shift-eco scan-shift-meco
 
 # FROZEN LEVELS
 scan-shift-frozen: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
@@ -32,3 +34,13 @@ scan-shift-eco: $(addprefix scan-shift-,$(SCAN_SHIFT_ECO_LEVELS))
 $(addprefix scan-shift-,$(SCAN_SHIFT_ECO_LEVELS)): scan-shift-%_eco:
 	python3 scripts/scan_shift.py $* --build $(SCAN_SHIFT_ECO_BUILD) --netlist $(SCAN_SHIFT_ECO_BUILD)/$*/final.v \
 		--exit --work $(SCAN_SHIFT_WORK)/$*_eco $(SCAN_SHIFT_ARGS)
+
+# RELEASE 1.2
+# The coordinator after the metal-only change, and the top read through the
+# release 1.2 assembly, so that its coordinator segments are the changed
+# coordinator's chains.
+scan-shift-meco: $(addprefix scan-shift-,$(SCAN_SHIFT_MECO_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_SHIFT_MECO_LEVELS)): scan-shift-%_meco:
+	python3 scripts/scan_shift.py $* --build $(SCAN_SHIFT_MECO_BUILD) --netlist $(SCAN_SHIFT_MECO_BUILD)/$*/final.v \
+		--exit --work $(SCAN_SHIFT_WORK)/$*_meco $(SCAN_SHIFT_ARGS)

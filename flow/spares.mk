@@ -14,7 +14,7 @@ SPARE_RADIUS_TOP       ?= 20
 SPARE_SETUP_MARGIN     ?= 15
 SPARE_LEVELS           := zfp_lane_eco zfp_coord_eco zfp_top_eco
 
-.PHONY: spares-coord spares-top spare-report $(addprefix spare-report-,$(SPARE_LEVELS))
+.PHONY: spares-coord spares-top spare-report $(addprefix spare-report-,$(SPARE_LEVELS)) spare-report-zfp_coord_meco
 
 spares-coord: $(COORD_ECO_DIR)/final.gds $(COORD_ECO_DIR)/views/FF.done $(COORD_ECO_DIR)/reports/6_slack_SS.rpt \
 	$(COORD_ECO_DIR)/reports/6_slack_FF.rpt $(COORD_ECO_DIR)/route.png
@@ -102,9 +102,13 @@ $(ECO_TOP_DIR)/route.png: $(ECO_TOP_DIR)/final.def flow/lib/save_image.tcl
 spare_report_args_zfp_lane_eco  = --dir $(ECO_DIR) --frozen $(ECO_FROZEN)/final.def --radius 15
 spare_report_args_zfp_coord_eco = --dir $(COORD_ECO_DIR) --frozen $(BUILD)/zfp_coord/final.def --radius 15
 spare_report_args_zfp_top_eco   = --dir $(ECO_TOP_DIR) --frozen $(BUILD)/zfp_top/final.def --radius 25
+spare_report_args_zfp_coord_meco = --dir $(COORD_MECO_DIR) --frozen $(COORD_ECO_DIR)/final.def --radius 15
 
 spare-report: $(addprefix spare-report-,$(SPARE_LEVELS))
 
-$(addprefix spare-report-,$(SPARE_LEVELS)): spare-report-%:
+# Release 1.2 is checked by meco-signoff, so spare-report stays with the
+# levels of release 1.1. Spares marked used in the list are left out of the
+# place and tie checks.
+$(addprefix spare-report-,$(SPARE_LEVELS)) spare-report-zfp_coord_meco: spare-report-%:
 	python3 scripts/spare_report.py $(spare_report_args_$*) --fraction $(SPARE_FRACTION) \
 		-o $(BUILD)/spares/$*.rpt

@@ -29,9 +29,10 @@ def spare_flops(build, level):
     names = set()
     for number, line in enumerate(open(path), 1):
         words = line.split()
-        if len(words) != 8:
+        if len(words) not in (8, 9) or words[8:] not in ([], ["used"], ["free"]):
             raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
-        if re.match(r"(SDF|DFF)", words[1]):
+        # A flop that a metal-only change used is on the clock tree now.
+        if re.match(r"(SDF|DFF)", words[1]) and words[8:] != ["used"]:
             names.add(words[0])
     return names
 

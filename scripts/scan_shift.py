@@ -520,7 +520,8 @@ def file_polarity(chain, module, liberty, segment=None):
 
 # SPARES AND FLOP COUNT
 def read_spares(path):
-    # One line a spare: name, master, group, group centre x y, place x y, orientation
+    # One line a spare: name, master, group, group centre x y, place x y, orientation, and after a metal-only
+    # change 'used' or 'free'
     if not os.path.isfile(path):
         return None
     spares = {}
@@ -528,13 +529,14 @@ def read_spares(path):
         words = line.split()
         if not words:
             continue
-        if len(words) != 8 or not words[2].isdigit() or not all(re.fullmatch(r"-?\d+(\.\d+)?", word)
-                                                                for word in words[3:7]):
-            raise CheckError(f"{path}:{number}: expected 'name master group cx cy x y orient', got '{line.strip()}'")
+        if len(words) not in (8, 9) or not words[2].isdigit() or words[8:] not in ([], ["used"], ["free"]) \
+                or not all(re.fullmatch(r"-?\d+(\.\d+)?", word) for word in words[3:7]):
+            raise CheckError(f"{path}:{number}: expected 'name master group cx cy x y orient [used|free]', "
+                             f"got '{line.strip()}'")
         name = plain(words[0])
         if name in spares:
             raise CheckError(f"{path}:{number}: {name} is listed twice")
-        spares[name] = (words[1], int(words[2]))
+        spares[name] = (words[1], int(words[2]), words[8:] == ["used"])
     if not spares:
         raise CheckError(f"{path}: no spares")
     return spares
@@ -550,7 +552,7 @@ def count_flops(label, module, chains, spare_path, liberty, models):
     chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
     cells = {name: cell for cell, name, _ in module["instances"]}
     problems = []
-    for name, (master, group) in sorted((spares or {}).items()):
+    for name, (master, group, _) in sorted((spares or {}).items()):
         if name not in cells:
             problems.append(f"spare {name} of group {group} in {spare_path} is not in the netlist")
         elif cells[name] != master:
@@ -569,7 +571,8 @@ def count_flops(label, module, chains, spare_path, liberty, models):
             raise CheckError(f"no model for {cell}")
         if not model[0] or not liberty.cell(cell)["ff"]:
             continue
-        if spares and name in spares:
+        # A spare flop that a change uses is a functional flop and belongs on a chain.
+        if spares and name in spares and not spares[name][2]:
             spare_flops.append(name)
             if name in chain_of:
                 problems.append(f"spare flop {name} is on chain {chain_of[name]}")
@@ -598,7 +601,8 @@ def count_flops(label, module, chains, spare_path, liberty, models):
         line += f", {off} spares off the chains"
         if off < len(spare_flops):
             line += f" and {len(spare_flops) - off} on a chain"
-        line += f" ({len(spares)} spare cells listed)"
+        used = sum(spare[2] for spare in spares.values())
+        line += f" ({len(spares)} spare cells listed" + (f", {used} used by a change" if used else "") + ")"
     listing = [f"  on no chain: {name} {cell}" for name, cell in sorted(unchained)]
     if unchained:
         problems.append(f"{label}: {len(unchained)} flops on no chain although their cells have a scan twin "

@@ -262,12 +262,15 @@ def read_spares(path):
                 orient = words[7]
             except (IndexError, ValueError):
                 raise InputError(f'{path}:{number}: cannot read "{line.strip()}"')
-            if len(words) != 8 or not name.startswith(f'spare_{group}_'):
+            # A metal-only change marks each line used or free; older lists have no mark.
+            if len(words) not in (8, 9) or not name.startswith(f'spare_{group}_'):
                 raise InputError(f'{path}:{number}: cannot read "{line.strip()}"')
+            if len(words) == 9 and words[8] not in ('used', 'free'):
+                raise InputError(f'{path}:{number}: {name} is marked "{words[8]}", not used or free')
             if name in spares:
                 raise InputError(f'{path}:{number}: {name} is listed twice')
             spares[name] = {'master': master, 'group': group, 'target': (centre_x, centre_y),
-                            'place': (x, y), 'orient': orient}
+                            'place': (x, y), 'orient': orient, 'used': words[8:] == ['used']}
     if not spares:
         raise InputError(f'spare list {path} is empty')
     return spares
@@ -352,7 +355,7 @@ def check_ties(nets, spares, library, source):
 
     inputs = 0
     for name in sorted(spares):
-        if name in ties:
+        if name in ties or spares[name]['used']:
             continue
         macro = library.get(spares[name]['master'])
         if macro is None:
@@ -497,11 +500,14 @@ def main():
     if share < args.fraction:
         failures.append(f'count: {working} spares are {100 * share:.2f}% of {len(placed)} placed cells, '
                         f'{100 * args.fraction:.2f}% needed')
+    used = sorted(name for name, spare in spares.items() if spare['used'])
+    used_masters = Counter(spares[name]['master'] for name in used)
     lines.append('')
     lines.append('COUNT')
-    lines.append(f'  {"master":<24} {"list":>6} {"DEF":>6}')
+    lines.append(f'  {"master":<24} {"list":>6} {"DEF":>6} {"used":>6} {"left":>6}')
     for master in sorted(set(listed) | set(found)):
-        lines.append(f'  {master:<24} {listed[master]:>6} {found[master]:>6}')
+        lines.append(f'  {master:<24} {listed[master]:>6} {found[master]:>6} {used_masters[master]:>6} '
+                     f'{listed[master] - used_masters[master]:>6}')
     lines.append(f'  groups in the list {len(groups)}, placed spares {working} and tie cells {len(in_place) - working}')
     lines.append(f'  placed cells without spares {len(placed)}, '
                  f'with spares and tie cells {len(placed) + len(in_place)}')
@@ -509,6 +515,10 @@ def main():
                  f'{sum(1 for cell in final.cells.values() if cell[0] not in standard)} blocks')
     lines.append(f'  spares {100 * share:.2f}% of the placed cells without spares '
                  f'(at least {100 * args.fraction:.2f}%)')
+    if used:
+        left = working - sum(1 for name in used if name in in_place)
+        lines.append(f'  used by the change {len(used)}, left {left} '
+                     f'({100 * left / len(placed) if placed else 0.0:.2f}% of the placed cells)')
 
     # DISTANCE
     members = {}
@@ -552,11 +562,46 @@ def main():
     lines.append('TIES')
     lines.append(f'  tie nets {tie_nets}, spare inputs {inputs}, faults {len(tie_failures)}')
 
+    # USED
+    # Each used spare must reach a cell outside its group, and the distance to
+    # the farthest one is reported.
+    if used:
+        lines.append('')
+        lines.append('USED')
+        lines.append(f'  {"spare":<24} {"master":<24} {"group":>5} {"cells":>5} {"farthest, um":>13}')
+        used_failures = []
+        tie_net_names = {net for net, connections in final.nets.items()
+                         if any(item in spares and TIE.match(spares[item]['master']) for item, _ in connections)}
+        for name in used:
+            cell = spare_cells.get(name)
+            if cell is None or cell[0] not in standard:
+                continue
+            master, _, x, y, orient = cell
+            spare_x, spare_y = cell_centre(final, library, master, x, y, orient)
+            reached = set()
+            for net, connections in final.nets.items():
+                if net in tie_net_names or name not in {item for item, _ in connections}:
+                    continue
+                reached |= {item if item != 'PIN' else f'PIN {pin}' for item, pin in connections if item != name}
+            distances = []
+            for other in sorted(reached):
+                other_cell = final.cells.get(other)
+                if other_cell and other_cell[0] in library and other_cell[1] in ('PLACED', 'FIXED'):
+                    other_x, other_y = cell_centre(final, library, other_cell[0], *other_cell[2:])
+                    distances.append(math.hypot(other_x - spare_x, other_y - spare_y))
+            if not reached:
+                used_failures.append(f'used: {name} is marked used but is on no net outside its tie net')
+            farthest = f'{max(distances):.3f}' if distances else '-'
+            lines.append(f'  {name:<24} {master:<24} {spares[name]["group"]:>5} {len(reached):>5} {farthest:>13}')
+        fail(used_failures)
+
     # PLACE
     kept = 0
     place_failures = []
     for name in sorted(set(spares) & set(spare_cells)):
         spare = spares[name]
+        if spare['used']:
+            continue
         master, status, x, y, orient = spare_cells[name]
         wanted = ORIENTS.get(spare['orient'])
         faults = []
@@ -579,7 +624,8 @@ def main():
     fail(place_failures)
     lines.append('')
     lines.append('PLACE')
-    lines.append(f'  spare and tie cells at their place, orientation and master {kept} of {len(spares)}')
+    lines.append(f'  spare and tie cells at their place, orientation and master {kept} of {len(spares) - len(used)}'
+                 + (f', {len(used)} used spares not checked' if used else ''))
 
     # NETLIST
     lines.append('')

@@ -143,11 +143,11 @@ def test_clock_figures_fail_on_a_missing_arrival(tmp_path):
     assert code != 0 and "no arrival at u_top/r9/CLK" in text
 
 
-def spare_build(tmp_path):
+def spare_build(tmp_path, mark=""):
     folder = tmp_path / "build" / "zfp_lane" / "reports"
     folder.mkdir(parents=True)
     (folder / "spares.txt").write_text("spare_0_tie TIELOx1_ASAP7_75t_R 0 1.0 1.0 1.0 1.0 R0\n"
-                                       "spare_0_flop SDFHx1_ASAP7_75t_R 0 1.0 1.0 1.2 1.0 R0\n")
+                                       f"spare_0_flop SDFHx1_ASAP7_75t_R 0 1.0 1.0 1.2 1.0 R0{mark}\n")
     top = tmp_path / "build" / "zfp_top"
     top.mkdir(parents=True)
     (top / "final.v").write_text("module zfp_top ();\n  zfp_lane u_lane0 (\n  );\nendmodule\n")
@@ -168,6 +168,32 @@ def test_clock_figures_pass_a_listed_spare_flop_without_clock(tmp_path):
     spare_line(tmp_path / "clock_zfp_lane_SS_func.tsv", "spare_0_flop/CLK")
     code, text = run(*command, build)
     assert code == 0, text
+
+
+def test_clock_figures_pass_a_free_spare_flop_without_clock(tmp_path):
+    command = clock_reports(tmp_path)
+    build = spare_build(tmp_path, " free")
+    for corner in ("SS", "TT", "FF"):
+        for mode in ("func", "shift"):
+            spare_line(tmp_path / f"clock_zfp_top_{corner}_{mode}.tsv", "u_lane0/spare_0_flop/CLK")
+    spare_line(tmp_path / "clock_zfp_lane_SS_func.tsv", "spare_0_flop/CLK")
+    code, text = run(*command, build)
+    assert code == 0, text
+
+
+def test_clock_figures_fail_on_a_used_spare_flop_without_clock(tmp_path):
+    command = clock_reports(tmp_path)
+    build = spare_build(tmp_path, " used")
+    spare_line(tmp_path / "clock_zfp_top_SS_func.tsv", "u_lane0/spare_0_flop/CLK")
+    code, text = run(*command, build)
+    assert code != 0 and "no arrival at u_lane0/spare_0_flop/CLK" in text
+
+
+def test_clock_figures_fail_on_a_badly_marked_spare(tmp_path):
+    command = clock_reports(tmp_path)
+    build = spare_build(tmp_path, " spent")
+    code, text = run(*command, build)
+    assert code != 0 and "unparsed line 'spare_0_flop" in text
 
 
 def test_clock_figures_fail_on_a_clocked_spare_flop(tmp_path):

@@ -91,22 +91,22 @@ def write_netlist(path, design):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_spare_list(path, design):
+def write_spare_list(path, design, marks=None):
     lines = []
     for name, (master, x, y, orient) in design["cells"].items():
         if name.startswith("spare_"):
             group = int(name.split("_")[1])
             centre = (5.0, 5.0) if group == 0 else (25.5, 5.0)
             lines.append(f"{name} {master} {group} {centre[0]:.3f} {centre[1]:.3f} {x:.3f} {y:.3f} "
-                         f"{DATABASE_ORIENTS[orient]}")
+                         f"{DATABASE_ORIENTS[orient]}" + (f" {marks[name]}" if name in (marks or {}) else ""))
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_level(tmp_path, final=None, frozen=None):
+def write_level(tmp_path, final=None, frozen=None, marks=None):
     # The list always comes from the unchanged design, as the spare stage wrote it, so a test changes only the layout.
     level = tmp_path / "build" / "zfp_lane_eco"
-    write_spare_list(level / "reports" / "spares.txt", spare_design())
+    write_spare_list(level / "reports" / "spares.txt", spare_design(), marks)
     write_def(level / "final.def", final or spare_design())
     write_netlist(level / "final.v", final or spare_design())
     write_def(tmp_path / "build" / "zfp_lane" / "final.def", frozen or spare_design(), with_spares=False)
@@ -123,8 +123,8 @@ def run_report(tmp_path, radius=5, fraction=0.5, environment=None):
     return result.returncode, result.stdout + result.stderr
 
 
-def spare_report(tmp_path, final=None, frozen=None, **options):
-    write_level(tmp_path, final, frozen)
+def spare_report(tmp_path, final=None, frozen=None, marks=None, **options):
+    write_level(tmp_path, final, frozen, marks)
     return run_report(tmp_path, **options)
 
 
@@ -279,6 +279,46 @@ def test_spare_report_fails_on_a_cut_def(tmp_path):
     assert code != 0 and failures(text) == [f"{final}: NETS has no END"]
 
 
+# USED SPARES
+# A metal-only change puts group 0's inverter between _10_ and _11_.
+def metal_change():
+    final = spare_design()
+    final["nets"]["spare_0_low"].remove(("spare_0_inv", "A"))
+    final["nets"]["n10"] = [("_10_", "Y"), ("spare_0_inv", "A")]
+    final["nets"]["n11"] = [("spare_0_inv", "Y"), ("_11_", "A")]
+    return final
+
+
+def test_spare_report_passes_a_used_spare(tmp_path):
+    # Only the used line carries a mark, so unmarked lines must read as free.
+    code, text = spare_report(tmp_path, metal_change(), marks={"spare_0_inv": "used", "spare_1_inv": "free"})
+    assert code == 0, text
+    assert "INVx1_ASAP7_75t_R             2      2      1      1" in text
+    assert "used by the change 1, left 5" in text
+    assert "at their place, orientation and master 7 of 7, 1 used spares not checked" in text
+    row = next(line.split() for line in text.splitlines() if line.startswith("  spare_0_inv "))
+    assert row[:4] == ["spare_0_inv", "INVx1_ASAP7_75t_R", "0", "2"] and float(row[4]) < 2.0
+
+
+def test_spare_report_fails_on_a_wired_spare_marked_free(tmp_path):
+    code, text = spare_report(tmp_path, metal_change(), marks={"spare_0_inv": "free"})
+    assert code != 0
+    assert "ties: spare_0_inv A is on n10, which no spare tie cell drives" in failures(text)
+    assert "ties: output spare_0_inv Y is connected to n11" in failures(text)
+
+
+def test_spare_report_fails_on_a_used_spare_left_tied(tmp_path):
+    code, text = spare_report(tmp_path, marks={"spare_0_inv": "used"})
+    assert code != 0
+    assert failures(text) == ["used: spare_0_inv is marked used but is on no net outside its tie net"]
+
+
+def test_spare_report_fails_on_an_unknown_mark(tmp_path):
+    code, text = spare_report(tmp_path, metal_change(), marks={"spare_0_inv": "spent"})
+    assert code != 0 and len(failures(text)) == 1
+    assert failures(text)[0].endswith('spare_0_inv is marked "spent", not used or free')
+
+
 # FLOP COUNT
 def load_scan_shift():
     spec = importlib.util.spec_from_file_location("scan_shift", os.path.join(ROOT, "scripts", "scan_shift.py"))
@@ -389,5 +429,63 @@ def test_flop_count_fails_on_an_unlisted_spare_flop(tmp_path, kit):
 
 
 def test_flop_count_fails_on_an_unreadable_spare_list(tmp_path, kit):
-    with pytest.raises(scan_shift.CheckError, match="expected 'name master group cx cy x y orient'"):
+    with pytest.raises(scan_shift.CheckError, match=r"expected 'name master group cx cy x y orient \[used\|free\]'"):
         flop_count(tmp_path, kit, spares=["spare_0_flop SDFHx1_ASAP7_75t_R 0 5.000 5.000"])
+
+
+def test_flop_count_passes_a_used_spare_flop_on_a_chain(tmp_path, kit):
+    spares = SPARE_LINES[:2] + [SPARE_LINES[2] + " used"]
+    line, listing, problems = flop_count(tmp_path, kit, chain=("u_front.first_q", "spare_0_flop", "u_back.second_q"),
+                                         spares=spares)
+    assert problems == [] and listing == []
+    assert line == ("flops zfp_lane: 3 on chains, 0 on no chain, 0 kit exceptions, 0 spares off the chains "
+                    "(3 spare cells listed, 1 used by a change)")
+
+
+def test_flop_count_fails_on_a_used_spare_flop_on_no_chain(tmp_path, kit):
+    spares = SPARE_LINES[:2] + [SPARE_LINES[2] + " used"]
+    _, listing, problems = flop_count(tmp_path, kit, spares=spares)
+    assert listing == ["  on no chain: spare_0_flop SDFHx1_ASAP7_75t_R"] and len(problems) == 1
+
+
+def test_flop_count_fails_on_an_unknown_mark(tmp_path, kit):
+    with pytest.raises(scan_shift.CheckError, match="orient \\[used\\|free\\]', got 'spare_0_flop"):
+        flop_count(tmp_path, kit, spares=SPARE_LINES[:2] + [SPARE_LINES[2] + " spent"])
+
+
+# PARTITION SEGMENTS OF THE TOP
+TOP_CHAINS = ["chain 0 clk scan_in[0] scan_out[0] 4", "u_top.first_q", "latch scan_lockup_0_u_coord",
+              "segment u_coord zfp_coord 0 2", "u_top.last_q", "end",
+              "chain 1 ring_clk scan_in[1] scan_out[1] 2", "latch scan_lockup_1_u_coord",
+              "segment u_coord zfp_coord 1 2", "end"]
+
+
+def segment_chains(tmp_path, partition_chains, partitions=("zfp_coord",)):
+    (tmp_path / "top.txt").write_text("\n".join(TOP_CHAINS) + "\n")
+    (tmp_path / "coord.txt").write_text("".join(f"chain {index} clk scan_in[{index}] scan_out[{index}] {length}\n"
+                                                + "".join(f"f{index}_{flop}\n" for flop in range(length)) + "end\n"
+                                                for index, length in partition_chains))
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "segment_chains.py"), str(tmp_path / "top.txt"),
+                             *[f"--partition={name}={tmp_path / 'coord.txt'}" for name in partitions],
+                             "-o", str(tmp_path / "out.txt")], capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_segment_chains_count_a_longer_partition_chain(tmp_path):
+    code, text = segment_chains(tmp_path, [(0, 4), (1, 2)])
+    assert code == 0, text
+    lines = (tmp_path / "out.txt").read_text().splitlines()
+    assert lines[0] == "chain 0 clk scan_in[0] scan_out[0] 6" and lines[3] == "segment u_coord zfp_coord 0 4"
+    assert lines[6:] == TOP_CHAINS[6:]
+    chains = scan_shift.read_chains(str(tmp_path / "out.txt"))
+    assert [chain["length"] for chain in chains] == [6, 2]
+
+
+def test_segment_chains_fail_on_a_missing_partition_chain(tmp_path):
+    code, text = segment_chains(tmp_path, [(0, 4)])
+    assert code != 0 and "the chain file of zfp_coord has no chain 1" in text
+
+
+def test_segment_chains_fail_without_the_partition(tmp_path):
+    code, text = segment_chains(tmp_path, [(0, 2), (1, 2)], partitions=())
+    assert code != 0 and "no chain file given for zfp_coord (u_coord)" in text

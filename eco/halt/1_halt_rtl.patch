@@ -128,7 +128,7 @@ diff -ruN a/rtl/coord/zfp_coord_registers.sv b/rtl/coord/zfp_coord_registers.sv
    // A new event wins over a clear in the same cycle.
 diff -ruN a/rtl/coord/zfp_scheduler.sv b/rtl/coord/zfp_scheduler.sv
 --- a/rtl/coord/zfp_scheduler.sv	2026-12-22 03:21:40.679387257 +0000
-+++ b/rtl/coord/zfp_scheduler.sv	2026-12-22 03:21:48.661237768 +0000
++++ b/rtl/coord/zfp_scheduler.sv	2026-12-22 04:26:20.120679496 +0000
 @@ -34,6 +34,8 @@
    input  logic [15:0] halt_count,
    input  logic        halt_after_rb,
@@ -163,7 +163,7 @@ diff -ruN a/rtl/coord/zfp_scheduler.sv b/rtl/coord/zfp_scheduler.sv
        gather_go <= slot == SLOT_GATHER - 3'd2 && issue_ok && gather_ok;
        norm_go   <= slot == SLOT_NORM - 3'd2 && issue_ok && norm_ok;
      end
-@@ -140,6 +144,12 @@
+@@ -140,7 +144,22 @@
      norm_go_layer <= norms_issued[norm_pick][2:0];
    end
  
@@ -174,9 +174,19 @@ diff -ruN a/rtl/coord/zfp_scheduler.sv b/rtl/coord/zfp_scheduler.sv
 +  assign first_step_wait = halt_on_error && !running && step_pipe[WAIT_TAP];
 +
    assign step_issue   = step_go && !hold;
++
++  // With the bit held, no RB's first step issues in the step slot right
++  // after the last step of the RB before.
++  first_step_waits: assert property (@(posedge clk) disable iff (rst)
++    step_issue && !running && $past(halt_on_error) |-> !step_pipe[WAIT_TAP + 1]);
++
++  // A qualified error event stops every step from the next cycle on.
++  error_stop_holds: assert property (@(posedge clk) disable iff (rst)
++    error_stop |=> !step_issue);
    assign gather_issue = gather_go && !hold;
    assign norm_issue   = norm_go && !hold;
-@@ -323,6 +333,9 @@
+   assign bcast        = recip_valid && slot != SLOT_ERROR - 3'd1 && issue_ok;
+@@ -323,6 +342,9 @@
          2'd3: hold <= !running && rbs_since_write >= {1'b0, halt_count};
          default: hold <= 1'b0;
        endcase
