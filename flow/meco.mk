@@ -38,7 +38,7 @@ meco-release-1.1:
 # PATCHED SOURCES
 # A second copy: the read-back copy with its patches in, and then every
 # patch in eco/halt/ in name order. Only the release 1.2 levels read it.
-$(MECO_SRC)/inputs.sha: meco-release-1.1 FORCE
+$(MECO_SRC)/inputs.sha: $(ECO_SRC)/patched FORCE
 	@test -n "$(MECO_PATCHES)" || { echo "meco-src: eco/halt/ holds no patch"; exit 1; }
 	$(call content_stamp,$(ECO_SRC)/inputs.sha $(MECO_PATCHES),$(MECO_PATCHES))
 
@@ -181,6 +181,13 @@ meco-signoff: meco-assembly
 	python3 scripts/signoff_verdict.py zfp_lane_eco zfp_coord_meco zfp_top_meco || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# The register block's own bench places an error event and a CONTROL write
+# in one cycle, which the top's ports cannot.
+.PHONY: meco-unit
+meco-unit: $(MECO_SRC)/patched
+	sim/run_unit.sh $(MECO_SRC) zfp_coord_registers_tb rtl/common/zfp_pkg.sv rtl/coord/zfp_coord_registers.sv \
+		tb/zfp_coord_registers_tb.sv
+
 meco-checks: $(MECO_DESIGNS)/bench_files.f
 	@failed=""; \
 	$(MAKE) --no-print-directory -f flow/checks.mk own-checks BUILD=$(MECO_ASSEMBLY) FLAT_OUT=$(BUILD)/flat_meco \
@@ -189,4 +196,5 @@ meco-checks: $(MECO_DESIGNS)/bench_files.f
 		$(MAKE) --no-print-directory scan-shift-$$level || failed="$$failed scan-shift-$$level"; \
 	done; \
 	SOURCES=$(abspath $(MECO_DESIGNS)/bench_files.f) sim/run_xcheck.sh || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory meco-unit || failed="$$failed meco-unit"; \
 	if [ -n "$$failed" ]; then echo "meco checks failed:$$failed"; exit 1; fi

@@ -1050,149 +1050,6 @@ diff -ruN a/tb/zfp_tb.sv b/tb/zfp_tb.sv
        "xcheck":      test_xcheck();
        default:       fail($sformatf("unknown run %s", test_name));
      endcase
-diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-22 03:21:40.681500461 +0000
-+++ b/tests/cases/README.rst	2026-12-22 03:32:44.227851157 +0000
-@@ -5,3 +5,7 @@
- ``python3 model/make_vectors.py`` run from the repository root rewrites
- zfp_vectors_ch.hex, zfp_vectors_wt.hex and zfp_vectors.txt from a fixed seed,
- and tests/test_model.py fails if the files here differ from its output.
-+
-+``python3 model/make_halt_cases.py`` rewrites zfp_halt_ch.hex, one RB whose
-+first saturated error is at step 190, and tests/test_halt_error.py fails if
-+the file differs from its output.
-diff -ruN a/tests/cases/zfp_halt_ch.hex b/tests/cases/zfp_halt_ch.hex
---- a/tests/cases/zfp_halt_ch.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/zfp_halt_ch.hex	2026-12-22 03:29:34.305475305 +0000
-@@ -0,0 +1,128 @@
-+ffeffe000000
-+003001000001
-+000000000fff
-+001ffffff000
-+fff001001fff
-+fff001fff000
-+001000002ffe
-+fff000fff000
-+fff000001fff
-+000001000001
-+000000002000
-+000000000001
-+001ffe000000
-+000000001000
-+000001000001
-+ffffffffd000
-+ffcffd000001
-+006003000002
-+000000000fff
-+003ffdffffff
-+ffe001002fff
-+ffd002ffe001
-+002fff003ffd
-+ffdfffffe001
-+ffe000002ffe
-+001002001001
-+fff000003000
-+000000fff001
-+002ffc001000
-+000000001fff
-+000001fff002
-+ffefffffb000
-+ff6ff8fff002
-+00e006000005
-+000001fffffd
-+006ffaffdffe
-+ffc003004ffd
-+ffa005ffc002
-+003ffe007ff8
-+ffaffeffc002
-+ffb000005ffc
-+001004002003
-+ffe000008001
-+001000fff003
-+005ff8001001
-+001000003ffe
-+fff003fff004
-+ffcffdff4000
-+ff5ff8fff002
-+00f007000006
-+001001fffffd
-+006ff9ffcffe
-+ffb003004ffc
-+ff9005ffc002
-+004ffe008ff7
-+ff9ffeffc002
-+ffb000006ffc
-+001004002003
-+ffd000009001
-+001000fff003
-+006ff7002001
-+001000003ffe
-+fff004fff004
-+ffbffdff3001
-+ff9ffbfff001
-+00a005000004
-+000001000ffe
-+004ffbffefff
-+ffd002003ffe
-+ffc003ffd001
-+002fff005ffb
-+ffcfffffd001
-+ffd000004ffd
-+001003001002
-+ffe000005000
-+000000fff002
-+004ffa001001
-+001000002ffe
-+fff002fff003
-+ffdffeff8000
-+ffaffbfff001
-+009004000003
-+000001000ffe
-+004ffcffefff
-+ffd002002ffe
-+ffc003ffe001
-+002fff005ffb
-+ffcfffffe001
-+ffd000003ffe
-+001003001002
-+fff000005000
-+000000fff002
-+003ffb001001
-+001000002fff
-+fff002fff003
-+ffdffeff8000
-+ffbffc000001
-+007003000002
-+000000000fff
-+003ffdffefff
-+ffe001002fff
-+ffd002ffe001
-+002fff004ffc
-+ffdfffffe001
-+ffe000003ffe
-+001002001001
-+fff000004000
-+000000fff001
-+002ffc001000
-+000000001fff
-+000002fff002
-+ffefffffa000
-+cb2d76fb90a6
-+49a2280221ad
-+02a04bfc9efc
-+1f8dd3ee7f45
-+e950fb13aef2
-+e06194ebb0b1
-+126f5f284d74
-+df2f64ecc0a7
-+e640131daeaf
-+0621530840ee
-+f3a01c29d030
-+04300df990e2
-+1c3d59081041
-+05201c0e6f49
-+fbc119f9a149
-+e88ef7c06022
 diff -ruN a/tests/test_halt_error.py b/tests/test_halt_error.py
 --- a/tests/test_halt_error.py	1970-01-01 00:00:00.000000000 +0000
 +++ b/tests/test_halt_error.py	2026-12-22 03:32:29.568577647 +0000
