@@ -300,8 +300,10 @@ run is kept in the README's results table.
        it. The first step waits one step slot after the last step of the
        RB before. ``step_issue``, with about fifty loads, is not gated by a
        spare.
-     - bench run with a saturation in an RB's last step, or an assertion
-       on the first-step wait (tb README)
+     - the design's assertion ``first_step_waits`` in every bench run, and
+       the bench's ``halt_error`` run, which requires an interval of exactly
+       1,544 cycles at every RB boundary with the bit at 1. No channel set
+       saturates an RB's last step (specification, "First-step wait")
    * - H2
      - ``flow/eco.mk`` applies every ``eco/*.patch`` to one copy, which
        ``zfp_top_eco`` also reads. A coordinator patch there gives
@@ -375,5 +377,6 @@ run is kept in the README's results table.
      - The event wins, qualified by ``halt_on_error`` before the write. The
        interface note's "Requests that meet" has the row, and the
        specification's rule names the exception.
-     - bench ``halt_error_meet``, which forces the coordinator's event in
-       the cycle of the write, since the ring cannot place it from the ports
+     - the register block's unit bench (``make meco-unit``), which meets
+       every written value with an event from each start state, since the
+       top's ports cannot place the two in one cycle

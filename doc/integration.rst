@@ -1065,21 +1065,26 @@ Hand-off views
 We hand off the lane, the coordinator and the top with ``make handoff``,
 which collects the views of each level in ``build/handoff/<level>/``. The
 target reads the routed layouts as they stand and rebuilds none of them.
-The layout, the lane's ECO, the spare stages and the top's merge with the
-changed partitions (``make eco-assembly``) must therefore be finished first.
-The lane is read from ``HANDOFF_LANE_DIR``, by default the folder of the
-ECO stage, ``build/zfp_lane_eco``. While that folder holds no complete lane
-the target stops with a message. The coordinator and the top are read from
-``HANDOFF_COORD_DIR`` and ``HANDOFF_TOP_DIR`` (``build/zfp_coord_eco`` and
-``build/zfp_top_eco``). ``make handoff HANDOFF_LANE_DIR=build/zfp_lane
+The layout, the lane's ECO, the spare stages, the metal-only change and the
+top's merge with the changed partitions (``make eco-assembly`` and ``make
+meco-assembly``) must therefore be finished first. The target hands off
+release 1.2: the lane from ``build/zfp_lane_eco``, the coordinator from
+``build/zfp_coord_meco`` and the top from ``build/zfp_top_meco``.
+``HANDOFF_RELEASE=1.1`` takes ``build/zfp_coord_eco`` and
+``build/zfp_top_eco`` instead, and ``HANDOFF_LANE_DIR``,
+``HANDOFF_COORD_DIR`` and ``HANDOFF_TOP_DIR`` name other folders. While a
+folder holds no complete level the target stops with a message. ``make
+handoff HANDOFF_RELEASE=1.1 HANDOFF_LANE_DIR=build/zfp_lane
 HANDOFF_COORD_DIR=build/zfp_coord HANDOFF_TOP_DIR=build/zfp_top
-HANDOFF_SPARES=`` hands off the frozen assembly instead, which has no
-spares. A file is written again only when the content of its inputs
-changes.
+HANDOFF_SPARES=`` hands off the frozen assembly, which has no spares. A file
+is written again only when the content of its inputs changes.
 
-Each level's spare list (``<level>_spares.txt``) gives every spare and tie
-cell with its cell, group, the group's target centre and its place, as the
-spare stage wrote it. Both SDC files of each level end with
+Each level's spare list (``<level>_spares.txt``) gives every free spare and
+tie cell with its cell, group, the group's target centre and its place, as
+the spare stage wrote it. The spares that the metal-only change of release
+1.2 wired in are left out of the coordinator's list, and its record of the
+change (``zfp_coord/zfp_coord_metal_eco.rpt``) gives the spares used, the
+pins moved, the nets changed and the layers routed. Both SDC files of each level end with
 ``set_dont_touch`` on the level's own spares (``spare_*``) and their tie
 nets (``spare_*_low``), so that optimization at the chip level keeps them.
 

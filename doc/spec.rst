@@ -986,18 +986,20 @@ one step slot, to ``S + 16``, when ``hold`` already stands if that last step
 saturated.
 
 The wait costs one step slot between back-to-back RBs. With the bit at 1
-the interval is 1,544 cycles and the first RB's latency 1,834, so 427 us
-holds 271 RBs of a slot (``1,834 + 270 * 1,544 = 418,714`` cycles against
+the interval is 1,544 cycles and the first RB's latency 1,833, so 427 us
+holds 271 RBs of a slot (``1,833 + 270 * 1,544 = 418,713`` cycles against
 419,758), not 273. The slot target of "Latency and slot time" is for the bit
-at 0, where the interval stays 1,536. These figures are from the bench run
-``halt_error_rate`` and the ``slot`` run of release 1.2 (run R18).
+at 0, where the interval stays 1,536. These figures are from the bench's
+``halt_error`` run, and the bit-0 figures from its ``workload`` and ``slot``
+runs, on the sources of release 1.2 (run R18).
 
 No channel set was found whose first saturated error falls in an RB's last
 step: step 191 is the diagonal step of column 7, and a search of about
 18,500 random channel sets and a hill climb on the reference model never
-brought its error near the limit. The bench therefore holds the first-step
-wait with an assertion, and reaches a first saturation in step 190, the
-latest that a channel set placed.
+brought its error near the limit. The scheduler therefore holds the
+first-step wait with an assertion of its own (``first_step_waits``), which
+every bench run checks, and the bench reaches a first saturation in step
+190, the latest that a channel set placed.
 
 Writes, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,6 +1039,8 @@ The testbench must show, each as a check that fails the run:
 - a saturation in an RB's last step, with the dump still showing that RB's
   channel words, or, where no channel set can place it there, an assertion
   on the first-step wait;
+- an event and a ``CONTROL`` write in one cycle, from every start state,
+  which only a unit bench of the register block can place;
 - with the bit at 0, no stop on a saturation and every earlier run
   unchanged;
 - ``CONTROL`` writes of modes 0, 2 and 3 while ``error_halt`` is 1;

@@ -92,3 +92,27 @@ load pins that move. No cell is added, moved or resized, and the fill
 stays. ``eco/metal/trial_spare_buffer.tcl`` is the trial of the stage
 (``make metal-trial``): it puts a spare buffer ahead of one load of a net,
 and is never handed off. ``make eco-src`` ignores ``eco/metal/``.
+
+Release 1.2: halt on error
+--------------------------
+
+The halt-on-error change of the coordinator is kept apart from the
+read-back change, so that the levels of release 1.1 keep their sources.
+``eco/halt/`` holds its RTL patch and its model and bench patch. ``make
+meco-src`` copies ``build/eco/src`` after the read-back patches and applies
+``eco/halt/*.patch`` there in name order (``build/meco/src``). Only
+``zfp_coord_meco`` and ``zfp_top_meco`` read that copy, and ``make eco-src``
+never sees the folder.
+
+The change is made in metal alone: ``make meco-layout`` runs the metal-only
+stage with ``eco/metal/halt_on_error.tcl`` on ``build/zfp_coord_eco`` and
+writes ``build/zfp_coord_meco``. Beside the pins that move, the change file
+lists in ``metal_chain_inserts`` each spare flop that joins a scan chain and
+the flop that it follows. The stage then checks the splice against the
+chain file and writes the new one, and it writes the level's spare list
+with every spare marked ``used`` or ``free`` and adds the routed layers to
+its report. ``make meco-paths`` gives the new paths' setup and hold at SS
+and FF, planned on the start database before the stage and read on its
+result. ``make meco-assembly`` adds the views, the GDS, the top with the
+changed coordinator and the assembly for the own checks, and ``make
+meco-signoff`` signs off both levels and runs those checks.

@@ -18,12 +18,14 @@ $(4)/inputs.sha: FORCE
 	@test -f $(2)/6_final.odb || { echo "metal ECO: no start database $(2)/6_final.odb"; exit 1; }
 	@test -f $(3) || { echo "metal ECO: no change file $(3)"; exit 1; }
 	$$(call content_stamp,$(2)/6_final.odb $(2)/scan_chains.txt $(2)/reports/spares.txt $(3) $(PNR_LIBS) \
-		flow/lib/eco_edit.tcl flow/lib/metal_edit.tcl flow/lib/run_metal_eco.tcl flow/$(1)/setup.tcl $(PNR_HOOKS),$(1))
+		flow/lib/eco_edit.tcl flow/lib/metal_edit.tcl flow/lib/run_metal_eco.tcl flow/$(1)/setup.tcl $(PNR_HOOKS) \
+		scripts/metal_layers.py,$(1))
 
 $(4)/final.def: $(4)/inputs.sha
 	mkdir -p $(4)/logs && BLOCK=$(1) BUILD_DIR=$(4) METAL_START=$(2)/6_final.odb METAL_CHANGE=$(3) \
 		METAL_CHAINS=$(2)/scan_chains.txt METAL_SPARES=$(2)/reports/spares.txt PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -exit flow/lib/run_metal_eco.tcl \
 		> $(4)/logs/metal_eco.log 2>&1 || { tail -20 $(4)/logs/metal_eco.log; exit 1; }
+	python3 scripts/metal_layers.py $(4)/reports/metal_eco.rpt $(4)/final.def
 	@cat $(4)/reports/metal_eco.rpt
 endef
 
