@@ -20,7 +20,7 @@ meco-src: $(MECO_SRC)/patched
 meco-synth: $(COORD_MECO_DIR)/synth/zfp_coord.v
 meco-designs: $(MECO_DESIGNS)/zfp_coord_meco.json $(MECO_DESIGNS)/zfp_top_meco.json
 meco-coord: $(COORD_MECO_DIR)/final.gds $(COORD_MECO_DIR)/views/FF.done $(COORD_MECO_DIR)/reports/6_slack_SS.rpt \
-	$(COORD_MECO_DIR)/reports/6_slack_FF.rpt $(COORD_MECO_DIR)/route.png
+	$(COORD_MECO_DIR)/reports/6_slack_FF.rpt $(COORD_MECO_DIR)/route.png meco-paths
 meco-top: $(TOP_MECO_DIR)/final.gds $(TOP_MECO_DIR)/scan_chains.txt meco-top-files
 
 # RELEASE 1.1 INPUTS
