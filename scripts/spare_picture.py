@@ -18,6 +18,7 @@ BLOCK = (60, 60, 60)
 BLOCK_EDGE = (210, 210, 210)
 SPARE = (255, 40, 40)
 SPARE_TIE = (255, 220, 0)
+SPARE_USED = (40, 220, 40)
 CENTRE = (0, 230, 255)
 CROSS_ARM = 5
 
@@ -165,12 +166,13 @@ def main():
     ties = sorted(name for name, spare in spares.items() if TIE.match(spare['master']))
     for name in sorted(set(spares) - set(ties)) + ties:
         master, _, x, y, orient = layout.cells[name]
-        colour = SPARE_TIE if name in ties else SPARE
+        colour = SPARE_TIE if name in ties else SPARE_USED if spares[name]['used'] else SPARE
         canvas.fill(*scale.box(*outline(library[master], units, x, y, orient), least=2), colour)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     canvas.png(args.out)
-    print(f'{args.out}: {canvas.width} x {canvas.height} px, {len(spares) - len(ties)} spares, '
+    used = sum(1 for spare in spares.values() if spare['used'])
+    print(f'{args.out}: {canvas.width} x {canvas.height} px, {len(spares) - len(ties)} spares ({used} used), '
           f'{len(ties)} tie cells, {len(centres)} groups')
     return 0
 
