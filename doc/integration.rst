@@ -720,9 +720,11 @@ Spares, clock and scan
 
 The change uses 17 of the coordinator's 140 spares: the flop and six gates
 of group 10, the flop and five gates of group 6, three gates of group 5 and
-the ``NOR2`` of group 0. These four groups lie within 13 um of
-the cells that they join. Left are 12 flops and 111 gates in 14 groups, and
-the stage's spare list marks each spare ``used`` or ``free``.
+the ``NOR2`` of group 0. The farthest cell on a net that a used spare
+joins is 22.8 um from it, on the reset net ``net70`` (spare report of
+``zfp_coord_meco``, run R19). Left are 12 flops and 111 gates in 14 groups,
+1.59% of the placed cells, and the stage's spare list marks each spare
+``used`` or ``free``.
 
 Each new flop takes ``clk`` from the nearest leaf net of the ``clk`` tree:
 

@@ -35,6 +35,28 @@ zfp_coord_eco,setup_slack_ns,0.033846
 zfp_coord_eco,synth_cells,6480
 zfp_coord_eco,timed_endpoints,6582
 zfp_coord_eco,wire_length_um,39469.2
+zfp_coord_meco,bench_first_rb_cycles,1832
+zfp_coord_meco,bench_first_rb_cycles_halt_on_error,1833
+zfp_coord_meco,bench_rb_cycles,1536
+zfp_coord_meco,bench_rb_cycles_halt_on_error,1544
+zfp_coord_meco,bench_slot_cycles,419624
+zfp_coord_meco,bench_slot_cycles_halt_on_error,418713
+zfp_coord_meco,bench_slot_rbs_halt_on_error,271
+zfp_coord_meco,bench_stream_end_ns,31939
+zfp_coord_meco,bench_stream_start_ns,57
+zfp_coord_meco,cell_area_um2,1143.33
+zfp_coord_meco,core_area_um2,2711.18
+zfp_coord_meco,die_area_um2,2945.86
+zfp_coord_meco,excepted_endpoints,2044
+zfp_coord_meco,exceptions,8
+zfp_coord_meco,hold_slack_ns,0.008503
+zfp_coord_meco,max_delays_ns,14.8733
+zfp_coord_meco,period_ns,1.01725
+zfp_coord_meco,power_mw,15.9645
+zfp_coord_meco,setup_slack_ns,0.033846
+zfp_coord_meco,synth_cells,6179
+zfp_coord_meco,timed_endpoints,6590
+zfp_coord_meco,wire_length_um,39749.5
 zfp_lane,bench_first_rb_cycles,1832
 zfp_lane,bench_rb_cycles,1536
 zfp_lane,bench_slot_cycles,419624
@@ -107,3 +129,25 @@ zfp_top_eco,setup_slack_ns,0.051714
 zfp_top_eco,synth_cells,6424
 zfp_top_eco,timed_endpoints,9800
 zfp_top_eco,wire_length_um,104407
+zfp_top_meco,bench_first_rb_cycles,1832
+zfp_top_meco,bench_first_rb_cycles_halt_on_error,1833
+zfp_top_meco,bench_rb_cycles,1536
+zfp_top_meco,bench_rb_cycles_halt_on_error,1544
+zfp_top_meco,bench_slot_cycles,419624
+zfp_top_meco,bench_slot_cycles_halt_on_error,418713
+zfp_top_meco,bench_slot_rbs_halt_on_error,271
+zfp_top_meco,bench_stream_end_ns,31939
+zfp_top_meco,bench_stream_start_ns,57
+zfp_top_meco,cell_area_um2,1575
+zfp_top_meco,core_area_um2,13487.3
+zfp_top_meco,die_area_um2,50968.9
+zfp_top_meco,excepted_endpoints,2842
+zfp_top_meco,exceptions,8
+zfp_top_meco,hold_slack_ns,0.012649
+zfp_top_meco,max_delays_ns,11.0173
+zfp_top_meco,period_ns,1.01725
+zfp_top_meco,power_mw,117.502
+zfp_top_meco,setup_slack_ns,0.051714
+zfp_top_meco,synth_cells,6424
+zfp_top_meco,timed_endpoints,9800
+zfp_top_meco,wire_length_um,104407
