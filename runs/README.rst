@@ -197,4 +197,30 @@ clock tree and routing.
      - 0
      - 3,230 / 1,143 / 1,575
 
+   * - R18
+     - ``d85271b``
+     - halt on error made in metal on R16's build: the stage, its path
+       timing, the bench's rework and the first sign-off of the new
+       configurations
+     - coord after the change / its top
+     - +33.8 / +51.7
+     - 0
+     - +8.5 / +12.6
+     - 0
+     - 0
+     - 1,143 / 1,575
+   * - R19
+     - ``840f48c``
+     - clean ``make signoff`` of release 1.2, every own check passing
+     - lane / coord / top / changed lane / coord with spares / top with
+       spares / coord after the change / its top
+     - +18.7 / +33.8 / +51.7 / +18.4 / +33.8 / +51.7 / +33.8 / +51.7 (flat
+       +6.4; +5.9; +5.9)
+     - 0
+     - +12.2 / +8.5 / +12.6 / +10.4 / +8.7 / +12.6 / +8.5 / +12.6 (flat
+       +10.7 at FF)
+     - 0
+     - 0
+     - 3,097 / 1,125 / 1,543 / 3,230 / 1,143 / 1,575 / 1,143 / 1,575
+
 Each run has a short record in this folder under its number.
