@@ -758,7 +758,8 @@ output and each moved pin, with ``scan_en`` free so that the splices count.
 The plan is made on the start database, with the edit done in memory and
 wires estimated from the placement, before the stage runs. The result is
 read on the final database with its extraction. Slack in ps, from run R18
-on R16's build of ``zfp_coord_eco``:
+on R16's build of ``zfp_coord_eco``, which the clean run R19 repeated byte
+for byte:
 
 .. list-table::
    :header-rows: 1

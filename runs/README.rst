@@ -223,4 +223,16 @@ clock tree and routing.
      - 0
      - 3,097 / 1,125 / 1,543 / 3,230 / 1,143 / 1,575 / 1,143 / 1,575
 
+   * - R20
+     - ``37d8df9``
+     - release runs of release 1.2 and ``make handoff`` on R19's build;
+       release 1.1 rebuilt from ``d34ed66``
+     - changed lane / coord after the change / its top
+     - +18.4 / +33.8 / +51.7
+     - 0
+     - +10.4 / +8.5 / +12.6
+     - 0
+     - 0
+     - 3,230 / 1,143 / 1,575
+
 Each run has a short record in this folder under its number.
