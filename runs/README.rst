@@ -234,5 +234,15 @@ clock tree and routing.
      - 0
      - 0
      - 3,230 / 1,143 / 1,575
+   * - R21
+     - ``157451e``
+     - clean ``make signoff`` on a new machine; figures equal R19's
+     - changed lane / coord after the change / its top
+     - +18.4 / +33.8 / +51.7
+     - 0
+     - +10.4 / +8.5 / +12.6
+     - 0
+     - 0
+     - 3,230 / 1,143 / 1,575
 
 Each run has a short record in this folder under its number.
