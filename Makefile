@@ -11,6 +11,7 @@ include flow/spare_pictures.mk
 include flow/metal_eco.mk
 include flow/meco.mk
 include flow/handoff.mk
+include flow/lp.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
 

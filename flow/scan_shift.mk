@@ -16,7 +16,7 @@ SCAN_SHIFT_MECO_BUILD ?= $(or $(MECO_ASSEMBLY),build/meco_assembly)
 .PHONY: scan-shift scan-shift-frozen scan-shift-eco scan-shift-meco \
 	$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS) $(SCAN_SHIFT_ECO_LEVELS) $(SCAN_SHIFT_MECO_LEVELS))
 
-scan-shift: scan-shift-frozen scan-shift-eco scan-shift-meco
+scan-shift: scan-shift-frozen scan-shift-eco scan-shift-meco scan-shift-lp
 
 # FROZEN LEVELS
 scan-shift-frozen: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
@@ -44,3 +44,15 @@ scan-shift-meco: $(addprefix scan-shift-,$(SCAN_SHIFT_MECO_LEVELS))
 $(addprefix scan-shift-,$(SCAN_SHIFT_MECO_LEVELS)): scan-shift-%_meco:
 	python3 scripts/scan_shift.py $* --build $(SCAN_SHIFT_MECO_BUILD) --netlist $(SCAN_SHIFT_MECO_BUILD)/$*/final.v \
 		--exit --work $(SCAN_SHIFT_WORK)/$*_meco $(SCAN_SHIFT_ARGS)
+
+# RELEASE 1.3
+# The low-power partitions and the top read through the release 1.3 assembly
+SCAN_SHIFT_LP_LEVELS := zfp_lane_lp zfp_coord_lp zfp_top_lp
+SCAN_SHIFT_LP_BUILD ?= $(or $(LP_ASSEMBLY),build/lp_assembly)
+
+.PHONY: scan-shift-lp $(addprefix scan-shift-,$(SCAN_SHIFT_LP_LEVELS))
+scan-shift-lp: $(addprefix scan-shift-,$(SCAN_SHIFT_LP_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_SHIFT_LP_LEVELS)): scan-shift-%_lp:
+	python3 scripts/scan_shift.py $* --build $(SCAN_SHIFT_LP_BUILD) --netlist $(SCAN_SHIFT_LP_BUILD)/$*/final.v \
+		--exit --work $(SCAN_SHIFT_WORK)/$*_lp $(SCAN_SHIFT_ARGS)

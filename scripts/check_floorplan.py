@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--setup", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--same-as", help="DEF of the level this one replaces: die, pins and macros must match it")
     args = parser.parse_args()
 
     plan = PLAN[args.block]
@@ -154,6 +155,26 @@ def main():
                 misses.append(f"partition {name} has its south edge {comp['y'] - south:.2f} um above the others'")
             if comp["master"] == "zfp_lane" and die[3] - top > 1.5:
                 misses.append(f"partition {name} is {die[3] - top:.2f} um below the north edge")
+
+    # DROP-IN REPLACEMENT
+    if args.same_as:
+        start_die, start_comps, start_pins = read_def(args.same_as)
+        if start_die != die:
+            misses.append(f"die {die} differs from {start_die} in {args.same_as}")
+        if sorted(start_pins) != sorted(pins):
+            misses.append(f"pins differ from {args.same_as}: {sorted(set(start_pins) ^ set(pins))[:5]}")
+        for name in sorted(set(start_pins) & set(pins)):
+            if start_pins[name] != pins[name]:
+                misses.append(f"pin {name} is {pins[name]}, {start_pins[name]} in {args.same_as}")
+        start_blocks = {n: c for n, c in start_comps.items() if classes.get(c["master"], "").startswith("BLOCK")}
+        if sorted(start_blocks) != sorted(blocks):
+            misses.append(f"macros {sorted(blocks)} differ from {sorted(start_blocks)} in {args.same_as}")
+        for name in sorted(set(start_blocks) & set(blocks)):
+            placed = {key: blocks[name][key] for key in ("master", "x", "y", "orient", "halo")}
+            start = {key: start_blocks[name][key] for key in ("master", "x", "y", "orient", "halo")}
+            if placed != start:
+                misses.append(f"macro {name} is {placed}, {start} in {args.same_as}")
+        print(f"same as {args.same_as}: die, {len(pins)} pins and {len(blocks)} macros compared")
 
     # UTILIZATION
     if args.block != "zfp_top":

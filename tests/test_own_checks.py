@@ -548,3 +548,45 @@ def test_scan_exit_fails_on_a_lane_store_written_at_the_top(tmp_path):
     assert ("exit zfp_top u_lane2/u_channel.u_macro fakeregfile_64x64 words 64 changed 1 (1 since the shift) FAIL"
             in text)
     assert "exit zfp_top: 8 macros covered, 512 words checked, 8 changed" in text
+
+
+# TREE MEANS OF A REBUILT PARTITION
+def write_tree(path, ss_mean, ff_mean, skew=10.0, extra=""):
+    path.write_text(
+        f"TREE clk      SS  flops   3386 pins  mean  {ss_mean:.1f}  min  277.6  max  294.5  skew  {skew:.1f} ps\n"
+        "TREE clk      SS  macros     4 pins  mean  292.1  min  287.5  max  296.6  skew   9.1 ps\n"
+        f"TREE clk      FF  flops   3386 pins  mean  {ff_mean:.1f}  min  152.2  max  161.8  skew   9.6 ps\n" + extra)
+    return path
+
+
+def tree_run(tmp_path, ss_mean, ff_mean, **kwargs):
+    reference = write_tree(tmp_path / "reference.rpt", 288.3, 157.0)
+    tree = write_tree(tmp_path / "tree.rpt", ss_mean, ff_mean, **kwargs)
+    return run("check_tree_means.py", "--tree", tree, "--reference", reference)
+
+
+def test_tree_means_pass_within_five(tmp_path):
+    code, text = tree_run(tmp_path, 284.0, 157.0)
+    assert code == 0, text
+    assert "-4.3" in text
+
+
+def test_tree_means_fail_on_a_shift_at_ff(tmp_path):
+    code, text = tree_run(tmp_path, 288.0, 150.5)
+    assert code != 0 and "clk at FF: mean moved -6.5 ps" in text
+
+
+def test_tree_means_fail_on_skew(tmp_path):
+    code, text = tree_run(tmp_path, 288.0, 157.0, skew=36.0)
+    assert code != 0 and "skew 36.0 ps over 35" in text
+
+
+def test_tree_means_fail_on_an_unparsed_line(tmp_path):
+    code, text = tree_run(tmp_path, 288.0, 157.0, extra="TREE clk SS flops broken\n")
+    assert code != 0 and "unparsed line" in text
+
+
+def test_tree_means_fail_without_a_report(tmp_path):
+    reference = write_tree(tmp_path / "reference.rpt", 288.3, 157.0)
+    code, text = run("check_tree_means.py", "--tree", tmp_path / "none.rpt", "--reference", reference)
+    assert code != 0 and "cannot read" in text

@@ -5,18 +5,37 @@
 # tree their inner latency.
 proc detach_macro_clocks {masters} {
   set detached {}
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $masters} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "CLOCK" && ![is_clock_pin $iterm]} continue
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
+      set gate [macro_clock_gate $net]
+      if {$gate ne ""} {
+        if {[$gate getName] in $gates} continue
+        lappend gates [$gate getName]
+        set clock_pin [$gate findITerm CLK]
+        lappend detached [list [$gate getName] CLK [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+        continue
+      }
       lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
       $iterm disconnect
     }
   }
   puts "CLOCK detached [llength $detached] macro clock pins"
   return $detached
+}
+
+# The clock gate that drives a macro's clock net alone, if there is one
+proc macro_clock_gate {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq ""} { return "" }
+  set inst [$driver getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} { return "" }
+  return $inst
 }
 
 proc is_clock_pin {iterm} {
@@ -26,8 +45,10 @@ proc is_clock_pin {iterm} {
 
 # Each macro gets a buffer of its own, fed from the net above the leaf
 # nearest to it, so that its pins arrive with the flops of that leaf. The walk
-# down the tree stops at clock gates, so a pin stays on its own branch.
-proc attach_macro_clocks {detached cell} {
+# down the tree stops at clock gates, so a pin stays on its own branch. A
+# macro behind a clock gate of its own takes the gate there instead, resized
+# to gate_cell and placed at the macro's clock pins.
+proc attach_macro_clocks {detached cell {gate_cell ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set by_inst {}
@@ -39,12 +60,19 @@ proc attach_macro_clocks {detached cell} {
   dict for {inst_name pins} $by_inst {
     set inst [$block findInst $inst_name]
     set iterms [lmap pin $pins { $inst findITerm [lindex $pin 0] }]
+    set gated [string match ICG* [[$inst getMaster] getName]]
+    set places $iterms
+    if {$gated} {
+      set places [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+      }]
+    }
     set px 0
     set py 0
-    foreach iterm $iterms {
+    foreach iterm $places {
       lassign [$iterm getAvgXY] ok x y
-      set px [expr {$px + $x / [llength $iterms]}]
-      set py [expr {$py + $y / [llength $iterms]}]
+      set px [expr {$px + $x / [llength $places]}]
+      set py [expr {$py + $y / [llength $places]}]
     }
     set best ""
     set best_distance 1e18
@@ -60,6 +88,16 @@ proc attach_macro_clocks {detached cell} {
     }
     if {$best eq ""} { fail "no leaf below [lindex $pins 0 1] for $inst_name" }
     set feed [[[$best getInst] findITerm A] getNet]
+
+    if {$gated} {
+      if {$gate_cell ne ""} { $inst swapMaster [[ord::get_db] findMaster $gate_cell] }
+      [$inst findITerm CLK] connect $feed
+      $inst setLocation [expr {int($px)}] [expr {int($py)}]
+      $inst setPlacementStatus PLACED
+      puts [format "CLOCK %s: gate fed from %s" $inst_name [$feed getName]]
+      lappend buffers $inst
+      continue
+    }
 
     regsub -all {[^A-Za-z0-9_]+} $inst_name _ name
     append name _clock
@@ -84,28 +122,40 @@ proc level_macro_clocks {buffers clock corner tolerance} {
   estimate_parasitics -placement
   set mean [lindex [latency_figures $flops $clock $corner] 1]
   foreach buffer $buffers {
-    set pins [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    lassign [clock_cell_pins $buffer] input output
+    set pins [lmap iterm [[[$buffer findITerm $output] getNet] getITerms] {
       if {[$iterm isInputSignal]} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] } else continue
     }]
     set figures [latency_figures $pins $clock $corner]
     if {[llength $figures] == 0} continue
-    set late [expr {[lindex $figures 1] - $mean}]
-    if {$late <= $tolerance} continue
-    set feed [[$buffer findITerm A] getNet]
-    set driver [leaf_driver $feed]
-    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
-    set higher [[[$driver getInst] findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $higher
-    estimate_parasitics -placement
-    set now [expr {[lindex [latency_figures $pins $clock $corner] 1] - $mean}]
-    if {abs($now) > abs($late)} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $feed
-      set now $late
+    set first [expr {[lindex $figures 1] - $mean}]
+    set late $first
+
+    # A clock gate's own delay can take more than one level to make up.
+    while {$late > $tolerance} {
+      set feed [[$buffer findITerm $input] getNet]
+      set driver [leaf_driver $feed]
+      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
+      set higher [[[$driver getInst] findITerm A] getNet]
+      [$buffer findITerm $input] disconnect
+      [$buffer findITerm $input] connect $higher
+      estimate_parasitics -placement
+      set now [expr {[lindex [latency_figures $pins $clock $corner] 1] - $mean}]
+      if {abs($now) > abs($late)} {
+        [$buffer findITerm $input] disconnect
+        [$buffer findITerm $input] connect $feed
+        break
+      }
+      set late $now
     }
-    puts [format "CLOCK %s: %.1f ps after the flops' mean, %.1f before leveling" [$buffer getName] $now $late]
+    if {$first <= $tolerance} continue
+    puts [format "CLOCK %s: %.1f ps after the flops' mean, %.1f before leveling" [$buffer getName] $late $first]
   }
+}
+
+proc clock_cell_pins {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return {CLK GCLK} }
+  return {A Y}
 }
 
 proc leaf_driver {net} {

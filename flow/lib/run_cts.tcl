@@ -7,6 +7,9 @@ source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/clock.tcl
 source_hooks
+if {[info exists ::env(TREE_TARGET)] && $::env(TREE_TARGET) ne ""} {
+  set tree_target $::env(TREE_TARGET)
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -24,7 +27,8 @@ detailed_placement
 # TREE
 set detached [detach_macro_clocks $sram_masters]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_options $tree_skew]
-set macro_buffers [attach_macro_clocks $detached $macro_clock_buffer]
+if {![info exists macro_gate_cell]} { set macro_gate_cell "" }
+set macro_buffers [attach_macro_clocks $detached $macro_clock_buffer $macro_gate_cell]
 connect_supplies
 
 # INSERTION

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the floorplan check on a small lane DEF, as planned and with one pin moved north."""
+"""Run the floorplan check on a small lane DEF, as planned, with one pin moved north, and against a start with a macro moved."""
 import os
 import subprocess
 import sys
@@ -27,14 +27,14 @@ SETUP = "set max_routing_layer M6\nset core_margin 1.08\nset min_pin_pitch 0.05\
 CHAINS = "chain 0 clk scan_in[0] scan_out[0] 1\nflop_a\nend\nchain 1 ring_clk scan_in[1] scan_out[1] 1\nflop_b\nend\n"
 
 
-def make_def(clk_y):
+def make_def(clk_y, resid_x=56224):
     return f"""VERSION 5.8 ;
 DESIGN zfp_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 65664 95040 ) ;
 COMPONENTS 5 ;
     - u_chan.u_macro fakeregfile_64x64 + FIXED ( 1080 1080 ) FN + HALO 2000 2000 2000 2000 ;
-    - u_resid.u_macro fakeregfile_64x64 + FIXED ( 56224 1080 ) N + HALO 2000 2000 2000 2000 ;
+    - u_resid.u_macro fakeregfile_64x64 + FIXED ( {resid_x} 1080 ) N + HALO 2000 2000 2000 2000 ;
     - flop_a SDFHx1_ASAP7_75t_R + PLACED ( 20000 40000 ) N ;
     - flop_b SDFHx1_ASAP7_75t_R + PLACED ( 30000 40000 ) N ;
     - bulk FILLER_ASAP7_75t_R + PLACED ( 0 0 ) N ;
@@ -53,13 +53,17 @@ END DESIGN
 """
 
 
-def run(folder, name, clk_y):
+def run(folder, name, clk_y, start=None):
     def_file = os.path.join(folder, name + ".def")
     open(def_file, "w").write(make_def(clk_y))
+    same_as = []
+    if start is not None:
+        same_as = ["--same-as", os.path.join(folder, name + "_start.def")]
+        open(same_as[1], "w").write(make_def(clk_y, resid_x=start))
     result = subprocess.run([sys.executable, CHECK, "--block", "zfp_lane", "--def", def_file,
                              "--setup", os.path.join(folder, "setup.tcl"),
                              "--chains", os.path.join(folder, "chains.txt"),
-                             "--lef", os.path.join(folder, "cells.lef")],
+                             "--lef", os.path.join(folder, "cells.lef"), *same_as],
                             capture_output=True, text=True)
     print(result.stdout.strip())
     return result.returncode
@@ -72,9 +76,11 @@ def main():
         open(os.path.join(folder, "chains.txt"), "w").write(CHAINS)
         planned = run(folder, "planned", 100)
         moved = run(folder, "pin_north", 94940)
-    passed = int(planned == 0) + int(moved != 0)
-    print(f"{passed} passed, {2 - passed} failed")
-    return 0 if passed == 2 else 1
+        same = run(folder, "same_macros", 100, start=56224)
+        macro_moved = run(folder, "macro_moved", 100, start=56000)
+    passed = int(planned == 0) + int(moved != 0) + int(same == 0) + int(macro_moved != 0)
+    print(f"{passed} passed, {4 - passed} failed")
+    return 0 if passed == 4 else 1
 
 
 if __name__ == "__main__":

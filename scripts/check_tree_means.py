@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Hold a rebuilt partition's clock tree to the mean flop arrival of the level it replaces."""
+import argparse
+import re
+import sys
+
+LINE = re.compile(r"^TREE\s+(\S+)\s+(\S+)\s+(flops|macros)\s+(\d+) pins\s+mean\s+(-?[\d.]+)\s+min\s+(-?[\d.]+)"
+                  r"\s+max\s+(-?[\d.]+)\s+skew\s+(-?[\d.]+) ps\s*$")
+
+
+def read_tree(path):
+    figures = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL: cannot read {path}: {error}")
+    for line in lines:
+        if not line.strip():
+            continue
+        match = LINE.match(line)
+        if not match:
+            sys.exit(f"FAIL: {path}: unparsed line: {line}")
+        clock, corner, kind, pins, mean, low, high, skew = match.groups()
+        figures[(clock, corner, kind)] = {"pins": int(pins), "mean": float(mean), "skew": float(skew)}
+    if not figures:
+        sys.exit(f"FAIL: {path} holds no tree figures")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tree", required=True, help="tree report of the new partition")
+    parser.add_argument("--reference", required=True, help="tree report of the level it replaces")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--corners", default="SS,FF")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="largest change of the flops' mean, ps")
+    parser.add_argument("--skew", type=float, default=35.0, help="largest skew among the flops, ps")
+    args = parser.parse_args()
+
+    new = read_tree(args.tree)
+    old = read_tree(args.reference)
+    misses = []
+    for corner in args.corners.split(","):
+        key = (args.clock, corner, "flops")
+        if key not in new or key not in old:
+            misses.append(f"{args.clock} at {corner}: no flop figures in {args.tree if key not in new else args.reference}")
+            continue
+        shift = new[key]["mean"] - old[key]["mean"]
+        status = "ok" if abs(shift) <= args.tolerance else "FAIL"
+        print(f"{args.clock} {corner}: mean {new[key]['mean']:.1f} ps against {old[key]['mean']:.1f} "
+              f"({shift:+.1f}, within {args.tolerance:g}), skew {new[key]['skew']:.1f} ps {status}")
+        if status != "ok":
+            misses.append(f"{args.clock} at {corner}: mean moved {shift:+.1f} ps")
+        if new[key]["skew"] > args.skew:
+            misses.append(f"{args.clock} at {corner}: skew {new[key]['skew']:.1f} ps over {args.skew:g}")
+    for miss in misses:
+        print(f"FAIL: {miss}")
+    print("tree means: " + ("FAIL" if misses else "pass"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
