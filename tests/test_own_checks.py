@@ -590,3 +590,44 @@ def test_tree_means_fail_without_a_report(tmp_path):
     reference = write_tree(tmp_path / "reference.rpt", 288.3, 157.0)
     code, text = run("check_tree_means.py", "--tree", tmp_path / "none.rpt", "--reference", reference)
     assert code != 0 and "cannot read" in text
+
+
+# POWER BREAKDOWN
+def power_run(folder, with_activity=True, broken=False):
+    (folder / "power").mkdir(parents=True)
+    (folder / "activity").mkdir()
+    figures = {name: 1.0 for name in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
+                                      "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
+                                      "macro_power_mw")}
+    (folder / "report.json").write_text(json.dumps({"figures": figures}))
+    (folder / "power" / "instances.tsv").write_text(
+        "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+        "u_store.u_macro\tfakeregfile_64x64\t0.001\t0.0\t0.0\t0.001\n")
+    if with_activity:
+        lines = ['set "::so::activity(u_store.u_macro.rclk)" {1.9661e+08 0.05}',
+                 'set "::so::activity(u_store.u_macro.wclk)" {1.9661e+08 0.05}',
+                 'set "::so::activity(u_store.u_macro.ren_in)" {1e+07 0.08}',
+                 'set "::so::activity(u_store.u_macro.wen_in)" {1e+07 0.04}',
+                 "foreach {objects setter} {} {}"]
+        if broken:
+            lines.append('set "::so::activity(u_store.u_macro.ren_in)" {broken}')
+        (folder / "activity" / "activity.tcl").write_text("\n".join(lines) + "\n")
+    return folder
+
+
+def test_power_breakdown_gives_the_clock_pins_share(tmp_path):
+    code, text = run("power_breakdown.py", "--run", "R0", "--level", f"zfp_lane={power_run(tmp_path / 'lane')}")
+    assert code == 0, text
+    assert "10.0%" in text and "0.53" in text
+
+
+def test_power_breakdown_fails_without_activity(tmp_path):
+    folder = power_run(tmp_path / "lane", with_activity=False)
+    code, text = run("power_breakdown.py", "--run", "R0", "--level", f"zfp_lane={folder}")
+    assert code != 0 and "no activity/activity.tcl" in text
+
+
+def test_power_breakdown_fails_on_an_unparsed_line(tmp_path):
+    folder = power_run(tmp_path / "lane", broken=True)
+    code, text = run("power_breakdown.py", "--run", "R0", "--level", f"zfp_lane={folder}")
+    assert code != 0 and "unparsed line" in text
