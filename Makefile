@@ -68,9 +68,9 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 SIGNOFF_FLAGS ?=
 
 # Every level from the netlists to GDS and the lane's ECO, then the sign-off
-# command at each level, frozen, changed and after the metal-only change of
-# release 1.2, and the project's own checks on the three assemblies. A
-# failing level does not stop the others. The sign-off command exits 0 for an
+# command at each level, frozen, changed, after the metal-only change of
+# release 1.2 and at the low-power levels of release 1.3, and the project's
+# own checks on the four assemblies. A failing level does not stop the others. The sign-off command exits 0 for an
 # OPEN verdict, so the target reads every configuration's verdict from its
 # report and fails at the end unless each one is PASS and every own check
 # passed.
@@ -84,8 +84,9 @@ signoff: layout signoff/zfp_top_bumps.toml
 	$(MAKE) own-checks scan-shift-frozen xcheck slot || failed="$$failed own-checks"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(MAKE) meco-signoff || failed="$$failed meco-signoff"; \
+	$(MAKE) lp-signoff || failed="$$failed lp-signoff"; \
 	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_coord_eco zfp_top_eco zfp_coord_meco zfp_top_meco \
-		|| failed="$$failed verdicts"; \
+		$(LP_LEVELS) || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
-# make handoff hands off release 1.2, HANDOFF_RELEASE=1.1 the set of release
-# 1.1. For the frozen assembly give HANDOFF_RELEASE=1.1 HANDOFF_SPARES= and
-# the frozen folders as HANDOFF_LANE_DIR, HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
+# make handoff hands off release 1.3, HANDOFF_RELEASE=1.2 or 1.1 the set of
+# an earlier release. For the frozen assembly give HANDOFF_RELEASE=1.1
+# HANDOFF_SPARES= and the frozen folders as HANDOFF_LANE_DIR,
+# HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
 # The levels' layouts are read as they stand and never rebuilt here.
 
 ifndef pnr_step
@@ -11,17 +12,24 @@ ifndef content_stamp
 include flow/rtl_files.mk flow/synth.mk
 endif
 
-HANDOFF_RELEASE   ?= 1.2
+HANDOFF_RELEASE   ?= 1.3
+handoff_lane_1.1  := build/zfp_lane_eco
 handoff_coord_1.1 := build/zfp_coord_eco
 handoff_top_1.1   := build/zfp_top_eco
+handoff_lane_1.2  := build/zfp_lane_eco
 handoff_coord_1.2 := build/zfp_coord_meco
 handoff_top_1.2   := build/zfp_top_meco
+handoff_lane_1.3  := build/zfp_lane_lp
+handoff_coord_1.3 := build/zfp_coord_lp
+handoff_top_1.3   := build/zfp_top_lp
 ifeq ($(handoff_coord_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.2 or 1.1)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.3, 1.2 or 1.1)
 endif
 
 HANDOFF_DIR       ?= build/handoff
-HANDOFF_LANE_DIR  ?= build/zfp_lane_eco
+HANDOFF_LANE_DIR  ?= $(handoff_lane_$(HANDOFF_RELEASE))
+# The lane's database goes with the views, for a later change in metal.
+HANDOFF_LANE_ODB  ?= $(if $(filter 1.3,$(HANDOFF_RELEASE)),zfp_lane_lp.odb,zfp_lane_eco.odb)
 HANDOFF_COORD_DIR ?= $(handoff_coord_$(HANDOFF_RELEASE))
 HANDOFF_TOP_DIR   ?= $(handoff_top_$(HANDOFF_RELEASE))
 # The record of the metal-only change goes with the coordinator of release 1.2.
@@ -58,7 +66,7 @@ handoff_level    = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(foreach corner
 HANDOFF_SPARES   ?= 1
 handoff_spare_lists = $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_spares.txt))
 handoff_metal_report = $(if $(HANDOFF_METAL_REPORT),$(HANDOFF_DIR)/zfp_coord/zfp_coord_metal_eco.rpt)
-HANDOFF_FILES    = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) $(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb \
+HANDOFF_FILES    = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) $(HANDOFF_DIR)/zfp_lane/$(HANDOFF_LANE_ODB) \
 	$(handoff_spare_lists) $(handoff_metal_report)
 HANDOFF_REPORTS  = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_pins.rpt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_$(mode).rpt))
@@ -118,7 +126,7 @@ $(foreach p,$(PNR_PARTITIONS),\
 	$(foreach corner,$(HANDOFF_CORNERS),\
 		$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(p)/$(p)_$(corner).lib,$(handoff_src_$(p))/views/$(p)_$(corner).lib)))\
 	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(p)/$(p)_budgets.sdc,constraints/$(p)_budgets.sdc)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_lane/zfp_lane_eco.odb,$(call handoff_odb,$(HANDOFF_LANE_DIR))))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/zfp_lane/$(HANDOFF_LANE_ODB),$(call handoff_odb,$(HANDOFF_LANE_DIR))))
 $(if $(HANDOFF_METAL_REPORT),$(eval $(call handoff_copy,$(handoff_metal_report),$(HANDOFF_METAL_REPORT))))
 
 # SPARE LISTS
