@@ -87,9 +87,15 @@ $(LP_DESIGNS)/bench_files.f: $(LP_SRC)/patched
 	{ echo $(LP_SRC)/rtl/common/zfp_pkg.sv; find $(LP_SRC)/rtl -name '*.sv' ! -name zfp_pkg.sv | sort; \
 		echo $(LP_SRC)/tb/zfp_ref_pkg.sv; echo $(LP_SRC)/tb/zfp_bench_pkg.sv; echo $(LP_SRC)/tb/zfp_tb.sv; } > $@
 
-# Mean flop arrival at SS that each tree aims at
-LP_TREE_TARGET_zfp_lane_lp  ?= 280
-LP_TREE_TARGET_zfp_coord_lp ?= 272.5
+# Mean flop arrival at SS that each tree aims at, before repair and routing.
+# The lane's gated branches leave one root delay cell 7 ps short and two of
+# the stock cells 10 ps long, so its root takes two x6 buffers with the
+# second trimmed among faster ones.
+LP_TREE_TARGET_zfp_lane_lp    ?= 283
+LP_TREE_TARGET_zfp_coord_lp   ?= 272.5
+LP_DELAY_BUFFERS_zfp_lane_lp  ?= BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_SL
+LP_DELAY_BUFFERS_zfp_coord_lp ?=
 
 # PARTITION LAYOUT
 # The frozen flow's stages run in <level>/base, up to the final database.
@@ -126,12 +132,13 @@ lp-place-$(1): $(lp_dir_$(1))/base/3_place.def lp-macros-$(1)
 
 $(lp_dir_$(1))/base/cts.sha: $(lp_dir_$(1))/base/3_place.def FORCE
 	$$(call content_stamp,$(lp_dir_$(1))/base/3_place.def flow/$(lp_block_$(1))/clock.tcl flow/lib/clock_tree.tcl \
-		flow/lib/run_cts.tcl $$(call lp_scripts,$(lp_block_$(1))),$(LP_TREE_TARGET_$(1)))
+		flow/lib/run_cts.tcl $$(call lp_scripts,$(lp_block_$(1))),$(LP_TREE_TARGET_$(1)) $(LP_DELAY_BUFFERS_$(1)))
 
 # The macros' clock gates are hung on the register tree like the macros'
 # own buffers, and the tree aims at release 1.2's mean flop arrival.
 $(lp_dir_$(1))/base/4_cts.odb: $(lp_dir_$(1))/base/cts.sha
-	$$(call lp_step,$(1),$(lp_dir_$(1))/base,run_cts,4_cts,SDC_SCAN_FREE=1 TREE_TARGET=$(LP_TREE_TARGET_$(1)))
+	$$(call lp_step,$(1),$(lp_dir_$(1))/base,run_cts,4_cts,SDC_SCAN_FREE=1 TREE_TARGET=$(LP_TREE_TARGET_$(1)) \
+		DELAY_BUFFERS='$(LP_DELAY_BUFFERS_$(1))')
 
 lp-cts-$(1): $(lp_dir_$(1))/base/tree.pass
 

@@ -10,6 +10,9 @@ source_hooks
 if {[info exists ::env(TREE_TARGET)] && $::env(TREE_TARGET) ne ""} {
   set tree_target $::env(TREE_TARGET)
 }
+if {[info exists ::env(DELAY_BUFFERS)] && $::env(DELAY_BUFFERS) ne ""} {
+  set delay_buffers $::env(DELAY_BUFFERS)
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
