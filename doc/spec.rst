@@ -1050,3 +1050,49 @@ The testbench must show, each as a check that fails the run:
 
 The metal-only change must be equivalent to the patched RTL, use spare
 cells and metal alone, and meet every target of this specification.
+
+Power recovery
+--------------
+
+Release 1.3 is a low-power derivative of release 1.2 with the same
+function, ports, registers, ``ID`` values and timing targets, and the same
+outlines, pins, pin order and macro places. Its power on the testbench's
+``workload`` run at the typical corner must stay within 18.0 mW for the
+lane, 12.0 mW for the coordinator and 88.0 mW for the assembly.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``zfp_clock_gate``, and ``test_mode`` opens it.
+
+- Each macro has one gate at its wrapper. A register file's gate clocks both
+  ``rclk`` and ``wclk`` and opens in a cycle in which its ``ren`` or ``wen``
+  flop is set. An output RAM's gate opens with its ``ce`` flop. The scan
+  hold at the macro pins is unchanged.
+- A gated register bank takes its whole next-state condition as the gate's
+  enable: its load enable, its synchronous reset and any event that sets a
+  sticky bit. The enable comes from flops.
+- The input registers of the loop crossings (``ps_`` into the coordinator,
+  ``er_`` into the lanes) and the ring station are not gated, and the top's
+  RTL is unchanged.
+
+Each partition's mean flop arrival stays within 5 ps of release 1.2's at SS
+and at FF, with at most 35 ps of skew inside, so that the top's trunk taps
+still line the partitions up. A macro's gated clock pin arrives within the
+partition's skew window, and the macros' read and write edges stay in the
+same cycles.
+
+Verification
+~~~~~~~~~~~~
+
+- Every testbench run passes at the RTL, on the synthesized netlist and on
+  the final netlist of each release 1.3 level, ``reset_main`` and
+  ``halt_count`` among them.
+- An assertion at each macro fails when a read or a write reaches its pins
+  in a cycle in which its gate is closed. An assertion beside each gate
+  whose enable is predicted a cycle ahead, or carries a reset term, fails
+  when its bank would load with the gate closed.
+- The four-state run on the release 1.3 RTL leaves no control output
+  unknown after reset.
+- Gating checks (the enable's setup and hold at each gate) are part of every
+  timing figure, at each level and flat across both levels.

@@ -199,6 +199,11 @@ $(lp_dir_$(1))/reports/6_slack_SS.rpt: $(lp_dir_$(1))/outputs.sha
 $(lp_dir_$(1))/reports/6_slack_FF.rpt: $(lp_dir_$(1))/outputs.sha
 	$$(call lp_step,$(1),$(lp_dir_$(1)),run_report,6_report_FF,CORNER=FF)
 
+# Every clock gate's enable slack, at SS for setup and at FF for hold
+$(lp_dir_$(1))/reports/6_gating_SS.rpt $(lp_dir_$(1))/reports/6_gating_FF.rpt: $(lp_dir_$(1))/reports/6_gating_%.rpt: \
+		$(lp_dir_$(1))/outputs.sha flow/lib/run_gating_report.tcl
+	$$(call lp_step,$(1),$(lp_dir_$(1)),run_gating_report,6_gating_$$*,CORNER=$$*)
+
 $(lp_dir_$(1))/views/SS.done: $(lp_dir_$(1))/outputs.sha
 	$$(call lp_step,$(1),$(lp_dir_$(1)),run_views,7_views_SS,CORNER=SS SDC_NO_DRIVER=1)
 	touch $$@
@@ -230,7 +235,8 @@ lp-macros-$(1): $(lp_dir_$(1))/base/3_place.def lp-release-1.2
 		$(PNR_LEF_DIR)/fakeregfile_64x64.lef $(PNR_LEF_DIR)/fakeram7_128x64.lef,--lef $(lef))
 
 lp-partition-$(1): $(lp_dir_$(1))/final.gds $(lp_dir_$(1))/views/FF.done $(lp_dir_$(1))/reports/6_slack_SS.rpt \
-	$(lp_dir_$(1))/reports/6_slack_FF.rpt $(lp_dir_$(1))/route.png lp-macros-$(1)
+	$(lp_dir_$(1))/reports/6_slack_FF.rpt $(lp_dir_$(1))/reports/6_gating_SS.rpt $(lp_dir_$(1))/reports/6_gating_FF.rpt \
+	$(lp_dir_$(1))/route.png lp-macros-$(1)
 endef
 $(foreach level,zfp_lane_lp zfp_coord_lp,$(eval $(call lp_layout_rules,$(level))))
 
