@@ -9,7 +9,9 @@ records a read-back case that the bench had not reached. The plan of
 release 1.1 (spare cells at every level, and the read-back flops on the
 chains) had one review pass, which added P1 to P6. The plan of release 1.2
 (halt on error as a metal-only change of the coordinator) came with H1 to
-H4, and its review pass added the rows that follow them. Each row gives the
+H4, and its review pass added the rows that follow them. The plan of
+release 1.3 (power recovery by clock gating) came with L1 to L4, and its
+review pass added the rows that follow them. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run, assertion or layout run that covers it. The state of each covering
 run is kept in the README's results table.
@@ -380,3 +382,83 @@ run is kept in the README's results table.
      - the register block's unit bench (``make meco-unit``), which meets
        every written value with an event from each start state, since the
        top's ports cannot place the two in one cycle
+   * - L1
+     - One gate for each clock pin, the residual store's ``rclk`` gated by
+       ``ren`` and ``wclk`` by ``wen``: the first residual read of a step,
+       the gather reads and the k = 0 channel reads come without a write, so
+       the register-file model's check that both clocks rise together fails
+       every bench run of the ``_lp`` levels.
+     - high
+     - One gate for each register file, clocking both ports, enabled by the
+       OR of the ``ren`` and ``wen`` flops; one gate for each output RAM,
+       enabled by its ``ce`` flop. The model and its check stay. An
+       assertion at each macro (``access_meets_edge``) fails on an access
+       with the gate closed.
+     - every bench run at the RTL and on both netlists of ``zfp_lane_lp``,
+       ``zfp_coord_lp`` and ``zfp_top_lp`` (sign-off ``bench`` and
+       ``gatesim``)
+   * - L2
+     - A bank gated by its write enable alone: ``halt_mode`` keeps mode 2
+       across a main reset and the scheduler stays halted, and in the
+       four-state run it stays unknown after reset. The same holds for any
+       bank with a synchronous reset or a sticky bit.
+     - medium
+     - A gate's enable is the bank's whole next-state condition: load, OR
+       synchronous reset, OR any sticky set. The read-back position's gate
+       takes ``rst`` in its enable. The coordinator's register block stays
+       ungated (integration notes, "Power recovery").
+     - bench runs ``reset_main`` and ``halt_count`` at ``zfp_top_lp``; the
+       four-state run on the ``_lp`` sources (``make lp-checks``)
+   * - L3
+     - Synthesis's own clock gating gates every enabled bank, the loop
+       crossings' input registers among them. Their capture clock leaves the
+       tree at the gate, tens of ps ahead of the bank, and flat setup, at
+       +5.9 ps, fails.
+     - medium
+     - Gates are instantiated in the RTL with enables from flops; the input
+       registers of ``ps_`` and ``er_`` are not gated. Synthesis's own
+       gating is not used. Every gate's enable slack is reported
+       (``reports/6_gating_SS.rpt`` and ``_FF.rpt`` of each partition) and
+       counts in every slack figure.
+     - flat setup at SS across both levels on the ``_lp`` set, gating checks
+       included (``make lp-checks``)
+   * - L4
+     - The top's layout kept while the partitions' trees are rebuilt: a
+       lane tree 20 ps faster than release 1.2's costs paths into the lane
+       about 20 ps of setup at SS and paths out of it about 11 ps of hold at
+       FF, which partition sign-off cannot see.
+     - medium
+     - Each ``_lp`` partition's mean flop arrival stays within 5 ps of the
+       hand-off level's at SS and FF, with at most 35 ps of skew, checked
+       before routing (``make lp-cts-<level>`` fails otherwise). The ring
+       station is not gated, so the top's RTL and layout stay.
+     - the tree check before routing; clock figures and flat setup and hold
+       across both levels at SS, TT and FF (``make lp-checks``)
+   * - L5
+     - The tree check held each ``_lp`` partition to the frozen partition's
+       tree before routing (lane 288.3 ps at SS), but the read-back ECO had
+       moved the hand-off lane to 291.5 ps after routing, so a lane that
+       passed could land 8 ps earlier than the lane that release 1.2's flat
+       timing accepted. Nothing checked the mean after routing, or the port
+       registers' mean, to which the trunk was balanced.
+     - medium
+     - The check runs again after routing against the hand-off level's
+       routed tree (``zfp_lane_eco``, ``zfp_coord_meco``), before the top
+       takes the partition, and ``make lp-checks`` holds the port
+       registers' mean arrival from sign-off to the hand-off level's within
+       5 ps at SS and FF.
+     - ``reports/6_tree_means.rpt`` of each partition and the arrival check
+       of ``make lp-checks``; flat setup and hold across both levels
+   * - L6
+     - The release 1.3 edits went into files that the levels of releases
+       1.0 to 1.2 also read (the clock-tree procedures and the partitions'
+       clock settings), so a rebuild of those levels could differ, and
+       nothing compared them with release 1.2's outputs.
+     - low
+     - The gate cell, the tree target and the root's delay cells come from
+       the environment that only the ``_lp`` stages set, and the partitions'
+       clock settings stay as they were. The changed procedures take the
+       old path where no gate drives a macro. The clean ``make signoff`` of
+       release 1.3 is compared file by file with release 1.2's build.
+     - checksums of the DEF, netlist, SPEF and Liberty views of every level
+       of releases 1.0 to 1.2 in the record run against run R23

@@ -92,10 +92,12 @@ $(LP_DESIGNS)/bench_files.f: $(LP_SRC)/patched
 # the stock cells 10 ps long, so its root takes two x6 buffers with the
 # second trimmed among faster ones.
 LP_TREE_TARGET_zfp_lane_lp    ?= 283
-LP_TREE_TARGET_zfp_coord_lp   ?= 272.5
+LP_TREE_TARGET_zfp_coord_lp   ?= 277
 LP_DELAY_BUFFERS_zfp_lane_lp  ?= BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L \
 	BUFx6f_ASAP7_75t_SL
 LP_DELAY_BUFFERS_zfp_coord_lp ?=
+# A macro's clock gate drives its one or two clock pins of 25 fF each
+LP_MACRO_GATE_CELL            ?= ICGx3_ASAP7_75t_R
 
 # PARTITION LAYOUT
 # The frozen flow's stages run in <level>/base, up to the final database.
@@ -132,13 +134,14 @@ lp-place-$(1): $(lp_dir_$(1))/base/3_place.def lp-macros-$(1)
 
 $(lp_dir_$(1))/base/cts.sha: $(lp_dir_$(1))/base/3_place.def FORCE
 	$$(call content_stamp,$(lp_dir_$(1))/base/3_place.def flow/$(lp_block_$(1))/clock.tcl flow/lib/clock_tree.tcl \
-		flow/lib/run_cts.tcl $$(call lp_scripts,$(lp_block_$(1))),$(LP_TREE_TARGET_$(1)) $(LP_DELAY_BUFFERS_$(1)))
+		flow/lib/run_cts.tcl $$(call lp_scripts,$(lp_block_$(1))),$(LP_TREE_TARGET_$(1)) $(LP_DELAY_BUFFERS_$(1)) \
+		$(LP_MACRO_GATE_CELL))
 
 # The macros' clock gates are hung on the register tree like the macros'
 # own buffers, and the tree aims at release 1.2's mean flop arrival.
 $(lp_dir_$(1))/base/4_cts.odb: $(lp_dir_$(1))/base/cts.sha
 	$$(call lp_step,$(1),$(lp_dir_$(1))/base,run_cts,4_cts,SDC_SCAN_FREE=1 TREE_TARGET=$(LP_TREE_TARGET_$(1)) \
-		DELAY_BUFFERS='$(LP_DELAY_BUFFERS_$(1))')
+		DELAY_BUFFERS='$(LP_DELAY_BUFFERS_$(1))' MACRO_GATE_CELL=$(LP_MACRO_GATE_CELL))
 
 lp-cts-$(1): $(lp_dir_$(1))/base/tree.pass
 
@@ -227,6 +230,16 @@ $(lp_dir_$(1))/route.png: $(lp_dir_$(1))/outputs.sha
 		$(IMAGE_TOOL) -no_init -exit flow/lib/save_image.tcl > $(lp_dir_$(1))/logs/image.log 2>&1 || \
 		{ tail -20 $(lp_dir_$(1))/logs/image.log; exit 1; }
 
+# After routing, the flops' mean arrival is held again to the hand-off
+# level's routed tree, since the trunk was last balanced against it.
+$(lp_dir_$(1))/reports/tree_means.pass: $(lp_dir_$(1))/reports/6_slack_SS.rpt $(lp_dir_$(1))/reports/6_slack_FF.rpt \
+		scripts/check_tree_means.py lp-release-1.2
+	python3 scripts/check_tree_means.py $$(foreach corner,SS FF,--tree $(lp_dir_$(1))/reports/6_tree_$$(corner).rpt \
+		--reference $(lp_start_$(1))/reports/6_tree_$$(corner).rpt) --tolerance 5 --skew 35 \
+		> $(lp_dir_$(1))/reports/6_tree_means.rpt || { cat $(lp_dir_$(1))/reports/6_tree_means.rpt; exit 1; }
+	@cat $(lp_dir_$(1))/reports/6_tree_means.rpt
+	touch $$@
+
 # Outline, pins and macro places as the hand-off level's
 lp-macros-$(1): $(lp_dir_$(1))/base/3_place.def lp-release-1.2
 	python3 scripts/check_floorplan.py --block $(lp_block_$(1)) --def $(lp_dir_$(1))/base/3_place.def \
@@ -236,7 +249,7 @@ lp-macros-$(1): $(lp_dir_$(1))/base/3_place.def lp-release-1.2
 
 lp-partition-$(1): $(lp_dir_$(1))/final.gds $(lp_dir_$(1))/views/FF.done $(lp_dir_$(1))/reports/6_slack_SS.rpt \
 	$(lp_dir_$(1))/reports/6_slack_FF.rpt $(lp_dir_$(1))/reports/6_gating_SS.rpt $(lp_dir_$(1))/reports/6_gating_FF.rpt \
-	$(lp_dir_$(1))/route.png lp-macros-$(1)
+	$(lp_dir_$(1))/reports/tree_means.pass $(lp_dir_$(1))/route.png lp-macros-$(1)
 endef
 $(foreach level,zfp_lane_lp zfp_coord_lp,$(eval $(call lp_layout_rules,$(level))))
 
@@ -275,7 +288,8 @@ lp-top-files: lp-release-1.2
 	done
 
 $(TOP_LP_DIR)/inputs.sha: $(LANE_LP_DIR)/final.gds $(LANE_LP_DIR)/views/FF.done $(COORD_LP_DIR)/final.gds \
-		$(COORD_LP_DIR)/views/FF.done lp-release-1.2 FORCE
+		$(COORD_LP_DIR)/views/FF.done $(LANE_LP_DIR)/reports/tree_means.pass $(COORD_LP_DIR)/reports/tree_means.pass \
+		lp-release-1.2 FORCE
 	$(call content_stamp,$(ECO_TOP_DIR)/final.def $(LANE_LP_DIR)/final.gds $(LANE_LP_DIR)/views/zfp_lane.lef \
 		$(COORD_LP_DIR)/final.gds $(COORD_LP_DIR)/views/zfp_coord.lef flow/lib/merge_gds.py,)
 
@@ -324,5 +338,9 @@ lp-checks: $(LP_DESIGNS)/bench_files.f
 	for level in zfp_lane_lp zfp_coord_lp; do \
 		$(MAKE) --no-print-directory lp-macros-$$level spare-report-$$level || failed="$$failed $$level-floorplan"; \
 	done; \
+	python3 scripts/check_tree_means.py --report $(BUILD)/signoff/zfp_lane_lp/report.json \
+		--reference-report $(BUILD)/signoff/zfp_lane_eco/report.json || failed="$$failed lane-arrival"; \
+	python3 scripts/check_tree_means.py --report $(BUILD)/signoff/zfp_coord_lp/report.json \
+		--reference-report $(BUILD)/signoff/zfp_coord_meco/report.json || failed="$$failed coord-arrival"; \
 	SOURCES=$(abspath $(LP_DESIGNS)/bench_files.f) sim/run_xcheck.sh || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "lp checks failed:$$failed"; exit 1; fi

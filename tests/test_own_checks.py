@@ -573,7 +573,7 @@ def test_tree_means_pass_within_five(tmp_path):
 
 def test_tree_means_fail_on_a_shift_at_ff(tmp_path):
     code, text = tree_run(tmp_path, 288.0, 150.5)
-    assert code != 0 and "clk at FF: mean moved -6.5 ps" in text
+    assert code != 0 and "clk at FF: flops mean moved -6.5 ps" in text
 
 
 def test_tree_means_fail_on_skew(tmp_path):
@@ -631,3 +631,25 @@ def test_power_breakdown_fails_on_an_unparsed_line(tmp_path):
     folder = power_run(tmp_path / "lane", broken=True)
     code, text = run("power_breakdown.py", "--run", "R0", "--level", f"zfp_lane={folder}")
     assert code != 0 and "unparsed line" in text
+
+
+def write_arrivals(path, ss_ns, ff_ns):
+    path.write_text(json.dumps({"figures": {"clock_arrival_clk_func_SS_ns": ss_ns, "clock_arrival_clk_func_FF_ns": ff_ns}}))
+    return path
+
+
+def test_tree_means_hold_the_port_registers(tmp_path):
+    reference = write_arrivals(tmp_path / "old.json", 0.2910, 0.1589)
+    code, text = run("check_tree_means.py", "--report", write_arrivals(tmp_path / "new.json", 0.2880, 0.1570),
+                     "--reference-report", reference)
+    assert code == 0, text
+    code, text = run("check_tree_means.py", "--report", write_arrivals(tmp_path / "late.json", 0.2970, 0.1570),
+                     "--reference-report", reference)
+    assert code != 0 and "port registers mean moved +6.0 ps" in text
+
+
+def test_tree_means_fail_without_an_arrival_figure(tmp_path):
+    (tmp_path / "empty.json").write_text(json.dumps({"figures": {}}))
+    reference = write_arrivals(tmp_path / "old.json", 0.2910, 0.1589)
+    code, text = run("check_tree_means.py", "--report", tmp_path / "empty.json", "--reference-report", reference)
+    assert code != 0 and "no clock_arrival_clk_func figure" in text

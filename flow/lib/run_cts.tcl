@@ -30,7 +30,7 @@ detailed_placement
 # TREE
 set detached [detach_macro_clocks $sram_masters]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_options $tree_skew]
-if {![info exists macro_gate_cell]} { set macro_gate_cell "" }
+set macro_gate_cell [expr {[info exists ::env(MACRO_GATE_CELL)] ? $::env(MACRO_GATE_CELL) : ""}]
 set macro_buffers [attach_macro_clocks $detached $macro_clock_buffer $macro_gate_cell]
 connect_supplies
 

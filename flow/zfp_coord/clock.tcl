@@ -8,7 +8,6 @@ set tree_skew 25
 # Each SRAM clock pin loads 25 fF, so every macro gets a buffer of its own.
 set sram_masters {fakeram7_128x64}
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set macro_gate_cell ICGx3_ASAP7_75t_R
 set macro_tolerance 15
 
 # INSERTION
