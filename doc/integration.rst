@@ -11,8 +11,13 @@ database added (section "Spare cells"). Neither adds a pin, macro or clock
 gate, and every level keeps its outline, pin positions and macro placement.
 The hand-off set is the changed lane (``zfp_lane_eco``), the coordinator
 with spares (``zfp_coord_eco``) and the top with spares that assembles them
-(``zfp_top_eco``). Ports, stream protocols, the ring and the resets are
-given in the interface note (Hsinchu-ZFP interfaces).
+(``zfp_top_eco``). Release 1.2 changed the coordinator in metal
+(``zfp_coord_meco``). From release 1.3 the hand-off set is the low-power
+lane and coordinator (``zfp_lane_lp``, ``zfp_coord_lp``), synthesized and
+laid out again with clock gates inside the same outlines and pins, and the
+top that assembles them (``zfp_top_lp``), section "Power recovery". Ports,
+stream protocols, the ring and the resets are given in the interface note
+(Hsinchu-ZFP interfaces).
 
 The figures below come from run R07, the last layout and sign-off of all
 three levels. Run R07 was built before the read-back change, so its lane
@@ -868,6 +873,236 @@ no hold check (the ring crossings are bounded by a maximum delay, see
 "Constraints"). Every new path meets its setup and hold with margin, so
 the change needs no delay or repair from the spares. The coordinator's
 worst slack is unchanged: setup 19.6 ps at SS and hold 10.7 ps at FF.
+
+Power recovery
+--------------
+
+Release 1.3 is a low-power derivative of the hand-off set with release
+1.2's function, ports, registers and ``ID`` values. Its levels are
+``zfp_lane_lp``, ``zfp_coord_lp`` and ``zfp_top_lp``. The sources are
+release 1.2's copy (the frozen RTL with the patches in ``eco/`` and
+``eco/halt/``) with the patches in ``lp/`` applied on top, in a third copy
+that only these levels read. The lane and the coordinator are synthesized,
+placed, clocked and routed again inside the hand-off outlines, with the same
+pins, pin order and macro places, and carry spare groups as in release 1.1.
+The top's own RTL is unchanged, so its layout stays ``zfp_top_eco``'s and
+assembles the new partitions.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's power runs of release 1.2's hand-off set on
+the testbench's ``workload`` run at the typical corner (run R23, the clean
+``make signoff`` of commit ``d77049d``), tabulated by
+``scripts/power_breakdown.py``. Clock, sequential, combinational and macro
+power add up to the total. Internal, switching and leakage power leave out
+the fixed 3 mW of each register file and 4 mW of each output RAM that the
+limits add to the macros. At the top, the macro class holds the partitions
+at their own runs' figures. A macro's clock-pin power is its clock pins'
+edges times the Liberty's 1.345 pJ an edge, and its access shares are the
+time its read and write enables are high.
+
+.. list-table:: Power by class in mW (R23)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - ``zfp_lane_eco``
+     - 24.45
+     - 15.94
+     - 2.24
+     - 0.28
+     - 1.97
+     - 4.26
+     - 1.37
+     - 16.86
+   * - ``zfp_coord_meco``
+     - 15.96
+     - 7.15
+     - 0.56
+     - 0.26
+     - 0.74
+     - 1.59
+     - 0.09
+     - 13.54
+   * - ``zfp_top_meco``
+     - 117.50
+     - 2.80
+     - 0.92
+     - 0.01
+     - 1.26
+     - 2.21
+     - 0.26
+     - 113.78
+
+.. list-table:: Macro clock pins and accesses (R23)
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Cycles with an edge
+     - Reads
+     - Writes
+     - Clock pins (mW)
+     - Internal (mW)
+   * - ``zfp_lane_eco``
+     - ``u_channel.u_macro``
+     - 99.9%
+     - 2.7%
+     - 0.9%
+     - 5.28
+     - 5.29
+   * - ``zfp_lane_eco``
+     - ``u_residual.u_macro``
+     - 99.9%
+     - 22.3%
+     - 21.4%
+     - 5.28
+     - 5.30
+   * - ``zfp_coord_meco``
+     - ``u_output_buffer.g_ram[0].u_ram.u_macro``
+     - 99.9%
+     - 1.8%
+     - 1.8%
+     - 2.64
+     - 2.64
+   * - ``zfp_coord_meco``
+     - ``u_output_buffer.g_ram[1].u_ram.u_macro``
+     - 99.9%
+     - 1.8%
+     - 1.8%
+     - 2.64
+     - 2.64
+
+
+Release 1.2 draws 117.5 mW: 24.45 mW a lane, 15.96 mW in the coordinator
+and 3.7 mW of the top's own. Of a lane's 24.45 mW, 10.6 mW is the four
+macro clock pins, which see every edge, 6.0 mW is the macros' fixed share,
+4.3 mW the flops and 2.0 mW the clock tree. The estimates of the
+architecture hold for the clock pins (2.64 mW each, 47.6 mW in all) and
+differ for the accesses. The architecture counted RBs back to back and
+expected the residual store to be read and written in about half of all
+cycles and the other macros in about 8%. On the workload the residual store
+reads in 22.3% of cycles and writes in 21.4%, the channel store reads in
+2.7% and writes in 0.9%, and each output RAM is enabled in 3.6%, because the
+run also loads channels and drains weights between RBs. The macros idle
+more than estimated, so gating them saves more. The macro part of every
+saving rests on the Liberty's energy for each clock edge, which is a model
+of the macro and not a measurement.
+
+The plan
+~~~~~~~~
+
+
+Macro clock gates (L1). Each macro wrapper gets one ``zfp_clock_gate`` (the
+kit's ICG, opened by ``test_mode``):
+
+- Each register file (``u_residual`` and ``u_channel`` in every lane): one
+  gate clocks both ``rclk`` and ``wclk``, enabled by the OR of the ``ren`` and
+  ``wen`` flops. The model's check that both clocks rise together stays.
+- Each output RAM (``u_output_buffer.g_ram[0..1]`` in the coordinator): one
+  gate on ``clk``, enabled by the ``ce`` flop.
+- The scan hold at the macro pins (``ren``, ``wen``, ``ce`` and ``we`` held
+  off while ``scan_en`` is high) stays as it is.
+- An assertion at each macro (``access_meets_edge``) fails if a read or a
+  write reaches the pins in a cycle in which the gate is closed.
+- Expected saving: the macros' clock-pin power less the edges that the
+  accesses need, about 9 mW a lane and 5.1 mW in the coordinator on the
+  workload, by the Liberty's model of the clock pins.
+
+Register clock gates (L2, L3). Each gate's enable is the bank's whole
+next-state condition (load, synchronous reset, sticky set), and comes from
+a flop or an OR of flops. An assertion beside each gate whose enable is
+predicted or has an added term checks it against the bank's own load
+condition.
+
+- Lane ``u_inner.u_h_gate``: the h registers (192 flops), enable
+  ``h_gate_enable``, a flop that takes the k0 pipeline's taps one stage
+  early; open in 2.7% of cycles.
+- Lane ``u_gain.u_gain_gate``: gains and the reciprocal-norm operand
+  ``m_q``, ``kg``, ``half`` (324 flops), enable ``gain_gate_enable``, the same
+  kind of flop; open in 6.0%.
+- Lane ``u_rnorm.u_entry_gate``: the reciprocal-norm table (336 flops),
+  enable ``rnorm_valid``; open in 0.2%.
+- Lane ``u_norm.u_sum_gate``: the partial-norm sums (432 flops), enable
+  ``power_valid``; open in 0.9%.
+- Lane ``u_readback.u_copy_gate``: the read-back copy (64 flops), enable
+  ``fetch_capture``.
+- Lane ``u_readback.u_position_gate``: ``READBACK_POSITION`` (16 flops),
+  enable ``rst || command_valid``, so a main reset still clears it.
+- Coordinator ``u_recip.u_datapath_gate``: the reciprocal unit's datapath
+  (168 flops), enable ``start || busy`` (state flops, ``IDLE`` encoded 0).
+- Coordinator ``u_output_buffer.u_write_data_gate``: ``ram_wdata`` (64
+  flops), enable ``ob_valid_q``.
+- Coordinator ``u_output_buffer.u_queue_gate``: the output queue (260
+  flops), enable ``read_in_macro``.
+- The h and gain gates take the lane's existing ``u_step_gate`` clock, so
+  two gates are in series there.
+- Expected saving from the flops' release 1.2 power: about 1.5 mW a lane and
+  0.5 mW in the coordinator, before the clock buffers that stop below the
+  gates.
+
+Banks left ungated:
+
+- The loop crossings' input registers (the lane's ``error_re``,
+  ``error_im``, ``rnorm_data``, ``rnorm_valid``, the coordinator's
+  ``u_reduce.ps_q``), because a gate's clock pin sits ahead of its bank and
+  would take setup from paths that have little (L3).
+- The ring station in each partition, which the top's register block also
+  instantiates; gating it would change the top's RTL and its layout.
+- The coordinator's register block and the lane's register block and
+  read-back address: their ring writes come from the station's request one
+  cycle after its synchronizer, which no flop gives one cycle early without
+  changing the station. About 0.09 mW.
+- The residual delay line (448 flops, 0.51 mW a lane). It loads with the
+  residual reads, in 22% of the workload's cycles and in half of them while
+  RBs stream back to back, and its enable would have to be predicted from
+  the step pipeline. A gate would save about 0.4 mW a lane on the workload,
+  which the budgets do not need, so it is left for a later release.
+- The lane's gather registers and the coordinator's ``od_data``, under
+  0.1 mW each.
+- Registers that load every cycle (port registers, pipelines).
+
+Trees (L4). Each partition's tree aims at the hand-off level's mean flop
+arrival, because the top's trunk taps were balanced to it:
+
+- Before routing, the flops' mean arrival at SS and at FF stays within 5 ps
+  of the frozen partition's tree at the same stage (lane 288.3 ps at SS and
+  157.0 ps at FF, coordinator 283.0 and 148.7 ps), with at most 35 ps of
+  skew inside. ``make lp-cts-<level>`` fails otherwise, and routing does
+  not start.
+- After routing, the same check holds the flops' mean to the hand-off
+  level's routed tree (``zfp_lane_eco`` 291.5 and 158.4 ps,
+  ``zfp_coord_meco`` 284.4 and 149.2 ps), before the top takes the
+  partition. After sign-off, ``make lp-checks`` holds the port registers'
+  mean arrival to the hand-off level's within 5 ps at SS and FF (design
+  review L5).
+- The lane's gated branches moved its tree's insertion, so its root takes
+  two x6 delay buffers, the second trimmed among faster ones, and the
+  coordinator's root aims at 277 ps (``flow/lp.mk``).
+- Each macro's gate is placed at the macro's clock pins and fed from the
+  tree as the macro buffers were: from the net above the nearest leaf, and
+  from higher nets while the gated pins arrive more than 15 ps after the
+  flops' mean at SS. The gated pins stay inside the partition's skew window,
+  and the macros' read and write edges stay in the same cycles (the
+  residual loop's table is unchanged).
+- After routing, the project's clock figures across both levels hold
+  insertion within 590 ps and skew within 100 ps, and flat timing across
+  both levels holds setup at SS and hold at SS, TT and FF in both modes.
+- The top keeps ``zfp_top_eco``'s layout and trunk. If a partition missed its
+  mean, the trunk would be tapped again and the top laid out and signed off
+  again.
+
+Gating checks. The ICG's enable setup and hold are ordinary setup and hold
+checks of its Liberty cell, so they are part of every slack figure: the
+partitions' sign-off, the flow's reports and flat timing across both levels.
 
 Scan
 ----
