@@ -1104,6 +1104,113 @@ Gating checks. The ICG's enable setup and hold are ordinary setup and hold
 checks of its Liberty cell, so they are part of every slack figure: the
 partitions' sign-off, the flow's reports and flat timing across both levels.
 
+After the change
+~~~~~~~~~~~~~~~~
+
+The clean ``make signoff`` of release 1.3 (run R25) gave these figures, by
+the same script:
+
+.. list-table:: Power by class in mW (R25)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - ``zfp_lane_lp``
+     - 13.23
+     - 5.19
+     - 1.75
+     - 0.28
+     - 1.44
+     - 2.78
+     - 1.36
+     - 7.65
+   * - ``zfp_coord_lp``
+     - 10.12
+     - 1.48
+     - 0.38
+     - 0.26
+     - 0.53
+     - 1.06
+     - 0.09
+     - 8.45
+   * - ``zfp_top_lp``
+     - 66.76
+     - 2.80
+     - 0.92
+     - 0.01
+     - 1.26
+     - 2.21
+     - 0.26
+     - 63.03
+
+.. list-table:: Macro clock pins and accesses (R25)
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Cycles with an edge
+     - Reads
+     - Writes
+     - Clock pins (mW)
+     - Internal (mW)
+   * - ``zfp_lane_lp``
+     - ``u_channel.u_macro``
+     - 3.5%
+     - 2.7%
+     - 0.9%
+     - 0.18
+     - 0.18
+   * - ``zfp_lane_lp``
+     - ``u_residual.u_macro``
+     - 22.3%
+     - 22.3%
+     - 21.4%
+     - 1.18
+     - 1.19
+   * - ``zfp_coord_lp``
+     - ``u_output_buffer.g_ram[0].u_ram.u_macro``
+     - 3.6%
+     - 1.8%
+     - 1.8%
+     - 0.09
+     - 0.09
+   * - ``zfp_coord_lp``
+     - ``u_output_buffer.g_ram[1].u_ram.u_macro``
+     - 3.6%
+     - 1.8%
+     - 1.8%
+     - 0.09
+     - 0.09
+
+
+The lane falls from 24.45 to 13.23 mW and the coordinator from 15.96 to
+10.12 mW, and the assembly from 117.50 to 66.76 mW. The macro gates give
+9.2 mW of a lane's 11.2 mW and 5.1 mW of the coordinator's 5.8 mW, as
+expected from the access shares. The register gates give the rest: the
+flops' power falls from 4.26 to 2.78 mW in a lane and from 1.59 to 1.06 mW
+in the coordinator, and the clock tree's from 1.97 to 1.44 mW and from 0.74
+to 0.53 mW, since the leaf buffers below a gate stop with it. This is
+about 2.0 mW a lane and 0.7 mW in the coordinator, more than the 1.5 and
+0.5 mW estimated from the flops alone. Leakage is unchanged (0.28 and 0.26
+mW, about 2% of the total), so no stage swaps or downsizes cells for it.
+The static IR sum falls with the power to 1.992% on VDD and 1.410% on VSS.
+
+Every gate's enable meets its setup by more than 500 ps at SS and its hold
+by more than 70 ps at FF (``reports/6_gating_SS.rpt`` and ``_FF.rpt`` of
+each partition). Flat across both levels, setup is +13.4 ps at SS and hold
++12.2, +13.7 and +11.0 ps at SS, TT and FF in both modes, gating checks
+included. The partitions' flop means after routing are 3.5 ps (lane) and
+3.8 ps (coordinator) earlier than the hand-off levels' at SS, and the port
+registers' means 4.2 ps earlier in both, within the 5 ps that the top's
+kept trunk allows.
+
 Scan
 ----
 

@@ -244,5 +244,58 @@ clock tree and routing.
      - 0
      - 0
      - 3,230 / 1,143 / 1,575
-
+   * - R22
+     - ``157451e``
+     - release runs on R21's build, stopped before any verdict
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R23
+     - ``d77049d``
+     - ``make signoff`` of release 1.2 before release 1.3: lock fails on the
+       new limits files; power by class
+     - changed lane / coord after the change / its top
+     - +18.4 / +33.8 / +51.7
+     - 0
+     - +10.4 / +8.5 / +12.6
+     - 0
+     - 0
+     - 3,230 / 1,143 / 1,575
+   * - R24
+     - ``a9c6c01`` to ``83e69c4``
+     - trials of the low-power partitions: macro gates, register gates,
+       tree targets, netlist runs from any start
+     - low-power lane / coord / top
+     - +24.9 / +47.3 / +51.7
+     - 0
+     - +10.5 / +10.7 / +12.6
+     - 0
+     - 0
+     - 3,232 / 1,131 / 1,575
+   * - R25
+     - ``83e69c4`` and ``75f9068``
+     - clean ``make signoff`` of release 1.3; older levels byte for byte
+       as R23
+     - low-power lane / coord / top
+     - +24.9 / +47.3 / +51.7 (flat +13.4)
+     - 0
+     - +10.5 / +10.7 / +12.6 (flat +11.0 at FF)
+     - 0
+     - 0
+     - 3,232 / 1,131 / 1,575
+   * - R26
+     - ``75f9068``
+     - release runs of release 1.3 and ``make handoff`` on R25's build;
+       lock at ``37d8df9``
+     - low-power lane / coord / top
+     - +24.9 / +47.3 / +51.7
+     - 0
+     - +10.5 / +10.7 / +12.6
+     - 0
+     - 0
+     - 3,232 / 1,131 / 1,575
 Each run has a short record in this folder under its number.

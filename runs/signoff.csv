@@ -35,6 +35,28 @@ zfp_coord_eco,setup_slack_ns,0.033846
 zfp_coord_eco,synth_cells,6480
 zfp_coord_eco,timed_endpoints,6582
 zfp_coord_eco,wire_length_um,39469.2
+zfp_coord_lp,bench_first_rb_cycles,1832
+zfp_coord_lp,bench_first_rb_cycles_halt_on_error,1833
+zfp_coord_lp,bench_rb_cycles,1536
+zfp_coord_lp,bench_rb_cycles_halt_on_error,1544
+zfp_coord_lp,bench_slot_cycles,419624
+zfp_coord_lp,bench_slot_cycles_halt_on_error,418713
+zfp_coord_lp,bench_slot_rbs_halt_on_error,271
+zfp_coord_lp,bench_stream_end_ns,31939
+zfp_coord_lp,bench_stream_start_ns,57
+zfp_coord_lp,cell_area_um2,1131.03
+zfp_coord_lp,core_area_um2,2711.18
+zfp_coord_lp,die_area_um2,2945.86
+zfp_coord_lp,excepted_endpoints,2044
+zfp_coord_lp,exceptions,8
+zfp_coord_lp,hold_slack_ns,0.010692
+zfp_coord_lp,max_delays_ns,14.8733
+zfp_coord_lp,period_ns,1.01725
+zfp_coord_lp,power_mw,10.1243
+zfp_coord_lp,setup_slack_ns,0.047311
+zfp_coord_lp,synth_cells,6130
+zfp_coord_lp,timed_endpoints,6600
+zfp_coord_lp,wire_length_um,38574.6
 zfp_coord_meco,bench_first_rb_cycles,1832
 zfp_coord_meco,bench_first_rb_cycles_halt_on_error,1833
 zfp_coord_meco,bench_rb_cycles,1536
@@ -93,6 +115,24 @@ zfp_lane_eco,setup_slack_ns,0.018403
 zfp_lane_eco,synth_cells,19517
 zfp_lane_eco,timed_endpoints,14645
 zfp_lane_eco,wire_length_um,121214
+zfp_lane_lp,bench_first_rb_cycles,1832
+zfp_lane_lp,bench_rb_cycles,1536
+zfp_lane_lp,bench_slot_cycles,419624
+zfp_lane_lp,bench_stream_end_ns,31939
+zfp_lane_lp,bench_stream_start_ns,57
+zfp_lane_lp,cell_area_um2,3232.21
+zfp_lane_lp,core_area_um2,6058.75
+zfp_lane_lp,die_area_um2,6404.94
+zfp_lane_lp,excepted_endpoints,2024
+zfp_lane_lp,exceptions,8
+zfp_lane_lp,hold_slack_ns,0.01048
+zfp_lane_lp,max_delays_ns,14.8733
+zfp_lane_lp,period_ns,1.01725
+zfp_lane_lp,power_mw,13.2264
+zfp_lane_lp,setup_slack_ns,0.024896
+zfp_lane_lp,synth_cells,19505
+zfp_lane_lp,timed_endpoints,14672
+zfp_lane_lp,wire_length_um,100893
 zfp_top,bench_first_rb_cycles,1832
 zfp_top,bench_rb_cycles,1536
 zfp_top,bench_slot_cycles,419624
@@ -129,6 +169,28 @@ zfp_top_eco,setup_slack_ns,0.051714
 zfp_top_eco,synth_cells,6424
 zfp_top_eco,timed_endpoints,9800
 zfp_top_eco,wire_length_um,104407
+zfp_top_lp,bench_first_rb_cycles,1832
+zfp_top_lp,bench_first_rb_cycles_halt_on_error,1833
+zfp_top_lp,bench_rb_cycles,1536
+zfp_top_lp,bench_rb_cycles_halt_on_error,1544
+zfp_top_lp,bench_slot_cycles,419624
+zfp_top_lp,bench_slot_cycles_halt_on_error,418713
+zfp_top_lp,bench_slot_rbs_halt_on_error,271
+zfp_top_lp,bench_stream_end_ns,31939
+zfp_top_lp,bench_stream_start_ns,57
+zfp_top_lp,cell_area_um2,1575
+zfp_top_lp,core_area_um2,13487.3
+zfp_top_lp,die_area_um2,50968.9
+zfp_top_lp,excepted_endpoints,2842
+zfp_top_lp,exceptions,8
+zfp_top_lp,hold_slack_ns,0.012649
+zfp_top_lp,max_delays_ns,11.0173
+zfp_top_lp,period_ns,1.01725
+zfp_top_lp,power_mw,66.7568
+zfp_top_lp,setup_slack_ns,0.051714
+zfp_top_lp,synth_cells,6424
+zfp_top_lp,timed_endpoints,9800
+zfp_top_lp,wire_length_um,104407
 zfp_top_meco,bench_first_rb_cycles,1832
 zfp_top_meco,bench_first_rb_cycles_halt_on_error,1833
 zfp_top_meco,bench_rb_cycles,1536
