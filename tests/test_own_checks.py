@@ -653,3 +653,75 @@ def test_tree_means_fail_without_an_arrival_figure(tmp_path):
     reference = write_arrivals(tmp_path / "old.json", 0.2910, 0.1589)
     code, text = run("check_tree_means.py", "--report", tmp_path / "empty.json", "--reference-report", reference)
     assert code != 0 and "no clock_arrival_clk_func figure" in text
+
+
+# TIMING VIEWS IN THE CORNERS' ORDER
+def write_view(folder, design, corner, scale, extra_pin=False):
+    """A view with one bused output (clock to output, early and late) and the clock tree's path."""
+    def arc(related, kind, base, cond=False):
+        lines = ["      timing() {", f'        related_pin : "{related}";', f"        timing_type : {kind};"]
+        if cond:
+            lines.append("        sdf_cond : \"1'b1\";")
+        for table in ("cell_rise", "cell_fall"):
+            lines += [f"        {table}(template_1) {{",
+                      f' values("{base * scale:.2f},{base * scale + 5:.2f}",\\',
+                      f' "{base * scale + 10:.2f},{base * scale + 15:.2f}");', "        }"]
+        lines += ["        rise_transition(template_2) {", ' values("4.0,8.0");', "        }", "      }"]
+        return lines
+    text = [f"/* test view */", f"library ({design}_{corner}) {{", '  time_unit : "1ps";',
+            "  lu_table_template(template_1) {", "    variable_1 : input_net_transition;",
+            '    index_1("0,20");', "  }", f"  cell ({design}) {{", "    bus(\"q\") {", "      bus_type : q;",
+            '    pin("q[0]") {', "      direction : output;"]
+    text += arc("clk", "rising_edge", 200.0, cond=True) + arc("clk", "rising_edge", 220.0)
+    text += ["    }", "    }", '    pin("clk") {', "      direction : input;", "      clock : true;"]
+    text += arc("clk", "max_clock_tree_path", 150.0)
+    text += ["    }"]
+    if extra_pin:
+        text += ['    pin("y") {', "      direction : output;"] + arc("clk", "rising_edge", 100.0) + ["    }"]
+    text += ["  }", "}"]
+    os.makedirs(folder, exist_ok=True)
+    open(os.path.join(folder, f"{design}_{corner}.lib"), "w").write("\n".join(text) + "\n")
+
+
+def views_build(tmp_path, scales=None):
+    scales = scales or {"SS": 1.0, "TT": 0.7, "FF": 0.5}
+    for design in ("zfp_lane", "zfp_coord"):
+        for corner, scale in scales.items():
+            write_view(tmp_path / design / "views", design, corner, scale)
+    return tmp_path
+
+
+def test_views_pass_in_corner_order(tmp_path):
+    code, text = run("check_views.py", views_build(tmp_path))
+    assert code == 0, text
+    assert "PASS: zfp_lane: 6 delay tables" in text and "PASS: zfp_coord: 6 delay tables" in text
+
+
+def test_views_fail_with_slow_delays_in_fast_view(tmp_path):
+    # The trap of several corners in one session: FF written with SS's delays
+    code, text = run("check_views.py", views_build(tmp_path, {"SS": 1.0, "TT": 0.7, "FF": 1.0}))
+    assert code == 1, text
+    assert "FAIL: zfp_lane: clk -> q[0] rising_edge early cell_rise" in text
+
+
+def test_views_fail_on_missing_corner(tmp_path):
+    code, text = run("check_views.py", views_build(tmp_path, {"SS": 1.0, "FF": 0.5}))
+    assert code == 1, text
+    assert "zfp_lane_TT.lib" in text
+
+
+def test_views_fail_on_different_arcs(tmp_path):
+    views_build(tmp_path)
+    write_view(tmp_path / "zfp_coord" / "views", "zfp_coord", "FF", 0.5, extra_pin=True)
+    code, text = run("check_views.py", tmp_path)
+    assert code == 1, text
+    assert "SS and FF views hold different arcs" in text
+
+
+def test_views_fail_on_unreadable_view(tmp_path):
+    views_build(tmp_path)
+    path = tmp_path / "zfp_lane" / "views" / "zfp_lane_TT.lib"
+    path.write_text(path.read_text().rsplit("}", 1)[0])
+    code, text = run("check_views.py", tmp_path)
+    assert code == 1, text
+    assert "ends inside a group" in text
