@@ -299,3 +299,14 @@ clock tree and routing.
      - 0
      - 3,232 / 1,131 / 1,575
 Each run has a short record in this folder under its number.
+   * - R27
+     - ``df4ac4a`` (hand-off at ``39871f1``)
+     - clean ``make signoff`` on a new machine: every figure as R25; the
+       views' corner order; ``make handoff``
+     - low-power lane / coord / top
+     - +24.9 / +47.3 / +51.7 (flat +13.4)
+     - 0
+     - +10.5 / +10.7 / +12.6 (flat +11.0 at FF)
+     - 0
+     - 0
+     - 3,232 / 1,131 / 1,575
