@@ -1497,13 +1497,10 @@ target into the ``views`` folder of the top's folder
 (``build/zfp_top_eco/views/`` by default) from the final database of the
 top, each corner in a separate session and from the constraints without
 driving cells, as for the partitions. The partitions inside the top are
-timed with their handed-off views. Every view of the set is held to the
-corners' order (``scripts/check_views.py``, ``checks/views.rpt``): the mean
-of each delay table of each clock-to-output, input-to-output and clock-tree
-arc is smaller at FF than at TT, and at TT than at SS, and the three views
-hold the same arcs. A view written with several corners loaded, whose fast
-corner carries the slow delays, fails it. The constraint arcs (setup, hold,
-pulse width) are not compared.
+timed with their handed-off views. The sign-off command's ``corners`` item
+judges the partitions' views at each top: it fails a view whose corners are
+not what they claim, a fast view with the slow clock-to-output among them.
+The project keeps no check of its own for this.
 
 Each SPEF comes from a separate extraction of the final database of the
 level. Because the platform has one extraction rules file with a single

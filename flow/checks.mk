@@ -1,5 +1,5 @@
 # OWN SIGN-OFF CHECKS
-# make -f flow/checks.mk own-checks BUILD=build (check-slvt, check-channels, check-views, clock-figures,
+# make -f flow/checks.mk own-checks BUILD=build (check-slvt, check-channels, clock-figures,
 # neighbor-ports, flat-timing, ir-sum)
 
 ifndef PNR
@@ -13,12 +13,12 @@ CHECK_THREADS ?= 8
 # The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
 CHECK_TIMER   ?= $(PNR)
 
-.PHONY: own-checks check-slvt check-channels check-views clock-figures neighbor-ports flat-timing ir-sum budgets
+.PHONY: own-checks check-slvt check-channels clock-figures neighbor-ports flat-timing ir-sum budgets
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
 	@failed=; \
-	for check in check-slvt check-channels check-views clock-figures neighbor-ports flat-timing ir-sum; do \
+	for check in check-slvt check-channels clock-figures neighbor-ports flat-timing ir-sum; do \
 		$(MAKE) --no-print-directory -f flow/checks.mk $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -28,11 +28,6 @@ check-slvt:
 
 check-channels:
 	python3 scripts/check_channels.py $(BUILD)
-
-# The partitions' timing views, each delay arc faster at FF than at TT and
-# at TT than at SS
-check-views:
-	python3 scripts/check_views.py $(BUILD)
 
 clock-figures:
 	python3 scripts/clock_figures.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)

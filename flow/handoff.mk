@@ -69,7 +69,7 @@ handoff_metal_report = $(if $(HANDOFF_METAL_REPORT),$(HANDOFF_DIR)/zfp_coord/zfp
 HANDOFF_FILES    = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) $(HANDOFF_DIR)/zfp_lane/$(HANDOFF_LANE_ODB) \
 	$(handoff_spare_lists) $(handoff_metal_report)
 HANDOFF_REPORTS  = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_pins.rpt \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_$(mode).rpt)) $(HANDOFF_CHECKS)/views.rpt
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_$(mode).rpt))
 handoff_partition_views = $(foreach p,$(PNR_PARTITIONS),$(call handoff_views,$(HANDOFF_DIR)/$(p),$(p)))
 handoff_needs    = $(if $(filter zfp_top,$(1)),$(handoff_partition_views))
 handoff_scripts  = flow/lib/platform.tcl flow/lib/common.tcl flow/lib/handoff.tcl flow/$(1)/setup.tcl $(PNR_HOOKS) \
@@ -224,16 +224,6 @@ $(HANDOFF_CHECKS)/$(1)_$(2).rpt: $(HANDOFF_STAMPS)/$(1)_$(2)_readback.sha
 	@$$(call handoff_step,$(1),run_handoff_readback,$(1)_readback_$(2),SIGNOFF_MODE=$(2) CHECK_REPORT=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_readback,$(level),$(mode)))))
-
-# Every level's timing views in the corners' order: each delay arc faster
-# at FF than at TT, and at TT than at SS.
-$(HANDOFF_CHECKS)/views.rpt: scripts/check_views.py \
-		$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(HANDOFF_DIR)/$(level),$(level)))
-	@mkdir -p $(HANDOFF_CHECKS) && rm -f $@ $@.new && failed=; \
-	for level in $(HANDOFF_LEVELS); do \
-		python3 scripts/check_views.py --views $(HANDOFF_DIR)/$$level --design $$level >> $@.new || failed=1; \
-	done; \
-	if [ -n "$$failed" ]; then cat $@.new; rm -f $@.new; exit 1; fi; mv $@.new $@
 
 # MANIFEST
 # Every file with its size and hash, and the commit of the checkout that
