@@ -15,6 +15,10 @@ PLAN = {
     "zfp_coord": {"macro": "fakeram7_128x64", "orients": ["FN", "N"], "layer": "M6"},
     "zfp_top": {"macro": None, "orients": None, "layer": "M7"},
 }
+# The top: about 3:1, and stream pins within 12 um of the coordinator's edges
+ASPECT = (2.6, 3.4)
+PLACE_GRID = 0.432
+SOUTH_PIN_REACH = 12.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -71,8 +75,12 @@ def read_def(path):
 
 
 def read_setup(path):
+    """The settings of a setup file, after those of a level's setup that it sources."""
     settings = {}
     for line in open(path):
+        source = re.match(r"\s*source\s.*\b(\w+)\s+setup\.tcl\]\s*$", line)
+        if source:
+            settings.update(read_setup(os.path.join(os.path.dirname(path), "..", source.group(1), "setup.tcl")))
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -85,6 +93,50 @@ def edge_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def check_top_outline(die, comps, pins, row, sizes, settings):
+    """The top's outline, channels, edges, spine and pin places against its setup."""
+    misses = []
+    needed = ("die_width", "die_height", "channel_width", "edge_width", "spine_height", "core_margin")
+    absent = [key for key in needed if key not in settings]
+    if absent:
+        return [f"setup lacks {', '.join(absent)}"]
+    value = {key: float(settings[key]) for key in needed}
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(width - value["die_width"]) > 0.001 or abs(height - value["die_height"]) > 0.001:
+        misses.append(f"die {width:.3f} x {height:.3f} um, the setup gives {value['die_width']:.3f} x "
+                      f"{value['die_height']:.3f} um")
+    ratio = width / height
+    if not ASPECT[0] <= ratio <= ASPECT[1]:
+        misses.append(f"aspect ratio {ratio:.2f}:1, outside {ASPECT[0]}:1 to {ASPECT[1]}:1")
+    # The partitions go down on the 0.432 um placement grid, so a channel may
+    # be up to one grid step wider than set, and an edge one step either way.
+    for (x0, left), (x1, right) in zip(row, row[1:]):
+        channel = x1 - (x0 + sizes[comps[left]["master"]][0])
+        if not value["channel_width"] - 0.001 <= channel < value["channel_width"] + PLACE_GRID:
+            misses.append(f"channel {left}-{right} is {channel:.3f} um, the setup gives {value['channel_width']:.3f}")
+    west = row[0][0] - die[0]
+    east = die[2] - (row[-1][0] + sizes[comps[row[-1][1]]["master"]][0])
+    for side, edge in (("west", west), ("east", east)):
+        if abs(edge - value["edge_width"]) >= PLACE_GRID:
+            misses.append(f"{side} edge is {edge:.3f} um, the setup gives {value['edge_width']:.3f}")
+    south = min(comps[name]["y"] for _, name in row)
+    spine = south - die[1] - value["core_margin"]
+    if abs(spine - value["spine_height"]) > 0.001:
+        misses.append(f"spine is {spine:.3f} um high, the setup gives {value['spine_height']:.3f}")
+    coord = comps.get("u_coord")
+    if coord:
+        low = coord["x"] - SOUTH_PIN_REACH
+        high = coord["x"] + sizes[coord["master"]][0] + SOUTH_PIN_REACH
+        for name, pin in pins.items():
+            if pin["x"] is None:
+                continue
+            if name.startswith(SOUTH_TOP_PORTS) and not low <= pin["x"] <= high:
+                misses.append(f"pin {name} at x {pin['x']:.3f} um, not within {SOUTH_PIN_REACH} um of the coordinator")
+            if not name.startswith(SOUTH_TOP_PORTS) and pin["y"] > south:
+                misses.append(f"pin {name} at y {pin['y']:.3f} um, beside the partitions and not the spine")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", required=True, choices=sorted(PLAN))
@@ -92,6 +144,8 @@ def main():
     parser.add_argument("--setup", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--outline", action="store_true",
+                        help="top: hold the die, channels, edges, spine and pin places to the setup's figures")
     parser.add_argument("--same-as", help="DEF of the level this one replaces: die, pins and macros must match it")
     args = parser.parse_args()
 
@@ -155,6 +209,8 @@ def main():
                 misses.append(f"partition {name} has its south edge {comp['y'] - south:.2f} um above the others'")
             if comp["master"] == "zfp_lane" and die[3] - top > 1.5:
                 misses.append(f"partition {name} is {die[3] - top:.2f} um below the north edge")
+        if args.outline:
+            misses += check_top_outline(die, comps, pins, row, sizes, settings)
 
     # DROP-IN REPLACEMENT
     if args.same_as:
