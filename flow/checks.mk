@@ -10,6 +10,7 @@ BUILD         ?= build
 FLAT_OUT      ?= build/flat
 SIGNOFF_RUNS  ?= build/signoff
 CHECK_THREADS ?= 8
+FLAT_TIMING_ARGS ?=
 # The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
 CHECK_TIMER   ?= $(PNR)
 
@@ -37,10 +38,11 @@ neighbor-ports:
 	python3 scripts/neighbor_ports.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
 
 # Budgets are judged against the committed ones, as make budgets would
-# write them.
+# write them. FLAT_TIMING_ARGS=--hold-committed fails a budget that the
+# layout no longer holds.
 flat-timing:
 	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS) \
-		--committed constraints
+		--committed constraints $(FLAT_TIMING_ARGS)
 
 # Writes the partitions' port budgets from the last flat timing into
 # constraints/ and signoff/, to be committed; BUDGET_SOURCE names the run.

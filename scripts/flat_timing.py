@@ -256,6 +256,8 @@ def main():
     parser.add_argument("--budgets-toml", help="folder for the budgets' sign-off entries (default --out)")
     parser.add_argument("--source", default="this build", help="the run named in the budget files' header")
     parser.add_argument("--committed", help="folder of the committed budgets' SDC files, which are kept where they hold")
+    parser.add_argument("--hold-committed", action="store_true",
+                        help="fail unless every committed budget still holds, as for a top that keeps its partitions")
     args = parser.parse_args()
 
     instances = {"u_lane0": "zfp_lane", "u_lane1": "zfp_lane", "u_lane2": "zfp_lane", "u_lane3": "zfp_lane",
@@ -295,6 +297,13 @@ def main():
                       f"centre {share(budget):.2f}, budget {chosen:.2f} {decision} (worst {instance} {port}) "
                       f"plan {PLAN_OUTSIDE:.2f} {note}")
             print(f"budget {module} {moved} of {len(settled)} budgets new or moved")
+            if args.hold_committed:
+                if not committed:
+                    raise CheckError(f"--hold-committed needs the committed budgets of {module}")
+                broken = [key for key, (_, decision) in settled.items() if decision != "kept"]
+                print(f"budget {module} committed budgets hold: {len(settled) - len(broken)} of {len(settled)} "
+                      f"{verdict(not broken)}")
+                ok &= not broken
             written = write_budgets(args.budgets_sdc or args.out, args.budgets_toml or args.out, module, found[module],
                                     settled, untimed.get(module, set()), args.source)
             print(f"budget {module} written to {' and '.join(written)}")

@@ -285,6 +285,29 @@ def test_flat_timing_moves_a_budget_that_leaves_one_side_short(tmp_path):
     assert "budget 0.52 moved" in text and "zfp_lane 1 of 2 budgets new or moved" in text
 
 
+def both_committed(folder, stp_valid, ps_valid):
+    options = committed_budgets(folder, stp_valid, ps_valid)
+    (folder / "zfp_coord_budgets.sdc").write_text((folder / "zfp_lane_budgets.sdc").read_text())
+    return options
+
+
+def test_flat_timing_holds_the_committed_budgets(tmp_path):
+    code, text = run(*flat_reports(tmp_path), *both_committed(tmp_path / "committed", 0.50, 0.66), "--hold-committed")
+    assert code == 0, text
+    assert "zfp_lane committed budgets hold: 2 of 2 PASS" in text
+    assert "zfp_coord committed budgets hold: 2 of 2 PASS" in text
+
+
+def test_flat_timing_fails_a_committed_budget_that_no_longer_holds(tmp_path):
+    code, text = run(*flat_reports(tmp_path), *both_committed(tmp_path / "committed", 0.55, 0.66), "--hold-committed")
+    assert code != 0 and "zfp_lane committed budgets hold: 1 of 2 FAIL" in text and "flat timing FAIL" in text
+
+
+def test_flat_timing_fails_to_hold_budgets_that_are_not_committed(tmp_path):
+    code, text = run(*flat_reports(tmp_path), *committed_budgets(tmp_path / "committed", 0.50, 0.66), "--hold-committed")
+    assert code != 0 and "needs the committed budgets of zfp_coord" in text
+
+
 def test_flat_timing_fails_on_an_unparsed_committed_budget(tmp_path):
     folder = tmp_path / "committed"
     committed_budgets(folder, 0.50, 0.66)
