@@ -113,10 +113,60 @@ def count_cuts(ports, instances):
     return cuts
 
 
+# A routed net crosses a cut where one of its horizontal wires spans the
+# middle of the channel below the partitions' south edge.
+def routed_crossings(def_file):
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
+    nets = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S)
+    if not section or not nets:
+        raise SystemExit(f"cut_wires: {def_file} has no components or no nets")
+    boxes = {}
+    for name, master, x, y in re.findall(r"-\s+(u_lane\d|u_coord)\s+(\S+)\s+\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)",
+                                         section.group(1)):
+        boxes[name] = (int(x), int(y), master)
+    missing = [name for name in ORDER if name not in boxes]
+    if missing:
+        raise SystemExit(f"cut_wires: {def_file} lacks the partitions {missing}")
+    return text, units, boxes, nets.group(1)
+
+
+def count_routed(def_file, widths):
+    text, units, boxes, nets = routed_crossings(def_file)
+    south = min(y for _, y, _ in boxes.values())
+    cuts = []
+    for west, east in zip(ORDER, ORDER[1:]):
+        west_edge = boxes[west][0] + widths[boxes[west][2]] * units
+        cuts.append((west, east, (west_edge + boxes[east][0]) / 2))
+    counts = [dict() for _ in cuts]
+    for entry in nets.split(";\n"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name or "+ USE POWER" in entry or "+ USE GROUND" in entry:
+            continue
+        layer = None
+        for line in entry.splitlines():
+            wire = re.search(r"(?:ROUTED|NEW) (M\d)\s+(?:\d+\s+)?\( (\S+) (\S+) (?:\S+ )?\) \( (\S+) (\S+) (?:\S+ )?\)", line)
+            if not wire:
+                continue
+            layer, x0, y0, x1, y1 = wire.groups()
+            if x1 == "*" or y1 != "*":
+                continue
+            low, high = sorted((int(x0), int(x1)))
+            if int(y0) >= south:
+                continue
+            for index, (_, _, x) in enumerate(cuts):
+                if low < x < high:
+                    counts[index].setdefault(name.group(1), set()).add(layer)
+    return [(west, east, found) for (west, east, _), found in zip(cuts, counts)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--top", default="zfp_top")
+    parser.add_argument("--def", dest="def_file", help="also count the routed wires across each cut of this DEF")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files giving the partitions' widths")
     args = parser.parse_args()
     ports, instances = read_top(args.netlist, args.top)
     cuts = count_cuts(ports, instances)
@@ -129,6 +179,27 @@ def main():
         if worst is None or bound > worst[2]:
             worst = (west, east, bound)
     print(f"worst cut {worst[0]} | {worst[1]}: {worst[2]} wires")
+    if args.def_file:
+        widths = {}
+        for path in args.lef:
+            macro = None
+            for line in open(path):
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    widths[macro] = float(words[1])
+        missing = [master for master in PARTITION_MASTERS if master not in widths]
+        if missing:
+            raise SystemExit(f"cut_wires: no LEF gives the width of {missing}")
+        print(f"ROUTED CROSSINGS in {args.def_file}")
+        for west, east, found in count_routed(args.def_file, widths):
+            layers = {}
+            for used in found.values():
+                for layer in used:
+                    layers[layer] = layers.get(layer, 0) + 1
+            text = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+            print(f"  {west + ' | ' + east:24s} {len(found):5d} nets ({text})")
     return 0
 
 

@@ -195,3 +195,43 @@ def test_outline_fails(tmp_path, changes, miss):
 def test_frozen_top_check_passes_a_die_wider_than_the_setup(tmp_path):
     code, text = floorplan(top_build(tmp_path, die_width=326.136), outline=False)
     assert code == 0, text
+
+
+# ROUTED CROSSINGS
+def routed_def(path, partitions=None):
+    names = ["u_lane0", "u_lane1", "u_coord", "u_lane2", "u_lane3"] if partitions is None else partitions
+    components = "".join(f"    - {name} {'zfp_coord' if name == 'u_coord' else 'zfp_lane'} + FIXED "
+                         f"( {4320 + index * 64320} 20520 ) N ;\n" for index, name in enumerate(names))
+    path.write_text(
+        "VERSION 5.8 ;\nDESIGN zfp_top ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+        "DIEAREA ( 0 0 ) ( 330000 116640 ) ;\n"
+        f"COMPONENTS {len(names)} ;\n{components}END COMPONENTS\n"
+        "NETS 3 ;\n"
+        "    - across ( u_lane1 ps_valid ) ( u_coord ps_valid ) + USE SIGNAL\n"
+        "      + ROUTED M4 ( 100000 10000 ) ( 150000 * )\n"
+        "      NEW M6 ( 150000 10000 ) ( 200000 * ) ;\n"
+        "    - inside ( u_lane1 gt_valid ) ( buf A ) + USE SIGNAL\n"
+        "      + ROUTED M2 ( 60000 5000 ) ( 120000 * ) ;\n"
+        "    - above ( u_lane1 x ) ( u_coord x ) + USE SIGNAL\n"
+        "      + ROUTED M4 ( 100000 90000 ) ( 150000 * ) ;\n"
+        "END NETS\nEND DESIGN\n")
+    return path
+
+
+def test_cut_wires_counts_routed_crossings_below_the_partitions(tmp_path):
+    write_netlist(tmp_path / "top.v")
+    write_lef(tmp_path / "blocks.lef", {"zfp_lane": ("BLOCK", 60.0, 95.04), "zfp_coord": ("BLOCK", 60.0, 44.28)})
+    code, text = run("cut_wires.py", tmp_path / "top.v", "--def", routed_def(tmp_path / "top.def"),
+                     "--lef", tmp_path / "blocks.lef")
+    assert code == 0, text
+    rows = {line.split("|")[0].strip(): line for line in text.splitlines() if " nets (" in line}
+    assert "1 nets (M2 1)" in rows["u_lane0"] and "1 nets (M4 1)" in rows["u_lane1"]
+    assert "1 nets (M6 1)" in rows["u_coord"] and " 0 nets" in rows["u_lane2"]
+
+
+def test_cut_wires_fails_on_a_routed_def_without_the_coordinator(tmp_path):
+    write_netlist(tmp_path / "top.v")
+    write_lef(tmp_path / "blocks.lef", {"zfp_lane": ("BLOCK", 60.0, 95.04), "zfp_coord": ("BLOCK", 60.0, 44.28)})
+    layout = routed_def(tmp_path / "top.def", ["u_lane0", "u_lane1", "u_lane2", "u_lane3"])
+    code, text = run("cut_wires.py", tmp_path / "top.v", "--def", layout, "--lef", tmp_path / "blocks.lef")
+    assert code != 0 and "lacks the partitions ['u_coord']" in text
