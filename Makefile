@@ -12,6 +12,7 @@ include flow/metal_eco.mk
 include flow/meco.mk
 include flow/handoff.mk
 include flow/lp.mk
+include flow/compact.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
 
@@ -69,8 +70,9 @@ SIGNOFF_FLAGS ?=
 
 # Every level from the netlists to GDS and the lane's ECO, then the sign-off
 # command at each level, frozen, changed, after the metal-only change of
-# release 1.2 and at the low-power levels of release 1.3, and the project's
-# own checks on the four assemblies. A failing level does not stop the others. The sign-off command exits 0 for an
+# release 1.2, at the low-power levels of release 1.3 and at release 1.4's
+# compact top, and the project's own checks on the five assemblies. A failing
+# level does not stop the others. The sign-off command exits 0 for an
 # OPEN verdict, so the target reads every configuration's verdict from its
 # report and fails at the end unless each one is PASS and every own check
 # passed.
@@ -85,8 +87,9 @@ signoff: layout signoff/zfp_top_bumps.toml
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(MAKE) meco-signoff || failed="$$failed meco-signoff"; \
 	$(MAKE) lp-signoff || failed="$$failed lp-signoff"; \
+	$(MAKE) compact-signoff || failed="$$failed compact-signoff"; \
 	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_coord_eco zfp_top_eco zfp_coord_meco zfp_top_meco \
-		$(LP_LEVELS) || failed="$$failed verdicts"; \
+		$(LP_LEVELS) zfp_top_compact || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:

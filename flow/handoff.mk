@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
-# make handoff hands off release 1.3, HANDOFF_RELEASE=1.2 or 1.1 the set of
-# an earlier release. For the frozen assembly give HANDOFF_RELEASE=1.1
+# make handoff hands off release 1.3, HANDOFF_RELEASE=1.4 the compact top of
+# release 1.4 with the same partitions, and HANDOFF_RELEASE=1.2 or 1.1 the set
+# of an earlier release. For the frozen assembly give HANDOFF_RELEASE=1.1
 # HANDOFF_SPARES= and the frozen folders as HANDOFF_LANE_DIR,
 # HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
 # The levels' layouts are read as they stand and never rebuilt here.
@@ -22,14 +23,17 @@ handoff_top_1.2   := build/zfp_top_meco
 handoff_lane_1.3  := build/zfp_lane_lp
 handoff_coord_1.3 := build/zfp_coord_lp
 handoff_top_1.3   := build/zfp_top_lp
+handoff_lane_1.4  := build/zfp_lane_lp
+handoff_coord_1.4 := build/zfp_coord_lp
+handoff_top_1.4   := build/zfp_top_compact
 ifeq ($(handoff_coord_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.3, 1.2 or 1.1)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.4, 1.3, 1.2 or 1.1)
 endif
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_LANE_DIR  ?= $(handoff_lane_$(HANDOFF_RELEASE))
 # The lane's database goes with the views, for a later change in metal.
-HANDOFF_LANE_ODB  ?= $(if $(filter 1.3,$(HANDOFF_RELEASE)),zfp_lane_lp.odb,zfp_lane_eco.odb)
+HANDOFF_LANE_ODB  ?= $(if $(filter 1.3 1.4,$(HANDOFF_RELEASE)),zfp_lane_lp.odb,zfp_lane_eco.odb)
 HANDOFF_COORD_DIR ?= $(handoff_coord_$(HANDOFF_RELEASE))
 HANDOFF_TOP_DIR   ?= $(handoff_top_$(HANDOFF_RELEASE))
 # The record of the metal-only change goes with the coordinator of release 1.2.
@@ -74,7 +78,10 @@ handoff_partition_views = $(foreach p,$(PNR_PARTITIONS),$(call handoff_views,$(H
 handoff_needs    = $(if $(filter zfp_top,$(1)),$(handoff_partition_views))
 handoff_scripts  = flow/lib/platform.tcl flow/lib/common.tcl flow/lib/handoff.tcl flow/$(1)/setup.tcl $(PNR_HOOKS) \
 	tools/tools.mk flow/handoff.mk
-handoff_constraints = $(call constraints,$(1)) $(wildcard constraints/$(1)_budgets.sdc) $(HANDOFF_SDC_HELPER)
+# The compact top of release 1.4 has constraints of its own.
+handoff_level_sdc = $(if $(and $(filter zfp_top,$(1)),$(filter 1.4,$(HANDOFF_RELEASE))),constraints/zfp_top_compact.sdc \
+	constraints/zfp_top.sdc,$(call constraints,$(1)))
+handoff_constraints = $(call handoff_level_sdc,$(1)) $(wildcard constraints/$(1)_budgets.sdc) $(HANDOFF_SDC_HELPER)
 handoff_level_sources = $(call handoff_odb,$(handoff_src_$(1))) $(addprefix $(handoff_src_$(1))/,final.gds final.v) \
 	$(if $(filter $(1),$(PNR_PARTITIONS)),$(call handoff_views,$(handoff_src_$(1))/views,$(1))) $(call handoff_constraints,$(1)) \
 	$(if $(HANDOFF_SPARES),$(handoff_src_$(1))/reports/spares.txt) $(if $(filter zfp_coord,$(1)),$(HANDOFF_METAL_REPORT))
@@ -86,7 +93,7 @@ handoff_level_sources = $(call handoff_odb,$(handoff_src_$(1))) $(addprefix $(ha
 # $(call handoff_step,level,script,log,environment)
 handoff_step = rm -f $(HANDOFF_DIR)/MANIFEST && mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/$(1) $(HANDOFF_CHECKS) && \
 	$(4) BLOCK=$(1) BUILD_DIR=$(handoff_src_$(1)) HANDOFF_ODB=$(call handoff_odb,$(handoff_src_$(1))) \
-	HANDOFF_OUT=$(HANDOFF_DIR)/$(1) SDC=$(call constraints,$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+	HANDOFF_OUT=$(HANDOFF_DIR)/$(1) SDC=$(firstword $(call handoff_level_sdc,$(1))) PNR_HOOKS=$(PNR_HOOKS) \
 	PARTITION_VIEWS='$(if $(filter zfp_top,$(1)),$(addprefix $(HANDOFF_DIR)/,$(PNR_PARTITIONS)))' \
 	$(PNR) -threads $(PNR_THREADS) -exit flow/lib/$(2).tcl > $(HANDOFF_DIR)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(HANDOFF_DIR)/logs/$(3).log; exit 1; }
