@@ -197,6 +197,28 @@ def settle(entries, committed, periods):
     return settled
 
 
+# A top that keeps its partitions can change only the part of each path
+# outside the partition. A committed budget holds there while that part keeps
+# a quarter of the path's slack and the partition's own part, fixed by its
+# layout, still meets the budget.
+def hold_committed(module, entries, committed, periods):
+    held = 0
+    for key, (budget, used, slack, instance, port) in sorted(entries.items()):
+        period = periods[port_clock(port)]
+        old = committed.get(key)
+        if old is None:
+            print(f"hold {module} {key[0]} {key[1]}: no committed budget FAIL")
+            continue
+        outside = (old - used) * period
+        inside = slack - outside
+        good = slack > 0 and outside >= KEEP_SHARE * slack - 1e-6 and inside >= -1e-6
+        held += good
+        print(f"hold {module} {key[0]} {key[1]} budget {old:.2f}: outside keeps {outside:.1f} ps "
+              f"({100 * outside / slack if slack > 0 else 0:.0f}%), the partition {inside:.1f} ps of {slack:.1f} ps "
+              f"(worst {instance} {port}) {verdict(good)}")
+    return held
+
+
 def share(fraction):
     """Budgets are rounded up to a whole percent: a larger delay outside is the tighter budget."""
     return max(0.0, math.ceil(fraction * 100 - 1e-9) / 100)
@@ -300,10 +322,10 @@ def main():
             if args.hold_committed:
                 if not committed:
                     raise CheckError(f"--hold-committed needs the committed budgets of {module}")
-                broken = [key for key, (_, decision) in settled.items() if decision != "kept"]
-                print(f"budget {module} committed budgets hold: {len(settled) - len(broken)} of {len(settled)} "
-                      f"{verdict(not broken)}")
-                ok &= not broken
+                held = hold_committed(module, found[module], committed, periods)
+                print(f"budget {module} committed budgets hold: {held} of {len(found[module])} "
+                      f"{verdict(held == len(found[module]))}")
+                ok &= held == len(found[module])
             written = write_budgets(args.budgets_sdc or args.out, args.budgets_toml or args.out, module, found[module],
                                     settled, untimed.get(module, set()), args.source)
             print(f"budget {module} written to {' and '.join(written)}")

@@ -299,8 +299,17 @@ def test_flat_timing_holds_the_committed_budgets(tmp_path):
 
 
 def test_flat_timing_fails_a_committed_budget_that_no_longer_holds(tmp_path):
-    code, text = run(*flat_reports(tmp_path), *both_committed(tmp_path / "committed", 0.55, 0.66), "--hold-committed")
+    # stp_valid: 0.462 outside, so a budget of 0.47 leaves the outside 8 ps of the path's 100
+    code, text = run(*flat_reports(tmp_path), *both_committed(tmp_path / "committed", 0.47, 0.66), "--hold-committed")
     assert code != 0 and "zfp_lane committed budgets hold: 1 of 2 FAIL" in text and "flat timing FAIL" in text
+    assert "hold zfp_lane input stp_valid budget 0.47: outside keeps 8.1 ps" in text
+
+
+def test_flat_timing_holds_a_budget_whose_partition_part_is_short_of_a_quarter(tmp_path):
+    # A budget of 0.55 leaves the lane 10.5 ps of the 100, its own layout's part
+    code, text = run(*flat_reports(tmp_path), *both_committed(tmp_path / "committed", 0.55, 0.66), "--hold-committed")
+    assert code == 0, text
+    assert "the partition 10.5 ps of 100.0 ps" in text
 
 
 def test_flat_timing_fails_to_hold_budgets_that_are_not_committed(tmp_path):
