@@ -462,6 +462,142 @@ and are fixed sizes in each level's floorplan settings since then.
      - 380.592 x 133.920
      - 50,969
 
+Compact top (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps release 1.3's partitions and their outlines, since their
+54% starting utilization is a target, and takes its area from the top alone.
+``zfp_top_compact`` assembles ``zfp_lane_lp`` and ``zfp_coord_lp`` unchanged,
+in the same order and orientation, under an outline of at most 43,000 um2.
+
+**Where release 1.3's area goes.** We measured it with
+``scripts/area_table.py`` on the final DEF of ``zfp_top_lp`` in R27's build
+(R25's layout), and on the frozen top's placed DEF for the first placement.
+
+.. list-table:: Release 1.3's top
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Area (um2)
+   * - Die
+     - 380.592 x 133.920 um, 2.84:1
+     - 50,969
+   * - Partitions
+     - one row 368.928 x 95.040 um
+     - 28,566 (56.0%)
+   * - Channels
+     - four of 8.208 um (8.0 um set, widened by the 0.432 um placement grid)
+     - 3,120
+   * - Edges
+     - 6.480 um west, 5.184 um east
+     - 1,109
+   * - Spine
+     - 36.720 um high over the core's 378.432 um
+     - 13,896 (27.3%)
+   * - Top's own cells
+     - 1,268.1 at the first placement (9.1% of the spine), 1,575.0 final and
+       1,542.9 without spares (11.3%)
+     - \-
+
+A quarter of the die is spine, and the top's cells fill about a tenth of it.
+None of these figures was derived from what the part carries.
+
+**Spine height.** The spine carries every east-west wire under the
+partitions. ``scripts/cut_wires.py`` counts, from the top's synthesized
+netlist, the nets that join a partition pin on one side of a cut to anything
+on the other. The top's own cells have no place yet, so the count takes them
+on the far side of the cut, and it ranges from 306 to 573 at the two cuts
+beside the coordinator. The 306 wires that cross between ``u_lane1`` and
+``u_coord`` even with every top cell beside the coordinator are the two
+western lanes' ``chw_`` (110), ``ps_`` (98) and ``gt_`` (34) buses, the
+broadcast ``er_`` (42) and ``stp_`` (12) buses, and the ring, scan and
+control nets. The chains add a scan input to each lane, so we size for 310.
+
+The horizontal layers above the cells' own wiring are M4 (0.048 um pitch,
+20.8 tracks a um, no straps) and M6 (0.064 um pitch, 15.6 tracks a um, less
+the 0.288 um VDD and VSS straps every 5.4 um, about 13.5). M2 holds the
+rails and the cells' own wiring and is not counted. We allow a routing
+usage of 50% on M4 and M6, which leaves half to the cells' pin access, the
+clock trunk, the repair buffers and the wires that the top's cells add
+beyond the count. Release 1.3's top routed globally with its tightest cells
+at 115% along the partitions' pin edge, where every crossing wire turns
+down. The 310 wires then need 310 / (34.3 x 0.5) = 18.1 um of rows, or 68
+rows of 0.27 um (18.36 um). The partitions' 1.0 um halo lies above them and
+holds no row, so the spine is 72 rows high, 19.44 um. The top's cells lie
+under those wires: 1,575 um2 over the core's 359.9 um fill 4.4 um of rows at
+100% and 11 um at 40%, which is less than the wires need.
+
+**Channels.** Every partition pin is on the partition's south edge, and the
+rows above the spine are removed, so a channel carries no signal and no
+cell. It holds the two neighbours' 1.0 um halos, and the top's M7 straps
+(0.544 um at a 5.4 um pitch) pass over it as over the partitions. We make
+the channel 4.32 um, the two halos and 2.32 um, which is ten steps of the
+0.432 um grid on which the partitions are placed, so that the grid widens no
+channel (the frozen top's 8.0 um became 8.208 um). Channels stay at most
+12 um.
+
+**Edges.** An edge holds the 1.08 um core margin and the core grid's first
+M7 pair, which starts 2.0 um inside the core and is 1.216 um wide. The first
+partition starts beyond it: 1.08 + 2.0 + 1.216 = 4.296 um, or 4.32 um on the
+placement grid. The partition's 1.0 um halo keeps cells out of the edge and
+does not add to it. The ring, scan and reset pins are on the west edge
+beside the spine, not beside the row, so they need no edge width: 13 pins on
+M4 and M6 over 14.4 um of the spine.
+
+**Outline.** The die is 336.096 + 4 x 4.32 + 2 x 4.32 = 362.016 um wide and
+1.08 + 19.44 + 95.04 + 1.08 = 116.640 um high: 42,226 um2, 17.2% less than
+release 1.3's, at 3.10:1, within 2.6:1 to 3.4:1. It is more than 108 um high,
+so the bump array keeps its VSS row at y = 100 um. The VDD row at y = 125 um
+and the easternmost VDD column fall off the die, which leaves 14 VDD bumps
+of release 1.3's 24 and all 14 VSS bumps.
+
+**IR allowance.** The top's share is 3% less the partitions' measured drops
+(R25): 3 - 0.340 - 0.228 = 2.432% on VDD and 3 - 0.205 - 0.221 = 2.574% on
+VSS, and sign-off holds the top's own grid to 2.5%. The M8 and M9 straps
+stay as on the frozen top unless the drop exceeds the allowance. The remedy
+would be wider M8 and M9 straps over the row's north part and at the die's
+ends.
+
+**As built.** Run R28 laid the outline out and read it back.
+
+.. list-table:: The compact top as built (run R28)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3
+     - Release 1.4
+   * - Die
+     - 380.592 x 133.920 um, 50,969 um2, 2.84:1
+     - 362.016 x 116.640 um, 42,226 um2, 3.10:1
+   * - Partition row
+     - 368.928 x 95.040 um
+     - 353.376 x 95.040 um
+   * - Channels
+     - 8.208 um
+     - 4.320 um
+   * - Edges
+     - 6.480 um west, 5.184 um east
+     - 4.320 um each
+   * - Spine
+     - 36.720 um, 13,896 um2
+     - 19.440 um, 6,996 um2
+   * - Top's cells in the spine
+     - 1,575.0 um2, 11.3%
+     - 1,559.4 um2, 22.3%
+   * - Nets across the worst cut, routed (M2, M4, M6)
+     - 389 (130, 179, 86)
+     - 392 (112, 194, 96)
+   * - IR drop of the top's grid, VDD and VSS
+     - 1.423% and 0.984%
+     - 1.29% and 1.49%
+
+At the worst cut the routed M4 and M6 wires take 290 of the 633 tracks under
+the halo, 46%, within the 50% allowed. Global route ended without overflow,
+with 1.1% of the die above what detailed routing can fill, as on release
+1.3's top. The top's drops add to 1.86% on VDD and 1.92% on VSS with the
+partitions', within 3%, so the straps stay as they were.
+
 Power
 -----
 
