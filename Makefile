@@ -94,3 +94,23 @@ signoff: layout signoff/zfp_top_bumps.toml
 
 ci:
 	bash .ci/run
+
+# CHECKSUMS
+# The layout outputs of every level of releases 1.0 to 1.3, and the
+# partitions' views, which no later release may change: make
+# level-checksums > FILE, then diff two such files.
+CHECKSUM_LEVELS := zfp_lane zfp_coord zfp_top zfp_lane_eco zfp_coord_eco zfp_top_eco zfp_coord_meco zfp_top_meco \
+	zfp_lane_lp zfp_coord_lp zfp_top_lp
+CHECKSUM_FILES  := final.def final.v final.spef scan_chains.txt reports/spares.txt
+
+.PHONY: level-checksums
+level-checksums:
+	@for level in $(CHECKSUM_LEVELS); do \
+		for file in $(CHECKSUM_FILES); do \
+			test -e $(BUILD)/$$level/$$file && (cd $(BUILD) && sha256sum $$level/$$file); \
+		done; \
+		case $$level in zfp_top*) continue;; esac; \
+		for file in $$(cd $(BUILD) && ls $$level/views/*.lib $$level/views/*.lef 2>/dev/null); do \
+			(cd $(BUILD) && sha256sum $$file); \
+		done; \
+	done
