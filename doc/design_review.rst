@@ -11,7 +11,9 @@ chains) had one review pass, which added P1 to P6. The plan of release 1.2
 (halt on error as a metal-only change of the coordinator) came with H1 to
 H4, and its review pass added the rows that follow them. The plan of
 release 1.3 (power recovery by clock gating) came with L1 to L4, and its
-review pass added the rows that follow them. Each row gives the
+review pass added the rows that follow them. The plan of release 1.4 (a
+compact top) came with C1 to C4, and one review of its floorplan derivation
+against the requirements added C5 to C7. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run, assertion or layout run that covers it. The state of each covering
 run is kept in the README's results table.
@@ -462,3 +464,87 @@ run is kept in the README's results table.
        release 1.3 is compared file by file with release 1.2's build.
      - checksums of the DEF, netlist, SPEF and Liberty views of every level
        of releases 1.0 to 1.2 in the record run against run R23
+   * - C1
+     - The partitions laid out again at 70% starting utilization, against
+       the specification's 54%. At 54% the lane's 5,450 um2 goal leaves
+       about 4,513 um2 of free core for 2,437 um2 of cells, against release
+       1.3's 3,232 um2 placed, and the coordinator's 2,600 um2 holds 806 um2
+       of cells against 1,131 um2.
+     - high
+     - The partitions stay release 1.3's, unchanged, and the area comes from
+       the top alone: spine, channels and edges derived from what they
+       carry (specification, "Floorplan").
+     - the floorplan check with ``--outline`` and the comparison of the
+       ``_lp`` partitions with release 1.3's build; ``die_area_um2`` at
+       ``zfp_top_compact``
+   * - C2
+     - The partitions' goals, read as 70% outlines, fail inside the plan's
+       own 68% to 72% window, since they leave too little for the 1.08 um
+       margins.
+     - medium
+     - Withdrawn with C1.
+     - none needed
+   * - C3
+     - The partitions' budget files are read by every lane and coordinator
+       level of releases 1.0 to 1.3, and ``make budgets`` writes back into
+       them. Budgets derived again from the compact top would rebuild every
+       older level, or leave the partitions closed against another top's
+       budgets.
+     - medium
+     - The budgets stay release 1.3's committed files. The compact
+       assembly's flat timing must show that each still holds at the worst
+       lane position (``--hold-committed``), and one that does not is fixed
+       in the top's layout. No file that the older levels read is written.
+     - flat timing of the compact assembly with each budget's two parts
+       (``make compact-checks``); checksums of the older levels' outputs
+       against release 1.3's build (``make level-checksums``)
+   * - C4
+     - The bump model places a bump only where its 16 um pad lies whole on
+       the die, and it was generated from the frozen top's DEF for all four
+       tops. A compact top loses the VDD row at 125 um, and below 108 um
+       high the VSS row at 100 um too, while the area falls less.
+     - medium
+     - The compact top's bump model is generated from its own DEF into
+       ``signoff/zfp_top_compact_bumps.toml``, which only it reads, and the
+       outline stays over 108 um high. Wider M8 and M9 straps over the row's
+       north part and the die's ends were kept ready for a sum over 3%.
+     - sign-off's ``ir`` at ``zfp_top_compact``; the IR sum of the levels on
+       each rail against 3% (``make compact-checks``)
+   * - C5
+     - The first compact layout's tree put the top's flops 40 ps later than
+       the frozen top's. The top's constraints give the stream outputs a
+       fixed hold lead over that mean arrival, so the outputs took about
+       40 ps more hold delay than the neighbours' edge asks, and flat setup
+       on ``wt_data`` failed by 12.7 ps.
+     - high
+     - The compact top has constraints of its own
+       (``constraints/zfp_top_compact.sdc``) whose output leads are the
+       neighbours' edge less its own tree's mean arrival, plus 10 ps. The
+       project's neighbour check measures the real margins on every layout.
+     - flat setup at SS and the neighbour check (``make compact-checks``)
+   * - C6
+     - The lane-to-coordinator and coordinator-to-lane crossings ran
+       through weak repeaters that the placer crowded into the rows under
+       the partitions' pin edge, and their wires ran in M2 and M3. Three
+       committed budgets (lane ``ps_valid`` and ``gt_valid``, coordinator
+       ``er_kind``) no longer left the top a quarter of the path's slack,
+       and the flat check only reported them as moved.
+     - high
+     - A soft blockage keeps global placement out of the rows under the
+       pin edge, and the loop crossings' and gather bus's repeaters are
+       made ``BUFx4f`` on the global route. Flat timing fails a committed
+       budget that the layout no longer holds.
+     - flat timing with ``--hold-committed`` (``make compact-checks``)
+   * - C7
+     - The spine was sized from the smaller netlist count (306 wires), but
+       the top's cells sit between the partitions and up to 573 nets can
+       cross a cut. M2, which the derivation leaves to the cells, carries
+       a quarter of the routed crossings.
+     - medium
+     - The routed layout is counted too, by layer, and the usage on M4 and
+       M6 at the worst cut is held to the 50% that the derivation allows.
+       Global route must end without overflow and no more crowded than
+       release 1.3's top.
+     - ``scripts/cut_wires.py --def`` on the routed top, and the global
+       route's congestion report and picture
+
