@@ -1211,6 +1211,147 @@ included. The partitions' flop means after routing are 3.5 ps (lane) and
 registers' means 4.2 ps earlier in both, within the 5 ps that the top's
 kept trunk allows.
 
+Compact top
+-----------
+
+Release 1.4's top, ``zfp_top_compact``, assembles release 1.3's low-power
+lane and coordinator unchanged in a smaller outline: 362.016 x 116.640 um
+(42,226 um2) instead of 380.592 x 133.920 um (50,969 um2). The
+specification's section "Floorplan" derives it. The function, ports,
+registers, ring map, bench and timing targets are release 1.3's, and
+sign-off's ``frozen`` check holds the ports to ``zfp_top_lp``'s final
+netlist. For the chip the top is a new macro: its outline, pin places,
+supply bumps and constraints file change.
+
+.. list-table:: Outline and pins of the compact top
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (``zfp_top_lp``)
+     - Release 1.4 (``zfp_top_compact``)
+   * - Die
+     - 380.592 x 133.920 um
+     - 362.016 x 116.640 um
+   * - Partitions' south edge
+     - y = 37.80 um
+     - y = 20.52 um
+   * - Stream ports and ``clk``
+     - south edge, M5 and M7, within 12 um of the coordinator
+     - south edge, M5 and M7, x = 135.744 to 226.272 um
+   * - Ring, scan, reset and test ports
+     - west edge, M4 and M6, over the spine
+     - west edge, M4 and M6, y = 3.08 to 17.44 um
+   * - Bumps (50 um pitch, 16 um pads)
+     - 24 VDD, 14 VSS
+     - 14 VDD, 14 VSS
+
+The layout follows the frozen top's flow with four changes, each found on
+the trial layouts of run R28:
+
+- A soft placement blockage keeps global placement out of the 2.16 um of
+  rows under the partitions' pin edge, where every crossing wire turns
+  down. Without it the placer crowded the repeaters there and their wires
+  ran in M2 and M3.
+- On the global route, every repeater of the loop crossings (``ps_``,
+  ``er_``, ``stp_``) and of the lanes' gather bus (``gt_``) that is smaller
+  than ``BUFx4f`` becomes one, and hold is repaired again (946 of 1,067
+  repeaters in R28).
+- The chains stitch the top's flops in three bands of 6.48 um, an odd
+  count, so that they end at the east side and the partitions' segments
+  take the chain back west to the scan outputs. With the frozen top's
+  5.4 um bands the chain crossed the die twice and ``scan_out[0]`` missed
+  setup at the top.
+- ``constraints/zfp_top_compact.sdc`` takes the top's constraints and gives
+  the stream outputs hold leads of 191, 136 and 105 ps at SS, TT and FF, in
+  place of 196, 145 and 120 ps. The neighbours clock their interface flops
+  590 ps after the edge at the clk pin at SS and at the same fraction of a
+  tree's latency at the faster corners, and this top's flops have a mean
+  arrival of 409, 286 and 216 ps. The hand-off SDC of release 1.4 comes from
+  this file.
+
+The top's tree is built again on the new outline. The tree builder takes
+each partition's inner latency from its views, so the trunk taps stay
+balanced to release 1.3's mean arrivals. The top carries 23 spare groups
+(230 spares and their ties), 2.23% of its 10,308 placed cells, with every
+placed cell within 13.5 um of a group. Its chain 0 holds 1,862 own flops and
+the partitions' segments, 16,745 flops in all, and chain 1 holds 1,026,
+with a lockup latch ahead of each partition's segment.
+
+Partition budgets at the compact top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' port budgets stay release 1.3's committed files, since every
+older level reads them. The compact top can only change the part of a
+crossing path outside a partition, so ``make compact-checks`` runs the flat
+timing with ``--hold-committed``: at the worst of the four lane positions,
+the part outside the partition must keep at least a quarter of the path's
+slack under the committed budget, and the partition's own part must still
+meet it. Both parts are printed for each budget. All 25 lane budgets and 29
+coordinator budgets hold (R28). The tightest outside parts are the lane's
+``gt_valid`` output (45 ps of the path's 151 ps, 30%), its ``scan_out[0]``
+(51 of 149 ps, 34%) and its ``ps_valid`` output (84 of 209 ps, 40%). The
+partition's own part is below a quarter of the slack for the lane's
+``er_kind`` input (44 of 249 ps) and a few other broadcast inputs. That part
+is fixed by the partition's layout, and the stronger repeaters at this top
+made the paths' slack larger. The lines of every budget follow (R28).
+
+.. code-block:: text
+
+   hold zfp_lane input chw_addr[*] budget 0.54: outside keeps 303.5 ps (53%), the partition 268.1 ps of 571.6 ps (worst u_lane0 chw_addr[4]) PASS
+   hold zfp_lane input chw_data[*] budget 0.55: outside keeps 304.2 ps (54%), the partition 254.0 ps of 558.1 ps (worst u_lane3 chw_data[16]) PASS
+   hold zfp_lane input chw_valid budget 0.54: outside keeps 270.4 ps (52%), the partition 245.2 ps of 515.6 ps (worst u_lane3 chw_valid) PASS
+   hold zfp_lane input er_data[*] budget 0.68: outside keeps 146.7 ps (55%), the partition 120.7 ps of 267.4 ps (worst u_lane3 er_data[23]) PASS
+   hold zfp_lane input er_kind budget 0.63: outside keeps 205.0 ps (82%), the partition 44.3 ps of 249.3 ps (worst u_lane3 er_kind) PASS
+   hold zfp_lane input er_valid budget 0.61: outside keeps 115.3 ps (61%), the partition 73.3 ps of 188.6 ps (worst u_lane3 er_valid) PASS
+   hold zfp_lane input ring_en budget 0.76: outside keeps 1975.0 ps (53%), the partition 1749.6 ps of 3724.6 ps (worst u_lane3 ring_en) PASS
+   hold zfp_lane input ring_si budget 0.52: outside keeps 4834.5 ps (51%), the partition 4604.4 ps of 9438.8 ps (worst u_lane3 ring_si) PASS
+   hold zfp_lane input ring_upd budget 0.76: outside keeps 2009.1 ps (52%), the partition 1835.5 ps of 3844.6 ps (worst u_lane3 ring_upd) PASS
+   hold zfp_lane input scan_in[0] budget 0.73: outside keeps 79.7 ps (67%), the partition 39.3 ps of 119.0 ps (worst u_lane0 scan_in[0]) PASS
+   hold zfp_lane input scan_in[1] budget 0.76: outside keeps 2178.3 ps (50%), the partition 2213.4 ps of 4391.7 ps (worst u_lane3 scan_in[1]) PASS
+   hold zfp_lane input stp_bank budget 0.65: outside keeps 215.7 ps (70%), the partition 92.3 ps of 308.0 ps (worst u_lane0 stp_bank) PASS
+   hold zfp_lane input stp_col[*] budget 0.64: outside keeps 176.8 ps (62%), the partition 109.0 ps of 285.9 ps (worst u_lane3 stp_col[0]) PASS
+   hold zfp_lane input stp_halted budget 0.67: outside keeps 186.0 ps (62%), the partition 115.6 ps of 301.6 ps (worst u_lane3 stp_halted) PASS
+   hold zfp_lane input stp_layer[*] budget 0.68: outside keeps 217.5 ps (66%), the partition 110.4 ps of 327.9 ps (worst u_lane0 stp_layer[0]) PASS
+   hold zfp_lane input stp_op[*] budget 0.62: outside keeps 149.2 ps (72%), the partition 58.5 ps of 207.7 ps (worst u_lane3 stp_op[1]) PASS
+   hold zfp_lane input stp_valid budget 0.63: outside keeps 159.1 ps (74%), the partition 56.2 ps of 215.3 ps (worst u_lane3 stp_valid) PASS
+   hold zfp_lane input stp_zero budget 0.64: outside keeps 210.3 ps (56%), the partition 162.1 ps of 372.4 ps (worst u_lane3 stp_zero) PASS
+   hold zfp_lane output gt_data[*] budget 0.57: outside keeps 278.8 ps (59%), the partition 194.5 ps of 473.3 ps (worst u_lane3 gt_data[15]) PASS
+   hold zfp_lane output gt_valid budget 0.68: outside keeps 45.0 ps (30%), the partition 105.7 ps of 150.7 ps (worst u_lane0 gt_valid) PASS
+   hold zfp_lane output ps_data[*] budget 0.64: outside keeps 149.9 ps (61%), the partition 94.3 ps of 244.2 ps (worst u_lane3 ps_data[4]) PASS
+   hold zfp_lane output ps_valid budget 0.64: outside keeps 84.2 ps (40%), the partition 125.2 ps of 209.4 ps (worst u_lane3 ps_valid) PASS
+   hold zfp_lane output ring_so budget 0.77: outside keeps 2173.6 ps (52%), the partition 2028.5 ps of 4202.1 ps (worst u_lane3 ring_so) PASS
+   hold zfp_lane output scan_out[0] budget 0.67: outside keeps 51.4 ps (34%), the partition 97.9 ps of 149.3 ps (worst u_lane0 scan_out[0]) PASS
+   hold zfp_lane output scan_out[1] budget 0.74: outside keeps 2278.2 ps (50%), the partition 2318.5 ps of 4596.7 ps (worst u_lane0 scan_out[1]) PASS
+   hold zfp_coord input cb_layers[*] budget 0.49: outside keeps 326.1 ps (53%), the partition 289.5 ps of 615.6 ps (worst u_coord cb_layers[3]) PASS
+   hold zfp_coord input ob_addr[*] budget 0.50: outside keeps 319.6 ps (54%), the partition 275.8 ps of 595.4 ps (worst u_coord ob_addr[6]) PASS
+   hold zfp_coord input ob_data[*] budget 0.53: outside keeps 334.8 ps (53%), the partition 296.6 ps of 631.4 ps (worst u_coord ob_data[28]) PASS
+   hold zfp_coord input ob_valid budget 0.50: outside keeps 330.3 ps (54%), the partition 276.9 ps of 607.2 ps (worst u_coord ob_valid) PASS
+   hold zfp_coord input od_ready budget 0.48: outside keeps 253.1 ps (47%), the partition 288.9 ps of 542.0 ps (worst u_coord od_ready) PASS
+   hold zfp_coord input ps_data[*] budget 0.67: outside keeps 148.4 ps (61%), the partition 95.9 ps of 244.2 ps (worst u_coord ps_data[148]) PASS
+   hold zfp_coord input ps_valid[*] budget 0.56: outside keeps 130.8 ps (62%), the partition 78.7 ps of 209.4 ps (worst u_coord ps_valid[3]) PASS
+   hold zfp_coord input ring_en budget 0.74: outside keeps 2026.9 ps (52%), the partition 1858.6 ps of 3885.4 ps (worst u_coord ring_en) PASS
+   hold zfp_coord input ring_si budget 0.51: outside keeps 4701.6 ps (50%), the partition 4700.5 ps of 9402.1 ps (worst u_coord ring_si) PASS
+   hold zfp_coord input ring_upd budget 0.74: outside keeps 2020.0 ps (49%), the partition 2085.7 ps of 4105.7 ps (worst u_coord ring_upd) PASS
+   hold zfp_coord input scan_in[0] budget 0.74: outside keeps 55.0 ps (44%), the partition 69.0 ps of 124.0 ps (worst u_coord scan_in[0]) PASS
+   hold zfp_coord input scan_in[1] budget 0.75: outside keeps 2297.7 ps (50%), the partition 2289.4 ps of 4587.1 ps (worst u_coord scan_in[1]) PASS
+   hold zfp_coord output cb_release[*] budget 0.44: outside keeps 350.6 ps (53%), the partition 312.8 ps of 663.5 ps (worst u_coord cb_release[0]) PASS
+   hold zfp_coord output er_data[*] budget 0.65: outside keeps 189.8 ps (60%), the partition 126.4 ps of 316.1 ps (worst u_coord er_data[30]) PASS
+   hold zfp_coord output er_kind budget 0.62: outside keeps 148.7 ps (60%), the partition 100.5 ps of 249.3 ps (worst u_coord er_kind) PASS
+   hold zfp_coord output er_valid budget 0.63: outside keeps 124.4 ps (66%), the partition 64.2 ps of 188.6 ps (worst u_coord er_valid) PASS
+   hold zfp_coord output od_data[*] budget 0.51: outside keeps 321.4 ps (52%), the partition 291.1 ps of 612.5 ps (worst u_coord od_data[9]) PASS
+   hold zfp_coord output od_last budget 0.44: outside keeps 348.4 ps (53%), the partition 307.6 ps of 656.1 ps (worst u_coord od_last) PASS
+   hold zfp_coord output od_valid budget 0.66: outside keeps 92.6 ps (56%), the partition 71.6 ps of 164.1 ps (worst u_coord od_valid) PASS
+   hold zfp_coord output ring_so budget 0.51: outside keeps 4869.0 ps (51%), the partition 4645.4 ps of 9514.3 ps (worst u_coord ring_so) PASS
+   hold zfp_coord output scan_out[0] budget 0.66: outside keeps 90.7 ps (56%), the partition 70.3 ps of 161.0 ps (worst u_coord scan_out[0]) PASS
+   hold zfp_coord output scan_out[1] budget 0.74: outside keeps 2375.7 ps (50%), the partition 2350.7 ps of 4726.4 ps (worst u_coord scan_out[1]) PASS
+   hold zfp_coord output stp_bank budget 0.62: outside keeps 182.7 ps (59%), the partition 125.3 ps of 308.0 ps (worst u_coord stp_bank) PASS
+   hold zfp_coord output stp_col[*] budget 0.66: outside keeps 213.7 ps (73%), the partition 79.3 ps of 293.0 ps (worst u_coord stp_col[1]) PASS
+   hold zfp_coord output stp_halted budget 0.60: outside keeps 182.9 ps (61%), the partition 118.8 ps of 301.6 ps (worst u_coord stp_halted) PASS
+   hold zfp_coord output stp_layer[*] budget 0.67: outside keeps 223.9 ps (74%), the partition 80.7 ps of 304.6 ps (worst u_coord stp_layer[1]) PASS
+   hold zfp_coord output stp_op[*] budget 0.64: outside keeps 108.3 ps (52%), the partition 99.4 ps of 207.7 ps (worst u_coord stp_op[1]) PASS
+   hold zfp_coord output stp_valid budget 0.63: outside keeps 130.6 ps (61%), the partition 84.7 ps of 215.3 ps (worst u_coord stp_valid) PASS
+   hold zfp_coord output stp_zero budget 0.60: outside keeps 206.0 ps (55%), the partition 166.4 ps of 372.4 ps (worst u_coord stp_zero) PASS
+
 Scan
 ----
 

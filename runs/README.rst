@@ -298,7 +298,6 @@ clock tree and routing.
      - 0
      - 0
      - 3,232 / 1,131 / 1,575
-Each run has a short record in this folder under its number.
    * - R27
      - ``df4ac4a`` (hand-off at ``39871f1``)
      - clean ``make signoff`` on a new machine: every figure as R25; the
@@ -310,3 +309,16 @@ Each run has a short record in this folder under its number.
      - 0
      - 0
      - 3,232 / 1,131 / 1,575
+   * - R28
+     - ``c947f6a`` to ``b2ad288``
+     - trial layouts of the compact top on R27's build, to sign-off and
+       flat timing
+     - compact top
+     - +57.4 (flat +13.4)
+     - 0
+     - +16.3 (flat +11.0 at FF)
+     - 0
+     - 0
+     - 1,559
+
+Each run has a short record in this folder under its number.
