@@ -316,7 +316,7 @@ clock tree and routing.
      - compact top
      - +57.4 (flat +13.4)
      - 0
-     - +16.3 (flat +11.0 at FF)
+     - +13.4 at FF (flat +11.0 at FF)
      - 0
      - 0
      - 1,559
