@@ -50,7 +50,7 @@ compact_image = BLOCK=zfp_top_compact BUILD_DIR=$(1) LANE_VIEWS=$(LANE_LP_DIR)/v
 
 # FLOORPLAN, SCAN AND PLACEMENT
 $(COMPACT_BASE)/floorplan.sha: compact-partitions FORCE
-	$(call content_stamp,$(COMPACT_NETLIST) flow/zfp_top_compact/floorplan.tcl flow/lib/floorplan.tcl \
+	$(call content_stamp,$(COMPACT_NETLIST) flow/zfp_top_compact/floorplan.tcl flow/zfp_top/floorplan.tcl flow/lib/floorplan.tcl \
 		flow/lib/run_compact_floorplan.tcl $(compact_scripts),)
 
 $(COMPACT_BASE)/1_floorplan.odb: $(COMPACT_BASE)/floorplan.sha

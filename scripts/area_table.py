@@ -2,26 +2,15 @@
 """Die, partition row, channels, edges, spine and the top's own cells of a top's DEF."""
 import argparse
 import json
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_lef_sizes  # noqa: E402
+
 ORDER = ["u_lane0", "u_lane1", "u_coord", "u_lane2", "u_lane3"]
 NOT_LOGIC = ("FILLER", "TAPCELL", "DECAP")
-
-
-def read_lefs(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and words[:1] == ["SIZE"]:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[:1] == ["CLASS"]:
-                classes[macro] = words[1]
-    return sizes, classes
 
 
 def read_def(path):
@@ -47,7 +36,7 @@ def read_def(path):
 # count without fill, taps and decaps, with and without the spares.
 def table(def_file, lefs, core_margin):
     die, comps = read_def(def_file)
-    sizes, classes = read_lefs(lefs)
+    sizes, _ = read_lef_sizes(lefs)
     missing = [name for name in ORDER if name not in comps]
     if missing:
         raise SystemExit(f"area_table: {def_file} lacks the partitions {missing}")

@@ -29,15 +29,6 @@ set spine_height 19.440
 set max_routing_layer M7
 set pin_edge_band 2.16
 
-# GRID
-# M8 and M9 straps, as on the frozen top unless the drop asks for more.
-set m8_width 1.6
-set m8_spacing 1.0
-set m8_pitch 10.8
-set m9_width 1.6
-set m9_spacing 1.0
-set m9_pitch 12.5
-
 # SCAN
 # Three bands over the spine, an odd count, so that the top's own flops end
 # their part of each chain at the east end, where the partitions' segments
