@@ -15,7 +15,9 @@ with spares (``zfp_coord_eco``) and the top with spares that assembles them
 (``zfp_coord_meco``). From release 1.3 the hand-off set is the low-power
 lane and coordinator (``zfp_lane_lp``, ``zfp_coord_lp``), synthesized and
 laid out again with clock gates inside the same outlines and pins, and the
-top that assembles them (``zfp_top_lp``), section "Power recovery". Ports,
+top that assembles them (``zfp_top_lp``), section "Power recovery". From
+release 1.4 the top is ``zfp_top_compact``, the same partitions in a smaller
+outline, section "Compact top". Ports,
 stream protocols, the ring and the resets are given in the interface note
 (Hsinchu-ZFP interfaces).
 
@@ -1551,13 +1553,15 @@ Hand-off views
 We hand off the lane, the coordinator and the top with ``make handoff``,
 which collects the views of each level in ``build/handoff/<level>/``. The
 target reads the routed layouts as they stand and rebuilds none of them.
-The layout, the lane's ECO, the spare stages, the metal-only change and the
-top's merge with the changed partitions (``make eco-assembly`` and ``make
-meco-assembly``) must therefore be finished first. The target hands off
-release 1.2: the lane from ``build/zfp_lane_eco``, the coordinator from
-``build/zfp_coord_meco`` and the top from ``build/zfp_top_meco``.
-``HANDOFF_RELEASE=1.1`` takes ``build/zfp_coord_eco`` and
-``build/zfp_top_eco`` instead, and ``HANDOFF_LANE_DIR``,
+The layouts must therefore be finished first (``make compact-assembly``
+for release 1.4). The target hands off release 1.4: the lane from
+``build/zfp_lane_lp``, the coordinator from ``build/zfp_coord_lp`` and the
+compact top from ``build/zfp_top_compact``, whose constraints are
+``constraints/zfp_top_compact.sdc``. ``HANDOFF_RELEASE=1.3`` takes the top
+from ``build/zfp_top_lp``, ``HANDOFF_RELEASE=1.2`` the lane from
+``build/zfp_lane_eco``, the coordinator from ``build/zfp_coord_meco`` and
+the top from ``build/zfp_top_meco``, and ``HANDOFF_RELEASE=1.1`` takes
+``build/zfp_coord_eco`` and ``build/zfp_top_eco`` instead. ``HANDOFF_LANE_DIR``,
 ``HANDOFF_COORD_DIR`` and ``HANDOFF_TOP_DIR`` name other folders. While a
 folder holds no complete level the target stops with a message. ``make
 handoff HANDOFF_RELEASE=1.1 HANDOFF_LANE_DIR=build/zfp_lane

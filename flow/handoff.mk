@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# make handoff hands off release 1.3, HANDOFF_RELEASE=1.4 the compact top of
-# release 1.4 with the same partitions, and HANDOFF_RELEASE=1.2 or 1.1 the set
-# of an earlier release. For the frozen assembly give HANDOFF_RELEASE=1.1
+# make handoff hands off release 1.4, the compact top with release 1.3's
+# partitions, and HANDOFF_RELEASE=1.3, 1.2 or 1.1 the set of an earlier
+# release. For the frozen assembly give HANDOFF_RELEASE=1.1
 # HANDOFF_SPARES= and the frozen folders as HANDOFF_LANE_DIR,
 # HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
 # The levels' layouts are read as they stand and never rebuilt here.
@@ -13,7 +13,7 @@ ifndef content_stamp
 include flow/rtl_files.mk flow/synth.mk
 endif
 
-HANDOFF_RELEASE   ?= 1.3
+HANDOFF_RELEASE   ?= 1.4
 handoff_lane_1.1  := build/zfp_lane_eco
 handoff_coord_1.1 := build/zfp_coord_eco
 handoff_top_1.1   := build/zfp_top_eco
