@@ -151,6 +151,28 @@ zfp_top,setup_slack_ns,0.051737
 zfp_top,synth_cells,6424
 zfp_top,timed_endpoints,9800
 zfp_top,wire_length_um,104251
+zfp_top_compact,bench_first_rb_cycles,1832
+zfp_top_compact,bench_first_rb_cycles_halt_on_error,1833
+zfp_top_compact,bench_rb_cycles,1536
+zfp_top_compact,bench_rb_cycles_halt_on_error,1544
+zfp_top_compact,bench_slot_cycles,419624
+zfp_top_compact,bench_slot_cycles_halt_on_error,418713
+zfp_top_compact,bench_slot_rbs_halt_on_error,271
+zfp_top_compact,bench_stream_end_ns,31939
+zfp_top_compact,bench_stream_start_ns,57
+zfp_top_compact,cell_area_um2,1559.4
+zfp_top_compact,core_area_um2,6606.96
+zfp_top_compact,die_area_um2,42225.5
+zfp_top_compact,excepted_endpoints,2842
+zfp_top_compact,exceptions,8
+zfp_top_compact,hold_slack_ns,0.012044
+zfp_top_compact,max_delays_ns,11.0173
+zfp_top_compact,period_ns,1.01725
+zfp_top_compact,power_mw,66.6651
+zfp_top_compact,setup_slack_ns,0.05523
+zfp_top_compact,synth_cells,6424
+zfp_top_compact,timed_endpoints,9800
+zfp_top_compact,wire_length_um,99433.4
 zfp_top_eco,bench_first_rb_cycles,1832
 zfp_top_eco,bench_rb_cycles,1536
 zfp_top_eco,bench_slot_cycles,419624
