@@ -1289,13 +1289,13 @@ timing with ``--hold-committed``: at the worst of the four lane positions,
 the part outside the partition must keep at least a quarter of the path's
 slack under the committed budget, and the partition's own part must still
 meet it. Both parts are printed for each budget. All 25 lane budgets and 29
-coordinator budgets hold (R28). The tightest outside parts are the lane's
+coordinator budgets hold (R28, R29). The tightest outside parts are the lane's
 ``gt_valid`` output (45 ps of the path's 151 ps, 30%), its ``scan_out[0]``
 (51 of 149 ps, 34%) and its ``ps_valid`` output (84 of 209 ps, 40%). The
 partition's own part is below a quarter of the slack for the lane's
 ``er_kind`` input (44 of 249 ps) and a few other broadcast inputs. That part
 is fixed by the partition's layout, and the stronger repeaters at this top
-made the paths' slack larger. The lines of every budget follow (R28).
+made the paths' slack larger. The lines of every budget follow (R29, the same as R28's last layout).
 
 .. code-block:: text
 

@@ -320,5 +320,26 @@ clock tree and routing.
      - 0
      - 0
      - 1,559
+   * - R29
+     - ``8c24ce2``
+     - clean ``make signoff`` of release 1.4: the compact top open on its
+       mutants alone, the older levels as R27's
+     - compact top
+     - +55.2 (flat +13.4)
+     - 0
+     - +12.0 (flat +11.0 at FF)
+     - 0
+     - 0
+     - 1,559
+   * - R30
+     - ``043863e``
+     - release runs and ``make handoff`` of release 1.4
+     - low-power lane / coord / compact top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Each run has a short record in this folder under its number.
