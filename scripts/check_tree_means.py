@@ -59,8 +59,9 @@ def main():
     parser.add_argument("--skew", type=float, default=35.0, help="largest skew among the flops, ps")
     args = parser.parse_args()
 
-    if bool(args.tree) != bool(args.reference) or bool(args.report) != bool(args.reference_report):
-        sys.exit("FAIL: give --tree with --reference, and --report with --reference-report")
+    # --tree alone judges the skew only, for a tree whose mean is free
+    if (args.reference and not args.tree) or bool(args.report) != bool(args.reference_report):
+        sys.exit("FAIL: give --reference with --tree, and --report with --reference-report")
     if not args.tree and not args.report:
         sys.exit("FAIL: nothing to compare")
     new, old = {}, {}
@@ -68,6 +69,7 @@ def main():
         new.update(read_tree(path))
     for path in args.reference:
         old.update(read_tree(path))
+    skew_only = bool(args.tree) and not args.reference
     kinds = ["flops"] if args.tree else []
     if args.report:
         new.update(read_figures(args.report, args.clock))
@@ -77,6 +79,16 @@ def main():
     for kind in kinds:
         for corner in args.corners.split(","):
             key = (args.clock, corner, kind)
+            if skew_only and kind == "flops":
+                if key not in new:
+                    misses.append(f"{args.clock} at {corner}: no {kind} figures in the tree reports")
+                    continue
+                good = new[key]["skew"] <= args.skew
+                print(f"{args.clock} {corner} {kind}: mean {new[key]['mean']:.1f} ps, skew {new[key]['skew']:.1f} ps "
+                      f"within {args.skew:g} {'ok' if good else 'FAIL'}")
+                if not good:
+                    misses.append(f"{args.clock} at {corner}: skew {new[key]['skew']:.1f} ps over {args.skew:g}")
+                continue
             if key not in new or key not in old:
                 misses.append(f"{args.clock} at {corner}: no {kind} figures in the {'new' if key not in new else 'reference'} reports")
                 continue

@@ -124,14 +124,23 @@ def budget_key(port):
     return port if port.startswith("scan_") else bus_of(port)
 
 
-def budgets(out, instances):
+def budgets(out, instances, retime=None):
     """{module: {(direction, key): [budget, used, slack, instance, port]}} in shares of the period, and the
     untimed ports.
+
+    retime gives a new period in ps for some clocks: each path then keeps its delays, so the part outside
+    the partition stays in ps, and its slack changes by the difference of the periods.
 
     used is the share of the period that the worst path through the port spends outside the partition.
     The budget adds half of that path's slack, so that the partition and the rest of the path each keep
     half of it; over the lane's four positions the tightest budget binds."""
     rows, means, periods = read_ports(os.path.join(out, "ports_SS_func.tsv"))
+    shift = {}
+    for clock, period in (retime or {}).items():
+        if clock not in periods:
+            raise CheckError(f"no clock {clock} in the flat reports")
+        shift[clock] = periods[clock] - period
+        periods[clock] = period
     found, untimed = {}, {}
     timed = set()
     for instance, port, direction, clock, late, slack, cells in rows:
@@ -142,6 +151,7 @@ def budgets(out, instances):
             continue
         period = periods[clock]
         mean = means[(instance, clock)]
+        slack = f"{float(slack) - shift.get(clock, 0.0):.3f}"
         if direction == "input":
             outside = float(late) - mean
         else:
@@ -278,6 +288,9 @@ def main():
     parser.add_argument("--budgets-toml", help="folder for the budgets' sign-off entries (default --out)")
     parser.add_argument("--source", default="this build", help="the run named in the budget files' header")
     parser.add_argument("--committed", help="folder of the committed budgets' SDC files, which are kept where they hold")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
+                        help="with --reuse, derive the budgets at this period of the clock: each path keeps its "
+                             "delays and gains or loses the difference in slack")
     parser.add_argument("--hold-committed", action="store_true",
                         help="fail unless every committed budget still holds, as for a top that keeps its partitions")
     args = parser.parse_args()
@@ -286,6 +299,15 @@ def main():
                  "u_coord": "zfp_coord"}
     ok = True
     try:
+        retime = {}
+        for item in args.period:
+            clock, _, value = item.partition("=")
+            try:
+                retime[clock] = float(value)
+            except ValueError:
+                raise CheckError(f"--period wants CLOCK=PS, not '{item}'")
+        if retime and not args.reuse:
+            raise CheckError("--period re-times reports already made: give --reuse")
         if not args.reuse:
             netlists = prepare_netlists(args.build, args.out)
 
@@ -299,7 +321,7 @@ def main():
                 ok &= judge(args.out, corner, mode)
 
         # BUDGETS
-        found, untimed, means, periods = budgets(args.out, instances)
+        found, untimed, means, periods = budgets(args.out, instances, retime)
         for instance, module in instances.items():
             print(f"budget reference {instance} mean flop arrival clk {means[(instance, 'clk')]:.1f} ps "
                   f"ring_clk {means[(instance, 'ring_clk')]:.1f} ps")
