@@ -13,6 +13,7 @@ include flow/meco.mk
 include flow/handoff.mk
 include flow/lp.mk
 include flow/compact.mk
+include flow/fast.mk
 
 BLOCKS := zfp_lane zfp_coord zfp_top
 
