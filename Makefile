@@ -71,12 +71,12 @@ SIGNOFF_FLAGS ?=
 
 # Every level from the netlists to GDS and the lane's ECO, then the sign-off
 # command at each level, frozen, changed, after the metal-only change of
-# release 1.2, at the low-power levels of release 1.3 and at release 1.4's
-# compact top, and the project's own checks on the five assemblies. A failing
-# level does not stop the others. The sign-off command exits 0 for an
-# OPEN verdict, so the target reads every configuration's verdict from its
-# report and fails at the end unless each one is PASS and every own check
-# passed.
+# release 1.2, at the low-power levels of release 1.3, at release 1.4's
+# compact top and at release 1.5's speed grade, and the project's own checks
+# on the six assemblies. A failing level does not stop the others. The
+# sign-off command exits 0 for an OPEN verdict, so the target reads every
+# configuration's verdict from its report and fails at the end unless each
+# one is PASS and every own check passed.
 layout: place final-zfp_lane final-zfp_coord views-zfp_lane views-zfp_coord gds-zfp_lane gds-zfp_coord \
 	final-zfp_top gds-zfp_top
 
@@ -89,19 +89,20 @@ signoff: layout signoff/zfp_top_bumps.toml
 	$(MAKE) meco-signoff || failed="$$failed meco-signoff"; \
 	$(MAKE) lp-signoff || failed="$$failed lp-signoff"; \
 	$(MAKE) compact-signoff || failed="$$failed compact-signoff"; \
+	$(MAKE) fast-signoff || failed="$$failed fast-signoff"; \
 	python3 scripts/signoff_verdict.py $(BLOCKS) zfp_lane_eco zfp_coord_eco zfp_top_eco zfp_coord_meco zfp_top_meco \
-		$(LP_LEVELS) zfp_top_compact || failed="$$failed verdicts"; \
+		$(LP_LEVELS) zfp_top_compact $(FAST_LEVELS) || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 ci:
 	bash .ci/run
 
 # CHECKSUMS
-# The layout outputs of every level of releases 1.0 to 1.3, and the
+# The layout outputs of every level of releases 1.0 to 1.4, and the
 # partitions' views, which no later release may change: make
 # level-checksums > FILE, then diff two such files.
 CHECKSUM_LEVELS := zfp_lane zfp_coord zfp_top zfp_lane_eco zfp_coord_eco zfp_top_eco zfp_coord_meco zfp_top_meco \
-	zfp_lane_lp zfp_coord_lp zfp_top_lp
+	zfp_lane_lp zfp_coord_lp zfp_top_lp zfp_top_compact
 CHECKSUM_FILES  := final.def final.v final.spef scan_chains.txt reports/spares.txt
 
 .PHONY: level-checksums

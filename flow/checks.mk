@@ -11,6 +11,8 @@ FLAT_OUT      ?= build/flat
 SIGNOFF_RUNS  ?= build/signoff
 CHECK_THREADS ?= 8
 FLAT_TIMING_ARGS ?=
+# Folder of the partitions' committed budgets
+FLAT_COMMITTED ?= constraints
 # The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
 CHECK_TIMER   ?= $(PNR)
 
@@ -42,7 +44,7 @@ neighbor-ports:
 # layout no longer holds.
 flat-timing:
 	python3 scripts/flat_timing.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS) \
-		--committed constraints $(FLAT_TIMING_ARGS)
+		--committed $(FLAT_COMMITTED) $(FLAT_TIMING_ARGS)
 
 # Writes the partitions' port budgets from the last flat timing into
 # constraints/ and signoff/, to be committed; BUDGET_SOURCE names the run.

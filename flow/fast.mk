@@ -23,6 +23,7 @@ FAST_LEVELS     := zfp_lane_fast zfp_coord_fast zfp_top_fast
 FAST_PARTITIONS := zfp_lane_fast zfp_coord_fast
 # Two partitions are laid out side by side, so each takes six threads.
 FAST_THREADS    ?= 6
+comma           := ,
 
 fast_block_zfp_lane_fast  := zfp_lane
 fast_block_zfp_coord_fast := zfp_coord
@@ -150,6 +151,13 @@ fast_scripts = $(PNR_LIBS) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl 
 fast_spare_scripts = $(PNR_LIBS) flow/lib/clock_tree.tcl flow/lib/eco_edit.tcl flow/lib/scan.tcl flow/lib/run_spares.tcl \
 	flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(PNR_HOOKS) $(call fast_constraints,$(1))
 
+# Mean flop arrival at SS that each partition's tree aims at before repair
+# and routing, 40 ps past the frozen partitions' 280 ps. The top's builder
+# follows the partitions' flops with its own, so they arrive later too, and
+# the stream inputs, whose neighbours launch at a fixed time after the clk
+# pin, gain that time (specification section "Speed grade").
+FAST_TREE_TARGET ?= 320
+
 define fast_layout_rules
 $(fast_dir_$(1))/base/floorplan.sha: $(fast_dir_$(1))/synth/$(fast_block_$(1)).v FORCE
 	$$(call content_stamp,$(fast_dir_$(1))/synth/$(fast_block_$(1)).v flow/$(fast_block_$(1))/floorplan.tcl \
@@ -177,12 +185,12 @@ fast-place-$(1): $(fast_dir_$(1))/base/3_place.def fast-macros-$(1)
 
 $(fast_dir_$(1))/base/cts.sha: $(fast_dir_$(1))/base/3_place.def FORCE
 	$$(call content_stamp,$(fast_dir_$(1))/base/3_place.def flow/lib/clock_tree.tcl flow/lib/run_cts.tcl \
-		$$(call fast_scripts,$(fast_block_$(1))),$(LP_MACRO_GATE_CELL))
+		$$(call fast_scripts,$(fast_block_$(1))),$(FAST_TREE_TARGET) $(LP_MACRO_GATE_CELL))
 
-# The tree aims at the frozen partition's band, and the macros' clock gates
-# are hung on the register tree as in release 1.3.
+# The macros' clock gates are hung on the register tree as in release 1.3.
 $(fast_dir_$(1))/base/4_cts.odb: $(fast_dir_$(1))/base/cts.sha
-	$$(call fast_step,$(1),$(fast_dir_$(1))/base,run_cts,4_cts,SDC_SCAN_FREE=1 MACRO_GATE_CELL=$(LP_MACRO_GATE_CELL))
+	$$(call fast_step,$(1),$(fast_dir_$(1))/base,run_cts,4_cts,SDC_SCAN_FREE=1 TREE_TARGET=$(FAST_TREE_TARGET) \
+		MACRO_GATE_CELL=$(LP_MACRO_GATE_CELL))
 
 $(fast_dir_$(1))/base/grt.sha: $(fast_dir_$(1))/base/4_cts.odb FORCE
 	$$(call content_stamp,$(fast_dir_$(1))/base/4_cts.odb flow/lib/run_grt.tcl,)
@@ -284,6 +292,27 @@ $(foreach level,$(FAST_PARTITIONS),$(eval $(call fast_layout_rules,$(level))))
 
 fast-place: $(addprefix fast-place-,$(FAST_PARTITIONS))
 fast-layout: $(addprefix fast-partition-,$(FAST_PARTITIONS))
+
+# MEASURE FIRST
+# Each level's netlist placed with its scan flops and timed at SS before any
+# timing repair, its failing endpoints binned by path class (specification
+# section "Speed grade").
+FAST_CLASSES := $(FAST_DESIGNS)/path_classes
+fast_class_tables := $(foreach level,$(FAST_LEVELS),$(FAST_CLASSES)/$(level).tsv)
+
+define fast_measure_rules
+$(fast_dir_$(1))/base/3_measure.odb: $(fast_dir_$(1))/base/2_scan.odb flow/lib/run_place_measure.tcl
+	$$(call $(2),$(3)$(fast_dir_$(1))/base,run_place_measure,3_measure)
+
+$(FAST_CLASSES)/$(1).tsv: $(fast_dir_$(1))/base/3_measure.odb flow/lib/run_path_classes.tcl
+	@mkdir -p $(FAST_CLASSES)
+	$$(call $(2),$(3)$(fast_dir_$(1))/base,run_path_classes,3_path_classes,STAGE=3_measure OUT=$$@)
+endef
+$(foreach level,$(FAST_PARTITIONS),$(eval $(call fast_measure_rules,$(level),fast_step,$(level)$(comma))))
+$(eval $(call fast_measure_rules,zfp_top_fast,fast_top_step,))
+
+fast-path-classes: $(fast_class_tables) scripts/path_classes.py
+	python3 scripts/path_classes.py $(fast_class_tables) --rst $(FAST_CLASSES)/path_classes.rst
 
 # TOP
 # The compact top's floorplan, partition places and settings, on the top's
@@ -465,3 +494,53 @@ fast-budgets-1.4:
 fast-budgets:
 	python3 scripts/flat_timing.py --reuse --out $(FAST_FLAT) --budgets-sdc $(FAST_SDC_DIR) --budgets-toml signoff/fast \
 		--committed $(FAST_SDC_DIR) --source '$(BUDGET_SOURCE)'
+
+# SIGN-OFF
+# The partitions before the top, which reads their reports. The top's bump
+# model stays release 1.4's, so this layout's must equal it.
+fast-signoff: fast-assembly
+	@failed=""; \
+	python3 scripts/bump_sources.py $(TOP_FAST_DIR)/final.def --out $(TOP_FAST_DIR)/bumps.toml > /dev/null && \
+		cmp -s $(TOP_FAST_DIR)/bumps.toml $(COMPACT_BUMPS) || \
+		{ echo "the speed grade's top no longer has release 1.4's bump model $(COMPACT_BUMPS)"; failed="$$failed bumps"; }; \
+	for level in $(FAST_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory fast-checks || failed="$$failed fast-checks"; \
+	python3 scripts/signoff_verdict.py $(FAST_LEVELS) || failed="$$failed verdicts"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The partitions' budgets are their own, and each one's part outside the
+# partition must keep a quarter of the slack on this assembly. The leads
+# are read from the same flat clock figures.
+fast-checks: $(FAST_DESIGNS)/bench_files.f
+	@failed=""; \
+	$(MAKE) --no-print-directory fast-check-constraints || failed="$$failed constraints"; \
+	FLAT_TOP_SDC=$(FAST_TOP_SDC) FLAT_SDC_DIR=$(FAST_SDC_DIR) $(MAKE) --no-print-directory -f flow/checks.mk own-checks \
+		BUILD=$(FAST_ASSEMBLY) FLAT_OUT=$(FAST_FLAT) SIGNOFF_RUNS=$(FAST_RUNS) FLAT_COMMITTED=$(FAST_SDC_DIR) \
+		FLAT_TIMING_ARGS=--hold-committed || failed="$$failed own-checks"; \
+	python3 scripts/neighbor_leads.py $(FAST_ASSEMBLY) --flat $(FAST_FLAT) --source "the speed grade's assembly" \
+		--out $(FAST_LEADS) --check || failed="$$failed leads"; \
+	for level in $(FAST_LEVELS); do \
+		$(MAKE) --no-print-directory scan-shift-$$level || failed="$$failed scan-shift-$$level"; \
+	done; \
+	for level in $(FAST_PARTITIONS); do \
+		$(MAKE) --no-print-directory fast-macros-$$level spare-report-$$level || failed="$$failed $$level-floorplan"; \
+	done; \
+	$(MAKE) --no-print-directory fast-top-floorplan spare-report-zfp_top_fast || failed="$$failed top-floorplan"; \
+	SOURCES=$(abspath $(FAST_DESIGNS)/bench_files.f) sim/run_xcheck.sh || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "fast checks failed:$$failed"; exit 1; fi
+
+$(addprefix scan-shift-,$(FAST_LEVELS)): scan-shift-%_fast:
+	python3 scripts/scan_shift.py $* --build $(FAST_ASSEMBLY) --netlist $(FAST_ASSEMBLY)/$*/final.v \
+		--exit --work $(SCAN_SHIFT_WORK)/$*_fast $(SCAN_SHIFT_ARGS)
+
+# SPARE REPORTS
+# The release 1.4 level's DEF stands for the start, so the report also holds
+# the die, the pins and the macros to it; the top's against its base layout.
+.PHONY: $(addprefix spare-report-,$(FAST_PARTITIONS))
+$(addprefix spare-report-,$(FAST_PARTITIONS)): spare-report-%:
+	python3 scripts/spare_report.py --dir $(fast_dir_$*) --frozen $(fast_start_$*)/final.def --radius 15 \
+		--fraction $(SPARE_FRACTION) -o $(BUILD)/spares/$*.rpt
+
+spare-report-zfp_top_fast:
+	python3 scripts/spare_report.py --dir $(TOP_FAST_DIR) --frozen $(TOP_FAST_BASE)/final.def --radius 15 \
+		--fraction $(SPARE_FRACTION) -o $(BUILD)/spares/zfp_top_fast.rpt

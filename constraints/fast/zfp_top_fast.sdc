@@ -10,8 +10,8 @@ if {![file exists $leads_sdc]} {
     error "no neighbour leads at $leads_sdc"
 }
 source $leads_sdc
-foreach corner {SS TT FF} {
-    if {![dict exists $neighbor_lead $corner]} { error "no neighbour lead at $corner in $leads_sdc" }
+foreach lead_check {SS TT FF} {
+    if {![dict exists $neighbor_lead $lead_check]} { error "no neighbour lead at $lead_check in $leads_sdc" }
 }
 
 # NEIGHBOURS' CLOCK

@@ -136,6 +136,10 @@ proc flat_port_reference {clock} {
 set ::clock_tree_built 1
 if {$level eq "zfp_top"} { set ::env(FLAT_REFERENCE) 1 }
 set sdc_file $project_root/constraints/$level.sdc
+# A speed grade's partitions read their own copies
+if {$level ne "zfp_top" && [info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne ""} {
+  set sdc_file [file join $project_root $::env(FLAT_SDC_DIR) $level.sdc]
+}
 # A top with constraints of its own, such as the compact top's
 if {$level eq "zfp_top" && [info exists ::env(FLAT_TOP_SDC)] && $::env(FLAT_TOP_SDC) ne ""} {
   set sdc_file [file join $project_root $::env(FLAT_TOP_SDC)]
