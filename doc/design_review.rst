@@ -13,10 +13,12 @@ H4, and its review pass added the rows that follow them. The plan of
 release 1.3 (power recovery by clock gating) came with L1 to L4, and its
 review pass added the rows that follow them. The plan of release 1.4 (a
 compact top) came with C1 to C4, and one review of its floorplan derivation
-against the requirements added C5 to C7. Each row gives the
-failing case, its severity, the fix taken into the specification, and the
-bench run, assertion or layout run that covers it. The state of each covering
-run is kept in the README's results table.
+against the requirements added C5 to C7. The plan of release 1.5 (a faster
+speed grade) came with four cases, G1 to G4, and one review of its
+measure-first table and fixes added the rows that follow them. Each row gives
+the failing case, its severity, the fix taken into the specification, and
+the bench run, assertion or layout run that covers it. The state of each
+covering run is kept in the README's results table.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +550,54 @@ run is kept in the README's results table.
      - ``scripts/cut_wires.py --def`` on the routed top, and the global
        route's congestion report and picture
 
+   * - G1
+     - The stream inputs count their 460 ps from the neighbours' edge, 590 ps
+       after the ``clk`` pin at SS. With release 1.4's input lead of 196 ps
+       they start 656 ps after the port registers' mean arrival, 72.5% of
+       904.22 ps, and leave about 218 ps from pin to register with setup.
+       ``wt_ready`` (+104.2 ps in R06) would end at -8.8 ps and
+       ``ch_data[31]`` at +1.7 ps. ``wt_ready`` steers the output registers
+       in the transfer's own cycle, so it cannot be retimed.
+     - medium
+     - The stream paths join the measure-first table. ``wt_ready``'s fanout
+       is mapped to SLVT by the repair and kept at the pin. The inputs' and
+       outputs' leads are generated from the speed grade's own flat clock
+       figures (``scripts/neighbor_leads.py``), and the port registers'
+       mean arrival is planned: the partitions' trees aim 40 ps later, so
+       the top's flops follow and the inputs gain that time.
+     - flat setup at SS on the speed grade's assembly, the neighbour check
+       and the leads' check (``make fast-checks``)
+   * - G2
+     - Release 1.3's lane already starts at 56.1% of its free core at its
+       first placement, so a faster netlist soon leaves the floorplan
+       check's window. Synthesis with release 1.3's 100 ps margin and no
+       SLVT gave 61.3%.
+     - low
+     - Synthesis aims 50 ps past the period and leaves the speed to the
+       repair after placement. The first placement's utilization of each
+       speed-grade partition is reported beside release 1.3's, and may add
+       at most two points.
+     - the floorplan check on both netlists (``make fast-macros-*``) and the
+       speed-grade table in the specification
+   * - G3
+     - Fixed macro power of 3 and 4 mW, taken at 983.04 MHz, would give
+       budgets of 19.5, 12.5 and 95.0 mW at the new clock, and a lane at
+       20.25 mW would draw about 0.52% of IR drop against its 0.5% share.
+     - low
+     - The limits scale the macros' power with the clock (3.375 and
+       4.5 mW) and the budgets follow (20.25, 13.5 and 99.0 mW). The
+       partitions' IR share of 0.5% binds on its own.
+     - sign-off ``power`` and ``ir`` at each speed-grade level, and the
+       project's IR sum
+   * - G4
+     - A skew scheduled up to the 100 ps limit can pass that limit and still
+       fail sign-off's window for port registers (5% of the period, 45.2 ps
+       from their mean) and the partition's own 35 ps, and it takes slack
+       from the crossing beside the stage it helps.
+     - low
+     - No skew is scheduled inside a level. The partitions' trees are
+       shifted as a whole (40 ps later), which moves every port register
+       with them, and the specification states what the shift takes from
+       each path class.
+     - sign-off ``clocks`` at each speed-grade level, the project's clock
+       figures across both levels, and flat setup of the crossings

@@ -13,6 +13,7 @@ CHECK_THREADS ?= 8
 FLAT_TIMING_ARGS ?=
 # Folder of the partitions' committed budgets
 FLAT_COMMITTED ?= constraints
+CLOCK_FIGURES_ARGS ?=
 # The timer for the flat sessions reads OpenROAD's Tcl, as the router does.
 CHECK_TIMER   ?= $(PNR)
 
@@ -33,7 +34,8 @@ check-channels:
 	python3 scripts/check_channels.py $(BUILD)
 
 clock-figures:
-	python3 scripts/clock_figures.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+	python3 scripts/clock_figures.py $(BUILD) --out $(FLAT_OUT) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS) \
+		$(CLOCK_FIGURES_ARGS)
 
 # Reads the clock figures' arrivals, so it runs after them
 neighbor-ports:

@@ -157,6 +157,10 @@ fast_spare_scripts = $(PNR_LIBS) flow/lib/clock_tree.tcl flow/lib/eco_edit.tcl f
 # the stream inputs, whose neighbours launch at a fixed time after the clk
 # pin, gain that time (specification section "Speed grade").
 FAST_TREE_TARGET ?= 320
+# Band of the partitions' mean flop arrival at SS after routing, as wide as
+# the frozen partitions' 265 to 295 ps, so that both partitions' trees still
+# line up for the top's trunk
+FAST_TREE_WINDOW := 310 340
 
 define fast_layout_rules
 $(fast_dir_$(1))/base/floorplan.sha: $(fast_dir_$(1))/synth/$(fast_block_$(1)).v FORCE
@@ -479,21 +483,24 @@ fast-assembly: fast-synth fast-designs fast-layout fast-top-layout
 # after a new tree, make fast-leads, commit, and lay the top out again from
 # its tree, whose repairs read them.
 FAST_FLAT := $(BUILD)/flat_fast
+LEADS_SOURCE ?= the last build
 fast-leads:
-	python3 scripts/neighbor_leads.py $(FAST_ASSEMBLY) --flat $(FAST_FLAT) \
-		--source "the speed grade's assembly ($(FAST_ASSEMBLY))" --out $(FAST_LEADS)
+	python3 scripts/neighbor_leads.py $(FAST_ASSEMBLY) --flat $(FAST_FLAT) --source '$(LEADS_SOURCE)' --out $(FAST_LEADS)
 
 # BUDGETS
-# First from release 1.4's flat timing re-timed at the new period, then from
-# the speed grade's own flat timing, keeping a committed budget while both
-# sides keep a quarter of the slack.
+# First from release 1.4's flat timing re-timed at the new period, then
+# centred again on the speed grade's own flat timing, each side of a path
+# taking half of its slack (FAST_BUDGET_ARGS empty). After that a committed
+# budget is kept while both sides keep a quarter of the slack, as the own
+# checks hold it.
 fast-budgets-1.4:
 	python3 scripts/flat_timing.py --reuse --out $(BUILD)/flat_compact --budgets-sdc $(FAST_SDC_DIR) \
 		--budgets-toml signoff/fast --period clk=$(FAST_PERIOD_PS) --source '$(BUDGET_SOURCE)'
 
+FAST_BUDGET_ARGS ?= --committed $(FAST_SDC_DIR)
 fast-budgets:
 	python3 scripts/flat_timing.py --reuse --out $(FAST_FLAT) --budgets-sdc $(FAST_SDC_DIR) --budgets-toml signoff/fast \
-		--committed $(FAST_SDC_DIR) --source '$(BUDGET_SOURCE)'
+		--source '$(BUDGET_SOURCE)' $(FAST_BUDGET_ARGS)
 
 # SIGN-OFF
 # The partitions before the top, which reads their reports. The top's bump
@@ -516,7 +523,8 @@ fast-checks: $(FAST_DESIGNS)/bench_files.f
 	$(MAKE) --no-print-directory fast-check-constraints || failed="$$failed constraints"; \
 	FLAT_TOP_SDC=$(FAST_TOP_SDC) FLAT_SDC_DIR=$(FAST_SDC_DIR) $(MAKE) --no-print-directory -f flow/checks.mk own-checks \
 		BUILD=$(FAST_ASSEMBLY) FLAT_OUT=$(FAST_FLAT) SIGNOFF_RUNS=$(FAST_RUNS) FLAT_COMMITTED=$(FAST_SDC_DIR) \
-		FLAT_TIMING_ARGS=--hold-committed || failed="$$failed own-checks"; \
+		FLAT_TIMING_ARGS=--hold-committed CLOCK_FIGURES_ARGS='--window $(FAST_TREE_WINDOW)' \
+		|| failed="$$failed own-checks"; \
 	python3 scripts/neighbor_leads.py $(FAST_ASSEMBLY) --flat $(FAST_FLAT) --source "the speed grade's assembly" \
 		--out $(FAST_LEADS) --check || failed="$$failed leads"; \
 	for level in $(FAST_LEVELS); do \

@@ -128,7 +128,7 @@ def judge_flat(path, label, excused):
     return ok
 
 
-def judge_partition(path, label, excused):
+def judge_partition(path, label, excused, window=PARTITION_WINDOW):
     ok = True
     arrivals = read_arrivals(path, excused)
     for clock in CLOCKS:
@@ -140,9 +140,9 @@ def judge_partition(path, label, excused):
             continue
         mean = sum(entry[2] for entry in flops) / len(flops)
         low, high = spread(entries)
-        good = PARTITION_WINDOW[0] <= mean <= PARTITION_WINDOW[1]
+        good = window[0] <= mean <= window[1]
         print(f"{label} {clock} mean flop arrival {mean:.1f} ps ({len(flops)} flops) "
-              f"window {PARTITION_WINDOW[0]:.0f} to {PARTITION_WINDOW[1]:.0f} {verdict(good)}")
+              f"window {window[0]:.0f} to {window[1]:.0f} {verdict(good)}")
         ok &= good
         skew = high[2] - low[2]
         good = skew <= PARTITION_SKEW
@@ -162,10 +162,14 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--reuse", action="store_true", help="judge the arrivals already in --out")
+    parser.add_argument("--window", nargs=2, type=float, default=PARTITION_WINDOW, metavar=("LOW", "HIGH"),
+                        help="band of each partition's mean flop arrival at SS, ps")
     args = parser.parse_args()
 
     ok = True
     try:
+        if args.window[0] >= args.window[1]:
+            raise CheckError(f"empty window {args.window[0]:g} to {args.window[1]:g}")
         if not args.reuse:
             netlists = prepare_netlists(args.build, args.out)
         # Both levels flat
@@ -185,7 +189,8 @@ def main():
                 env = session_env(partition, args.build, netlists, "SS", "func", args.out)
                 run_timer(args.timer, args.threads, SCRIPT,
                           env, os.path.join(args.out, f"clock_{partition}_SS_func.log"), args.timeout)
-            ok &= judge_partition(path, f"{partition} alone SS func", spare_clock_pins(args.build, partition))
+            ok &= judge_partition(path, f"{partition} alone SS func", spare_clock_pins(args.build, partition),
+                                  args.window)
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1
