@@ -386,11 +386,20 @@ fast-top-floorplan: $(TOP_FAST_BASE)/3_place.def
 # Clock tree and routing. The builder takes each partition's inner latency
 # from its views, so the trunk taps are balanced to the speed grade's
 # partitions' mean arrivals.
+# The top's flops are then put at a planned mean arrival by delay cells at
+# the clk root: 470 ps at SS, past the partitions' flops and 120 ps before
+# the neighbours' edge, so that the stream ports' leads stay put from one
+# layout to the next. The partitions move with it.
+FAST_TOP_TREE_TARGET ?= 470
+FAST_TOP_DELAY_LIMIT ?= 8
 $(TOP_FAST_BASE)/cts.sha: $(TOP_FAST_BASE)/3_place.def FORCE
-	$(call content_stamp,$(TOP_FAST_BASE)/3_place.def flow/lib/clock_tree.tcl flow/lib/run_cts.tcl $(fast_top_scripts),)
+	$(call content_stamp,$(TOP_FAST_BASE)/3_place.def flow/lib/clock_tree.tcl flow/lib/run_cts.tcl \
+		flow/lib/run_tree_delay.tcl $(fast_top_scripts),$(FAST_TOP_TREE_TARGET) $(FAST_TOP_DELAY_LIMIT))
 
 $(TOP_FAST_BASE)/4_cts.odb: $(TOP_FAST_BASE)/cts.sha
 	$(call fast_top_step,$(TOP_FAST_BASE),run_cts,4_cts,SDC_SCAN_FREE=1)
+	$(call fast_top_step,$(TOP_FAST_BASE),run_tree_delay,4_tree_delay,SDC_SCAN_FREE=1 \
+		TREE_TARGET=$(FAST_TOP_TREE_TARGET) DELAY_LIMIT=$(FAST_TOP_DELAY_LIMIT))
 
 $(TOP_FAST_BASE)/grt.sha: $(TOP_FAST_BASE)/4_cts.odb FORCE
 	$(call content_stamp,$(TOP_FAST_BASE)/4_cts.odb flow/lib/run_grt.tcl flow/lib/run_crossings.tcl,)
