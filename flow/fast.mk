@@ -88,13 +88,19 @@ $(FAST_SRC)/patched: $(FAST_SRC)/inputs.sha
 # after the tree, on failing paths. The top's own logic is synthesized again
 # with the partitions as black boxes.
 FAST_SYNTH_DONT_USE := $(SYNTH_DONT_USE) *_ASAP7_75t_SL
-# Synthesis aims 50 ps past the period, because without SLVT it reaches a
-# tighter aim only by growing the netlist: release 1.3's margin of 100 ps grew
-# the lane by a tenth in area, and even none added 2.2 points of utilization
-# at the first placement, more than the two that the speed grade may add.
-# The repair after placement closes the rest by VT and sizing (specification
-# section "Speed grade").
+# The partitions' synthesis aims 50 ps past the period, because without SLVT
+# it reaches a tighter aim only by growing the netlist: release 1.3's margin
+# of 100 ps grew the lane by a tenth in area, and even none added 2.2 points
+# of utilization at the first placement, more than the two that the speed
+# grade may add. The repair after placement closes the rest by VT and sizing
+# (specification section "Speed grade"). The top's own logic fills a tenth of
+# its spine and keeps release 1.3's margin, so that synthesis sees how late
+# wt_ready arrives and builds the output port's count and ready logic around
+# it.
 FAST_SYNTH_SETUP_MARGIN ?= -50
+fast_synth_margin_zfp_lane_fast  := $(FAST_SYNTH_SETUP_MARGIN)
+fast_synth_margin_zfp_coord_fast := $(FAST_SYNTH_SETUP_MARGIN)
+fast_synth_margin_zfp_top_fast   := $(SYNTH_SETUP_MARGIN)
 fast-synth: $(foreach level,$(FAST_LEVELS),$(fast_dir_$(level))/synth/$(fast_block_$(level)).v)
 
 fast_synth_files = $(FAST_SRC)/rtl/common/zfp_pkg.sv \
@@ -110,7 +116,7 @@ define fast_synth_rules
 $(fast_dir_$(1))/synth/inputs.sha: $(FAST_SRC)/patched FORCE
 	$$(call content_stamp,$$(fast_synth_files_$(1)) $$(call fast_constraints,$(fast_block_$(1))) $(SYNTH_SCRIPT) \
 		tools/tools.mk flow/synth.mk,$(fast_boxes_$(1)) $(SYNTH_LIBS) $(SYNTH_LEFS) $(FAST_SYNTH_DONT_USE) \
-		$(SYNTH_KEEP_MODULES) $(SYNTH_THREADS) $(FAST_SYNTH_SETUP_MARGIN))
+		$(SYNTH_KEEP_MODULES) $(SYNTH_THREADS) $(fast_synth_margin_$(1)))
 
 $(fast_dir_$(1))/synth/$(fast_block_$(1)).v: $(fast_dir_$(1))/synth/inputs.sha
 	@echo "synthesis of $(1)"
@@ -120,8 +126,8 @@ endef
 $(foreach level,$(FAST_LEVELS),$(eval $(call fast_synth_rules,$(level))))
 # The synthesis call reads the barred list and the margin from these variables
 $(foreach level,$(FAST_LEVELS),$(fast_dir_$(level))/synth/$(fast_block_$(level)).v): SYNTH_DONT_USE := $(FAST_SYNTH_DONT_USE)
-$(foreach level,$(FAST_LEVELS),$(fast_dir_$(level))/synth/$(fast_block_$(level)).v): \
-	SYNTH_SETUP_MARGIN := $(FAST_SYNTH_SETUP_MARGIN)
+$(foreach level,$(FAST_LEVELS),$(eval $(fast_dir_$(level))/synth/$(fast_block_$(level)).v: \
+	SYNTH_SETUP_MARGIN := $(fast_synth_margin_$(level))))
 
 # DESIGN DESCRIPTIONS
 # Release 1.3's descriptions on the fast copy, with clk at the new period and
@@ -543,6 +549,7 @@ fast-checks: $(FAST_DESIGNS)/bench_files.f
 		$(MAKE) --no-print-directory fast-macros-$$level spare-report-$$level || failed="$$failed $$level-floorplan"; \
 	done; \
 	$(MAKE) --no-print-directory fast-top-floorplan spare-report-zfp_top_fast || failed="$$failed top-floorplan"; \
+	$(MAKE) --no-print-directory fast-path-classes || failed="$$failed path-classes"; \
 	SOURCES=$(abspath $(FAST_DESIGNS)/bench_files.f) sim/run_xcheck.sh || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "fast checks failed:$$failed"; exit 1; fi
 
