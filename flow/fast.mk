@@ -393,10 +393,10 @@ fast-top-floorplan: $(TOP_FAST_BASE)/3_place.def
 # from its views, so the trunk taps are balanced to the speed grade's
 # partitions' mean arrivals.
 # The top's flops are then put at a planned mean arrival by delay cells at
-# the clk root: 470 ps at SS, past the partitions' flops and 120 ps before
+# the clk root: 490 ps at SS, past the partitions' flops and 100 ps before
 # the neighbours' edge, so that the stream ports' leads stay put from one
 # layout to the next. The partitions move with it.
-FAST_TOP_TREE_TARGET ?= 470
+FAST_TOP_TREE_TARGET ?= 490
 FAST_TOP_DELAY_LIMIT ?= 8
 $(TOP_FAST_BASE)/cts.sha: $(TOP_FAST_BASE)/3_place.def FORCE
 	$(call content_stamp,$(TOP_FAST_BASE)/3_place.def flow/lib/clock_tree.tcl flow/lib/run_cts.tcl \
