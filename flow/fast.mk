@@ -506,13 +506,16 @@ fast-leads:
 # First from release 1.4's flat timing re-timed at the new period, then
 # centred again on the speed grade's own flat timing, each side of a path
 # taking half of its slack (FAST_BUDGET_ARGS empty). After that a committed
-# budget is kept while both sides keep a quarter of the slack, as the own
-# checks hold it.
+# budget is kept while it holds as the own checks judge it: the part outside
+# the partition keeps a quarter of the slack and the partition meets it. The
+# top's layout moves a crossing's outside part by up to 30 ps from one run to
+# the next, so keeping a quarter on both sides as well moved budgets to and
+# fro.
 fast-budgets-1.4:
 	python3 scripts/flat_timing.py --reuse --out $(BUILD)/flat_compact --budgets-sdc $(FAST_SDC_DIR) \
 		--budgets-toml signoff/fast --period clk=$(FAST_PERIOD_PS) --source '$(BUDGET_SOURCE)'
 
-FAST_BUDGET_ARGS ?= --committed $(FAST_SDC_DIR)
+FAST_BUDGET_ARGS ?= --committed $(FAST_SDC_DIR) --keep-held
 fast-budgets:
 	python3 scripts/flat_timing.py --reuse --out $(FAST_FLAT) --budgets-sdc $(FAST_SDC_DIR) --budgets-toml signoff/fast \
 		--source '$(BUDGET_SOURCE)' $(FAST_BUDGET_ARGS)

@@ -192,15 +192,18 @@ def read_committed(path):
     return committed
 
 
-def settle(entries, committed, periods):
-    """Keep each committed budget that leaves both sides a KEEP_SHARE of the slack, else re-centre it.
+def settle(entries, committed, periods, held=False):
+    """Keep each committed budget that leaves both sides a KEEP_SHARE of the slack, else re-centre it. With held,
+    keep it while it holds as --hold-committed judges: the outside keeps a KEEP_SHARE and the partition meets it.
     Returns {(direction, key): (budget, decision)}."""
     settled = {}
     for key, (budget, used, slack, instance, port) in entries.items():
         period = periods[port_clock(port)]
         band = KEEP_SHARE * slack / period
+        inside_band = 0.0 if held else band
         old = committed.get(key)
-        if old is not None and slack > 0 and used + band <= old + 1e-9 and old <= used + slack / period - band + 1e-9:
+        if old is not None and slack > 0 and used + band <= old + 1e-9 and \
+                old <= used + slack / period - inside_band + 1e-9:
             settled[key] = (old, "kept")
         else:
             settled[key] = (share(budget), "moved" if old is not None else "new")
@@ -291,6 +294,8 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
                         help="with --reuse, derive the budgets at this period of the clock: each path keeps its "
                              "delays and gains or loses the difference in slack")
+    parser.add_argument("--keep-held", action="store_true",
+                        help="keep a committed budget while it holds as --hold-committed judges it")
     parser.add_argument("--hold-committed", action="store_true",
                         help="fail unless every committed budget still holds, as for a top that keeps its partitions")
     args = parser.parse_args()
@@ -331,7 +336,7 @@ def main():
             committed = {}
             if args.committed:
                 committed = read_committed(os.path.join(args.committed, f"{module}_budgets.sdc"))
-            settled = settle(found[module], committed, periods)
+            settled = settle(found[module], committed, periods, args.keep_held)
             moved = 0
             for (direction, key), (budget, used, slack, instance, port) in sorted(found[module].items()):
                 chosen, decision = settled[(direction, key)]
