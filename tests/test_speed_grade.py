@@ -104,8 +104,8 @@ def test_leads_follow_the_tree(tmp_path):
     out = tmp_path / "leads.sdc"
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out)
     assert code == 0, text
-    # SS: 590 - 400 + 6; TT: 590 * 350 / 500 - 280 + 6 = 139; FF: 295 - 210 + 6
-    assert "set neighbor_lead [dict create SS 196 TT 139 FF 91]" in out.read_text()
+    # SS: 590 - 400 + 8; TT: 590 * 350 / 500 - 280 + 8 = 141; FF: 295 - 210 + 8
+    assert "set neighbor_lead [dict create SS 198 TT 141 FF 93]" in out.read_text()
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
     assert code == 0, text
 
@@ -114,18 +114,18 @@ def test_leads_check_fails_on_another_tree(tmp_path):
     build, flat = leads_build(tmp_path)
     out = tmp_path / "leads.sdc"
     run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out)
-    # Our flops 5 ps later at FF: the committed lead still covers the tree's
-    write_arrivals(flat, "FF", 215.0, 250.0)
-    code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
-    assert code == 0, text
-    # 7 ps earlier: the tree's lead is over the committed one
-    write_arrivals(flat, "FF", 203.0, 250.0)
-    code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
-    assert code == 1 and "FF tree lead 92.0 ps, committed 91 ps" in text and "make fast-leads" in text
-    # 7 ps later: the committed lead is over the band
+    # Our flops 7 ps later at FF: the committed lead still covers the tree's
     write_arrivals(flat, "FF", 217.0, 250.0)
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
-    assert code == 1 and "FF tree lead 78.0 ps, committed 91 ps, band 78.0 to 90.0 ps FAIL" in text
+    assert code == 0, text
+    # 9 ps earlier: the tree's lead is over the committed one
+    write_arrivals(flat, "FF", 201.0, 250.0)
+    code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
+    assert code == 1 and "FF tree lead 94.0 ps, committed 93 ps" in text and "make fast-leads" in text
+    # 9 ps later: the committed lead is over the band
+    write_arrivals(flat, "FF", 219.0, 250.0)
+    code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
+    assert code == 1 and "FF tree lead 76.0 ps, committed 93 ps, band 76.0 to 92.0 ps FAIL" in text
 
 
 def test_leads_fail_without_a_corner_or_cut_short(tmp_path):
