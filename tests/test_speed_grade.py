@@ -104,8 +104,8 @@ def test_leads_follow_the_tree(tmp_path):
     out = tmp_path / "leads.sdc"
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out)
     assert code == 0, text
-    # SS: 590 - 400 + 8; TT: 590 * 350 / 500 - 280 + 8 = 141; FF: 295 - 210 + 8
-    assert "set neighbor_lead [dict create SS 198 TT 141 FF 93]" in out.read_text()
+    # SS: 590 - 400 + 12; TT: 590 * 350 / 500 - 280 + 12 = 145; FF: 295 - 210 + 12
+    assert "set neighbor_lead [dict create SS 202 TT 145 FF 97]" in out.read_text()
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
     assert code == 0, text
 
@@ -114,18 +114,18 @@ def test_leads_check_fails_on_another_tree(tmp_path):
     build, flat = leads_build(tmp_path)
     out = tmp_path / "leads.sdc"
     run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out)
-    # Our flops 7 ps later at FF: the committed lead still covers the tree's
-    write_arrivals(flat, "FF", 217.0, 250.0)
+    # Our flops 11 ps later at FF: the committed lead still covers the tree's
+    write_arrivals(flat, "FF", 221.0, 250.0)
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
     assert code == 0, text
-    # 9 ps earlier: the tree's lead is over the committed one
-    write_arrivals(flat, "FF", 201.0, 250.0)
+    # 13 ps earlier: the tree's lead is over the committed one
+    write_arrivals(flat, "FF", 197.0, 250.0)
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
-    assert code == 1 and "FF tree lead 94.0 ps, committed 93 ps" in text and "make fast-leads" in text
-    # 9 ps later: the committed lead is over the band
-    write_arrivals(flat, "FF", 219.0, 250.0)
+    assert code == 1 and "FF tree lead 98.0 ps, committed 97 ps" in text and "make fast-leads" in text
+    # 13 ps later: the committed lead is over the band
+    write_arrivals(flat, "FF", 223.0, 250.0)
     code, text = run("neighbor_leads.py", build, "--flat", flat, "--source", "a test", "--out", out, "--check")
-    assert code == 1 and "FF tree lead 76.0 ps, committed 93 ps, band 76.0 to 92.0 ps FAIL" in text
+    assert code == 1 and "FF tree lead 72.0 ps, committed 97 ps, band 72.0 to 96.0 ps FAIL" in text
 
 
 def test_leads_fail_without_a_corner_or_cut_short(tmp_path):
