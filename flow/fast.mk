@@ -165,8 +165,9 @@ fast_spare_scripts = $(PNR_LIBS) flow/lib/clock_tree.tcl flow/lib/eco_edit.tcl f
 FAST_TREE_TARGET ?= 320
 # Band of the partitions' mean flop arrival at SS after routing, as wide as
 # the frozen partitions' 265 to 295 ps, so that both partitions' trees still
-# line up for the top's trunk
-FAST_TREE_WINDOW := 310 340
+# line up for the top's trunk. Routing puts clk 0 to 10 ps and ring_clk 10 to
+# 25 ps past the aim.
+FAST_TREE_WINDOW := 315 345
 
 define fast_layout_rules
 $(fast_dir_$(1))/base/floorplan.sha: $(fast_dir_$(1))/synth/$(fast_block_$(1)).v FORCE
@@ -393,10 +394,10 @@ fast-top-floorplan: $(TOP_FAST_BASE)/3_place.def
 # from its views, so the trunk taps are balanced to the speed grade's
 # partitions' mean arrivals.
 # The top's flops are then put at a planned mean arrival by delay cells at
-# the clk root: 490 ps at SS, past the partitions' flops and 100 ps before
+# the clk root: 500 ps at SS, past the partitions' flops and 90 ps before
 # the neighbours' edge, so that the stream ports' leads stay put from one
 # layout to the next. The partitions move with it.
-FAST_TOP_TREE_TARGET ?= 490
+FAST_TOP_TREE_TARGET ?= 500
 FAST_TOP_DELAY_LIMIT ?= 8
 $(TOP_FAST_BASE)/cts.sha: $(TOP_FAST_BASE)/3_place.def FORCE
 	$(call content_stamp,$(TOP_FAST_BASE)/3_place.def flow/lib/clock_tree.tcl flow/lib/run_cts.tcl \
