@@ -52,8 +52,8 @@ def main():
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1
-    heads = ["Partition", "Port", "Bus", "From 1.4", "Outside (ps)", "Budget", "Outside (ps)", "Slack outside (ps)",
-             "Slack inside (ps)"]
+    heads = ["Partition", "Port", "Bus", "First budget", "Outside, first (ps)", "Budget", "Outside (ps)",
+             "Slack left outside (ps)", "Slack left inside (ps)"]
     for row in [heads] + table:
         print("  ".join(row))
     if args.rst:
