@@ -560,11 +560,13 @@ covering run is kept in the README's results table.
        in the transfer's own cycle, so it cannot be retimed.
      - medium
      - The stream paths join the measure-first table. ``wt_ready``'s fanout
-       is mapped to SLVT by the repair and kept at the pin. The inputs' and
-       outputs' leads are generated from the speed grade's own flat clock
-       figures (``scripts/neighbor_leads.py``), and the port registers'
-       mean arrival is planned: the partitions' trees aim 40 ps later, so
-       the top's flops follow and the inputs gain that time.
+       is mapped to SLVT by the repair and kept at the pin, and the top's
+       own logic keeps release 1.3's synthesis margin, so that synthesis
+       builds the output port's ready logic around the late input. The
+       inputs' and outputs' leads are generated from the speed grade's own
+       flat clock figures (``scripts/neighbor_leads.py``), and the port
+       registers' mean arrival is planned: delay cells at the top's root put
+       the top's flops at 500 ps at SS, and the inputs gain that time.
      - flat setup at SS on the speed grade's assembly, the neighbour check
        and the leads' check (``make fast-checks``)
    * - G2
@@ -595,9 +597,50 @@ covering run is kept in the README's results table.
        from their mean) and the partition's own 35 ps, and it takes slack
        from the crossing beside the stage it helps.
      - low
-     - No skew is scheduled inside a level. The partitions' trees are
-       shifted as a whole (40 ps later), which moves every port register
-       with them, and the specification states what the shift takes from
-       each path class.
+     - No skew is scheduled inside a level. The partitions' trees (40 ps
+       later) and the top's root delay shift a whole level at once, port
+       registers included, and the specification states what the shift
+       takes from the port paths.
      - sign-off ``clocks`` at each speed-grade level, the project's clock
        figures across both levels, and flat setup of the crossings
+   * - G5
+     - The locked bench's ``halt_count`` test times its reads at the halt in
+       ``ring_clk`` cycles (164 from an aligning edge to the ring update),
+       calibrated for ``clk`` at 983.04 MHz. At 904.22 ps the same 1,640 ns
+       are about 1,810 ``clk`` cycles, so in all ten of its delays the update
+       comes after ``STATUS`` shows halted, every lane returns its word, and
+       the bench's own cover of a refused read fails. Other tests timed in
+       ring cycles may pass without reaching the case they were written for.
+     - high
+     - None in this project: the bench and the model are locked and may not
+       change. The item stays open in ``signoff/pending`` at each
+       speed-grade level, with its reason. The design's answers in those
+       updates are the interface note's.
+     - sign-off ``bench`` at each speed-grade level (R31, open)
+   * - G6
+     - The specification's stream-port figures and the measure-first table
+       named an earlier layout's leads and synthesis aim, and the top's row
+       came from a discarded trial.
+     - medium
+     - Every figure is taken from the clean run that the speed-grade table
+       names, each measure-first row gives its synthesis aim, and the top is
+       measured on its kept netlist.
+     - ``make fast-path-classes`` and ``make fast-checks`` in the clean run
+   * - G7
+     - The neighbours' edge at TT and FF is 590 ps scaled by our own tree's
+       ratio of latest arrivals, and the root delay of this release changes
+       the tree. A shift of the ratio by 0.014 moves the FF edge by 8 ps.
+     - medium
+     - The specification's model stands, since the requirements give the
+       neighbours' timing only as a fraction of our tree. The leads follow
+       the ratio of each layout, and the neighbour check measures the
+       outputs' FF hold against it.
+     - the neighbour check and the leads' check in ``make fast-checks``
+   * - G8
+     - ``scan_out[0]`` keeps a ``clk`` budget in the functional mode, where
+       ``scan_en`` is low, so the repair spends SLVT cells on a test path
+       that needs only 100 MHz.
+     - low
+     - Left as in every release, because the partitions' constraints time
+       every port in both modes. The SLVT share is reported for each level.
+     - sign-off ``slack`` in both modes and the SLVT count

@@ -1354,6 +1354,438 @@ made the paths' slack larger. The lines of every budget follow (R29, the same as
    hold zfp_coord output stp_valid budget 0.63: outside keeps 130.6 ps (61%), the partition 84.7 ps of 215.3 ps (worst u_coord stp_valid) PASS
    hold zfp_coord output stp_zero budget 0.60: outside keeps 206.0 ps (55%), the partition 166.4 ps of 372.4 ps (worst u_coord stp_zero) PASS
 
+Speed grade
+-----------
+
+Release 1.5 runs release 1.4's hand-off set at 1,105.92 MHz (904.22 ps):
+``zfp_lane_fast``, ``zfp_coord_fast`` and ``zfp_top_fast``. For the chip it
+is a drop-in replacement of release 1.4's top: the outline, the pins and
+their order, the partitions' places and the supply bumps are release 1.4's,
+and sign-off's ``frozen`` check holds each level's pins and outline to the
+release 1.4 level that it replaces. What changes for the integrator:
+
+- The ``clk`` period is 904.22 ps in every constraints file of the set
+  (``constraints/fast/``), and the stream ports keep their 460 ps and 410 ps
+  outside, which the neighbours' logic and wires set.
+- The top's own flops arrive at about 505 ps at SS after the ``clk`` pin
+  (R32), set by delay cells at the root of its tree for a planned 500 ps,
+  and the partitions' flops within a few tens of ps of them. The latest
+  arrival across both levels is 536.7 ps at SS, under the 590 ps that the
+  neighbours' edge assumes. The stream ports' leads over that
+  arrival are generated from the assembly's own flat clock figures
+  (``constraints/fast/zfp_top_leads.sdc``), and the hand-off SDC carries
+  them.
+- The partitions have their own port budgets for the new period, in
+  ``constraints/fast/`` and ``signoff/fast/``.
+- Power rises with the clock (section "Power" of the specification's speed
+  grade).
+
+Partition budgets of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets were first derived from release 1.4's flat timing (R29), each
+path keeping its delays at the new period and losing 113.03 ps of slack
+(``scripts/flat_timing.py --period clk=904.22``, ``make fast-budgets-1.4``),
+and then from the speed grade's own flat timing (``make fast-budgets``),
+each side of a path taking half of its slack. A committed budget is kept
+while the part outside the partition keeps a quarter of the path's slack and
+the partition meets its part, which ``make fast-checks`` judges on the
+assembly. The table gives each clk budget's two parts at the worst lane
+position (``scripts/budget_parts.py``): the delay outside the partition in
+ps from release 1.4's timing and from the speed grade's, and the slack that
+the committed budget leaves each side.
+
+.. list-table:: Budgets of the speed grade (R32)
+   :header-rows: 1
+
+   * - Partition
+     - Port
+     - Bus
+     - First budget
+     - Outside, first (ps)
+     - Budget
+     - Outside (ps)
+     - Slack left outside (ps)
+     - Slack left inside (ps)
+   * - zfp_lane
+     - input
+     - chw_addr[*]
+     - 53%
+     - 246
+     - 50%
+     - 274
+     - 177.8
+     - 237.0
+   * - zfp_lane
+     - input
+     - chw_data[*]
+     - 53%
+     - 255
+     - 49%
+     - 245
+     - 198.3
+     - 261.0
+   * - zfp_lane
+     - input
+     - chw_valid
+     - 53%
+     - 279
+     - 50%
+     - 334
+     - 118.5
+     - 232.3
+   * - zfp_lane
+     - input
+     - er_data[*]
+     - 69%
+     - 545
+     - 67%
+     - 518
+     - 87.9
+     - 98.0
+   * - zfp_lane
+     - input
+     - er_kind
+     - 56%
+     - 436
+     - 63%
+     - 467
+     - 102.3
+     - 51.1
+   * - zfp_lane
+     - input
+     - er_valid
+     - 60%
+     - 505
+     - 63%
+     - 499
+     - 70.4
+     - 65.1
+   * - zfp_lane
+     - input
+     - scan_in[0]
+     - 74%
+     - 663
+     - 74%
+     - 609
+     - 59.8
+     - 34.8
+   * - zfp_lane
+     - input
+     - stp_bank
+     - 60%
+     - 445
+     - 62%
+     - 491
+     - 69.9
+     - 87.3
+   * - zfp_lane
+     - input
+     - stp_col[*]
+     - 62%
+     - 474
+     - 63%
+     - 537
+     - 33.0
+     - 85.3
+   * - zfp_lane
+     - input
+     - stp_halted
+     - 65%
+     - 496
+     - 65%
+     - 552
+     - 35.5
+     - 71.6
+   * - zfp_lane
+     - input
+     - stp_layer[*]
+     - 64%
+     - 474
+     - 63%
+     - 519
+     - 50.9
+     - 90.3
+   * - zfp_lane
+     - input
+     - stp_op[*]
+     - 58%
+     - 482
+     - 59%
+     - 476
+     - 57.1
+     - 57.4
+   * - zfp_lane
+     - input
+     - stp_valid
+     - 59%
+     - 482
+     - 59%
+     - 479
+     - 55.0
+     - 54.2
+   * - zfp_lane
+     - input
+     - stp_zero
+     - 63%
+     - 441
+     - 66%
+     - 526
+     - 70.8
+     - 72.3
+   * - zfp_lane
+     - output
+     - gt_data[*]
+     - 53%
+     - 301
+     - 55%
+     - 326
+     - 171.6
+     - 170.2
+   * - zfp_lane
+     - output
+     - gt_valid
+     - 74%
+     - 647
+     - 77%
+     - 605
+     - 91.1
+     - 15.5
+   * - zfp_lane
+     - output
+     - ps_data[*]
+     - 63%
+     - 501
+     - 64%
+     - 449
+     - 129.9
+     - 89.6
+   * - zfp_lane
+     - output
+     - ps_valid
+     - 68%
+     - 567
+     - 69%
+     - 557
+     - 66.8
+     - 87.0
+   * - zfp_lane
+     - output
+     - scan_out[0]
+     - 72%
+     - 630
+     - 68%
+     - 566
+     - 49.1
+     - 29.7
+   * - zfp_coord
+     - input
+     - cb_layers[*]
+     - 47%
+     - 172
+     - 44%
+     - 161
+     - 237.1
+     - 268.7
+   * - zfp_coord
+     - input
+     - ob_addr[*]
+     - 48%
+     - 189
+     - 45%
+     - 175
+     - 232.4
+     - 267.7
+   * - zfp_coord
+     - input
+     - ob_data[*]
+     - 51%
+     - 204
+     - 48%
+     - 186
+     - 247.9
+     - 286.5
+   * - zfp_coord
+     - input
+     - ob_valid
+     - 47%
+     - 178
+     - 45%
+     - 161
+     - 246.0
+     - 262.3
+   * - zfp_coord
+     - input
+     - od_ready
+     - 50%
+     - 235
+     - 45%
+     - 232
+     - 174.5
+     - 261.6
+   * - zfp_coord
+     - input
+     - ps_data[*]
+     - 66%
+     - 533
+     - 65%
+     - 493
+     - 94.3
+     - 113.7
+   * - zfp_coord
+     - input
+     - ps_valid[*]
+     - 54%
+     - 439
+     - 52%
+     - 397
+     - 72.9
+     - 77.3
+   * - zfp_coord
+     - input
+     - scan_in[0]
+     - 78%
+     - 698
+     - 74%
+     - 647
+     - 21.9
+     - 46.1
+   * - zfp_coord
+     - output
+     - cb_release[*]
+     - 41%
+     - 97
+     - 42%
+     - 91
+     - 288.4
+     - 220.6
+   * - zfp_coord
+     - output
+     - er_data[*]
+     - 63%
+     - 471
+     - 68%
+     - 467
+     - 147.9
+     - 58.1
+   * - zfp_coord
+     - output
+     - er_kind
+     - 61%
+     - 482
+     - 66%
+     - 463
+     - 133.5
+     - 20.0
+   * - zfp_coord
+     - output
+     - er_valid
+     - 61%
+     - 516
+     - 67%
+     - 471
+     - 135.0
+     - 0.1
+   * - zfp_coord
+     - output
+     - od_data[*]
+     - 49%
+     - 197
+     - 51%
+     - 223
+     - 238.3
+     - 193.6
+   * - zfp_coord
+     - output
+     - od_last
+     - 41%
+     - 99
+     - 44%
+     - 167
+     - 231.1
+     - 210.9
+   * - zfp_coord
+     - output
+     - od_valid
+     - 67%
+     - 579
+     - 66%
+     - 533
+     - 63.7
+     - 36.3
+   * - zfp_coord
+     - output
+     - scan_out[0]
+     - 67%
+     - 581
+     - 69%
+     - 532
+     - 92.4
+     - 5.5
+   * - zfp_coord
+     - output
+     - stp_bank
+     - 60%
+     - 448
+     - 61%
+     - 463
+     - 89.0
+     - 68.2
+   * - zfp_coord
+     - output
+     - stp_col[*]
+     - 61%
+     - 458
+     - 62%
+     - 492
+     - 68.7
+     - 73.4
+   * - zfp_coord
+     - output
+     - stp_halted
+     - 58%
+     - 427
+     - 59%
+     - 465
+     - 68.4
+     - 38.7
+   * - zfp_coord
+     - output
+     - stp_layer[*]
+     - 61%
+     - 458
+     - 62%
+     - 471
+     - 89.3
+     - 51.9
+   * - zfp_coord
+     - output
+     - stp_op[*]
+     - 65%
+     - 543
+     - 67%
+     - 506
+     - 99.4
+     - 33.6
+   * - zfp_coord
+     - output
+     - stp_valid
+     - 62%
+     - 510
+     - 65%
+     - 512
+     - 75.4
+     - 33.8
+   * - zfp_coord
+     - output
+     - stp_zero
+     - 59%
+     - 404
+     - 62%
+     - 461
+     - 99.6
+     - 43.5
+
 Scan
 ----
 
@@ -1553,8 +1985,11 @@ Hand-off views
 We hand off the lane, the coordinator and the top with ``make handoff``,
 which collects the views of each level in ``build/handoff/<level>/``. The
 target reads the routed layouts as they stand and rebuilds none of them.
-The layouts must therefore be finished first (``make compact-assembly``
-for release 1.4). The target hands off release 1.4: the lane from
+The layouts must therefore be finished first (``make fast-assembly``
+for release 1.5). The target hands off release 1.5: the lane from
+``build/zfp_lane_fast``, the coordinator from ``build/zfp_coord_fast`` and
+the top from ``build/zfp_top_fast``, with the constraints and budgets in
+``constraints/fast/``. ``HANDOFF_RELEASE=1.4`` takes the lane from
 ``build/zfp_lane_lp``, the coordinator from ``build/zfp_coord_lp`` and the
 compact top from ``build/zfp_top_compact``, whose constraints are
 ``constraints/zfp_top_compact.sdc``. ``HANDOFF_RELEASE=1.3`` takes the top
@@ -1605,10 +2040,11 @@ nets (``spare_*_low``), so that optimization at the chip level keeps them.
    * - ``<level>_budgets.sdc``
      - lane, coordinator
      - Port budgets from flat timing
-   * - ``zfp_lane_eco.odb``
+   * - ``zfp_lane_fast.odb`` (``zfp_lane_lp.odb``, ``zfp_lane_eco.odb``)
      - lane
-     - Final database of the handed-off lane, where the next ECO starts. It
-       is read only by the place-and-route tool named in ``tools/``.
+     - Final database of the handed-off lane of release 1.5 (1.3 and 1.4,
+       1.1 and 1.2), where the next ECO starts. It is read only by the
+       place-and-route tool named in ``tools/``.
    * - ``<level>_spares.txt``
      - all
      - Spare and tie cells with their groups and places

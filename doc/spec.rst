@@ -1232,3 +1232,394 @@ Verification
   unknown after reset.
 - Gating checks (the enable's setup and hold at each gate) are part of every
   timing figure, at each level and flat across both levels.
+
+Speed grade
+-----------
+
+Release 1.5 clocks release 1.4's hand-off set at 1,105.92 MHz, 9 x the
+122.88 MHz sample clock (904.22 ps). The function, the cycle timing of every
+table above, the ports, pins, outlines, macro places, registers and ``ID``
+values are release 1.4's. An RB still takes 1,536 cycles, now 1.389 us, and
+273 RBs take 419,624 cycles, 379.4 us of each 0.5 ms slot. The levels are
+``zfp_lane_fast``, ``zfp_coord_fast`` and ``zfp_top_fast``. They read
+release 1.3's sources through a fourth copy, which takes the patches in
+``fast/`` (there are none), and each level has its own constraints in
+``constraints/fast/``: the level's file with only the ``clk`` period changed
+(``scripts/speed_grade_sdc.py``), its own port budgets, and at the top the
+neighbours' leads of its own tree. Every target of the requirements holds
+except the period and the power budgets, which scale with the clock (20.25,
+13.5 and 99.0 mW, the macros' 3 and 4 mW taken at 983.04 MHz and scaled to
+3.375 and 4.5 mW).
+
+Measure first
+~~~~~~~~~~~~~
+
+We synthesized each level for 904.22 ps, mapped to RVT and LVT only, the
+partitions aiming 50 ps past the period and the top with release 1.3's
+margin (below). Each was placed in its outline with its scan flops through
+the placement stage's own steps up to electrical repair
+(``flow/lib/run_place_measure.tcl``), and timed at SS with ideal clocks, 5%
+OCV and 30 ps of uncertainty. ``scripts/path_classes.py`` bins every failing
+endpoint by the registers or ports at its ends (``make fast-path-classes``,
+run R31 on the netlists and budgets that R32 built again).
+
+.. list-table:: Failing endpoints at SS before timing repair, by class
+   :header-rows: 1
+
+   * - Class
+     - Lane: endpoints, worst (ps)
+     - Lane: depth worst / mean, wire share
+     - Coordinator: endpoints, worst (ps)
+     - Coordinator: depth worst / mean, wire share
+   * - Macro read data
+     - 0
+     - \-
+     - 0
+     - \-
+   * - MAC multipliers
+     - 165, -121.0
+     - 22 / 18.7, 0.7%
+     - 0
+     - \-
+   * - Inner-product adder tree (the coordinator's four-way sum)
+     - 60, -151.1
+     - 19 / 19.5, 0.7%
+     - 39, -90.5
+     - 17 / 18.5, 0.6%
+   * - Error scaling and gain
+     - 158, -189.5
+     - 22 / 20.1, 1.0%
+     - 0
+     - \-
+   * - Reciprocal unit
+     - 0
+     - \-
+     - 50, -146.2
+     - 20 / 18.8, 0.5%
+   * - Loop crossings' port paths
+     - 39, -15.5
+     - 4 / 4.2, 10.3%
+     - 0
+     - \-
+   * - Clock-gate enables
+     - 0
+     - \-
+     - 0
+     - \-
+   * - Ring and read-back
+     - 0
+     - \-
+     - 1, -1.2
+     - 19 / 19.0, 0.3%
+   * - Norm accumulation (not in the plan's list)
+     - 205, -93.2
+     - 13 / 16.2, 1.4%
+     - 0
+     - \-
+   * - Other: the lane's ``step_bank`` to ``tag_shift``
+     - 3, -84.3
+     - 12 / 11.3, 1.2%
+     - 0
+     - \-
+
+The top's own logic, synthesized with its kept margin and placed between the
+speed grade's partitions, has no failing endpoint at this point, the stream
+paths included. Its first trial, synthesized at the partitions' aim, failed
+on 15: 12 in the ring and read-back (worst -168.9 ps) and 3 stream paths
+(-9.5 ps).
+
+Inside the partitions the worst path of every class is 12 to 22 cells deep,
+and wires carry at most 1.4% of a class's delay, so these paths fail on
+logic and cell speed, not on distance. The loop crossings' port paths are
+short (4 cells) and fail on their share of the period. For comparison,
+release 1.3's placed netlists timed at the new period (R31) failed on 297
+endpoints in the lane (worst -90.8 ps), 45 in the coordinator (-45.5 ps)
+and 3 in the compact top (-21.7 ps).
+
+.. list-table:: Fix of each class
+   :header-rows: 1
+
+   * - Class
+     - Fix
+   * - MAC multipliers, inner-product adder tree, error scaling and gain,
+       norm accumulation, reciprocal unit, the lane's tag path
+     - VT and sizing: the repair after placement moves these paths to SLVT
+       and sizes them up. No class needed retiming, so ``fast/`` holds no
+       patch. Later repairs give back SLVT where slack allows.
+   * - Loop crossings
+     - Port budgets derived for 904.22 ps, first from release 1.4's flat
+       timing and then from the speed grade's own (integration notes,
+       "Partition budgets of the speed grade"). The crossings stay one
+       cycle, flop to flop, with ``BUFx4f`` repeaters at the top as in
+       release 1.4.
+   * - Clock-gate enables
+     - None failed.
+   * - Ring and read-back at the top
+     - VT and sizing, and the top's synthesis margin (below).
+   * - Stream paths
+     - VT on ``wt_ready``'s fanout, which the repair maps to SLVT and keeps
+       beside the south pins, the top's synthesis margin, which builds the
+       output port's ready logic around ``wt_ready``, and a planned, later
+       arrival at the top's flops (below), since the inputs' budget counts
+       from the neighbours' fixed edge.
+
+We first synthesized the partitions with release 1.3's 100 ps margin,
+which synthesis adds to the uncertainty on ``clk``. Without SLVT the lane
+grew by a tenth in area and its first placement used 61.3% of the free
+core, over the floorplan check's 60% (G2). The speed grade's partitions
+therefore aim 50 ps past the period and leave the last of the speed to the
+repair after placement, which swaps the failing paths to SLVT and sizes them
+(R31):
+
+.. list-table:: The lane's synthesis aim (R31)
+   :header-rows: 1
+
+   * - Aim
+     - Cell area (um2)
+     - Cells
+     - First placement, share of the free core
+     - WNS before the placement's repair (ps)
+     - WNS after it (ps)
+   * - Release 1.3 (1,017.25 ps, 100 ps margin, SLVT allowed)
+     - 3,197.1
+     - 19,507
+     - 56.1%
+     - -4.6
+     - +23.0
+   * - 100 ps margin, RVT and LVT
+     - 3,512.6
+     - 22,104
+     - 61.3%
+     - -42.6
+     - +18.0
+   * - no margin
+     - 3,324.1
+     - 20,440
+     - 58.3%
+     - -129.4
+     - +52.1
+   * - 50 ps past the period
+     - 3,271.7
+     - 20,006
+     - 57.5%
+     - -205.6
+     - +33.2
+
+With the final budgets the lane's first placement uses 57.4% (R32). The
+coordinator grows little either way: 1,569.3 um2 and 6,224 cells at the
+chosen aim against release 1.3's 1,564.7 um2 and 6,132 cells, and 55.1% of
+its free core at the first placement against 54.9% (R32). The top's own logic fills
+a tenth of its spine, so it keeps release 1.3's 100 ps margin. With the
+partitions' aim its synthesis left ``wt_ready`` early in the output port's
+count logic, three full adders deep, and ``wt_ready`` to ``od_ready`` ended
+at -9.5 ps; with the margin synthesis built that logic around the late input,
+and the path ended at +9.5 ps (R31).
+
+Stream ports
+~~~~~~~~~~~~
+
+The stream inputs' 460 ps count from the neighbours' edge, 590 ps after our
+``clk`` pin at SS, and the outputs must not change before that edge plus
+the hold uncertainty. Both are set through leads over our port registers'
+mean arrival, which ``scripts/neighbor_leads.py`` writes into
+``constraints/fast/zfp_top_leads.sdc`` from the project's flat clock figures
+of the assembly, as the neighbour check reads them (``make fast-leads``).
+Each lead is the neighbours' edge less the mean arrival at the top's own
+flops, rounded up, plus 12 ps. The check in ``make fast-checks`` fails unless
+each committed lead covers the tree's by at most 24 ps. The allowance covers
+the top's flops moving by up to 12 ps from one layout to the next. It errs
+only towards later inputs and longer output hold, and the neighbour check
+measures the real margins against the neighbours' edge itself.
+
+A later mean arrival at the top's flops gives the inputs time, since the
+neighbours launch at a fixed time after the ``clk`` pin, and shortens the
+outputs' hold lead. The top's flops are therefore put at a planned 500 ps at
+SS by delay cells at the ``clk`` root after its tree is built
+(``flow/lib/run_tree_delay.tcl``), the partitions moving with them. With the
+flops at 490 ps the paths from ``wt_ready`` to the output port's registers
+ended at 0.0 ps in flat timing (R31), because the inputs' hold, counted from
+our mean arrival, puts delay cells on the same paths.
+
+.. list-table:: Stream ports at 904.22 ps (committed leads; R31, R32)
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Counted from our port registers' mean arrival at SS
+     - Left in the top at SS, before uncertainty, setup and OCV
+   * - ``ch_valid``, ``ch_last``, ``ch_data``, ``wt_ready``
+     - 460 ps from the neighbours' edge
+     - 460 + 105 = 565 ps
+     - 339 ps
+   * - ``ch_ready``, ``wt_valid``, ``wt_last``, ``wt_data``
+     - 410 ps
+     - 410 ps
+     - 494 ps
+   * - Output hold
+     - no change before the neighbours' edge
+     - 105, 80 and 67 ps at SS, TT and FF
+     - \-
+
+Clock trees
+~~~~~~~~~~~
+
+The partitions' trees aim at 320 ps at SS instead of 280 ps, and the routed
+partitions' mean flop arrival must lie within 315 to 345 ps, a band as wide
+as the frozen partitions' 265 to 295 ps, since routing puts ``clk`` up to
+10 ps and ``ring_clk`` up to 25 ps past the aim. The top's trunk is built
+again and balanced by the tree builder to the partitions' views, and the
+root delay above then moves the whole tree. No skew is scheduled inside a level:
+the partitions' trees and the top's root delay shift every register of a
+level together, port registers included, so sign-off's 5% window, the
+partition's own 35 ps and the 100 ps across both levels keep their margins.
+The shift costs each port path 5% of OCV on the extra latency at both ends,
+since a budget counts from the reference register's late arrival and the
+capturing register's early one: about 4 ps for the partitions' 40 ps, and
+about 7 ps for the top's root delay of three delay cells, about 67 ps (R31),
+which gives the stream inputs the other 60 ps. Insertion across both levels
+and skew are in the table below.
+
+Speed-grade table
+~~~~~~~~~~~~~~~~~
+
+Release 1.4's figures come from R29, release 1.5's from R32. Setup slack is
+the level's own at SS in sign-off; flat setup is across both levels on the
+assembly. Utilization is of the free core, at the first placement (the
+floorplan check) and final (sign-off); the top's own cells fill its spine,
+whose figures are in section "Floorplan".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane 1.4 / 1.5
+     - Coordinator 1.4 / 1.5
+     - Top 1.4 / 1.5
+   * - Period (ps)
+     - 1,017.25 / 904.22
+     - 1,017.25 / 904.22
+     - 1,017.25 / 904.22
+   * - Own setup slack at SS (ps)
+     - +24.9 / +11.9
+     - +47.3 / +11.1
+     - +55.2 / +18.2
+   * - Flat setup slack at SS, assembly (ps)
+     - +13.4 / +0.5
+     - +13.4 / +0.5
+     - +13.4 / +0.5
+   * - VT mix, RVT / LVT / SLVT
+     - 73.6 / 19.6 / 6.8% ; 69.9 / 21.0 / 9.0%
+     - 92.3 / 5.3 / 2.5% ; 92.5 / 6.5 / 1.0%
+     - 94.7 / 2.4 / 2.9% ; 93.7 / 2.9 / 3.4%
+   * - Placed cells, spares included
+     - 21,665 / 22,474
+     - 7,554 / 7,727
+     - 10,561 / 10,434
+   * - Cell area (um2)
+     - 3,232.2 / 3,332.0
+     - 1,131.0 / 1,140.7
+     - 1,559.4 / 1,566.8
+   * - Utilization, first placement / final
+     - 56.1, 61.5% ; 57.4, 63.2%
+     - 54.9, 68.8% ; 55.1, 69.2%
+     - \-
+   * - Power on the ``workload`` run (mW; budget 1.4 / 1.5)
+     - 13.23 / 14.77 (18.0 / 20.25)
+     - 10.12 / 11.28 (12.0 / 13.5)
+     - 66.67 / 74.49 (88.0 / 99.0), the assembly
+   * - Static IR drop on VDD
+     - 0.340 / 0.337%
+     - 0.228 / 0.246%
+     - 1.295 / 1.443%, sum 2.026%
+
+Power rises with the clock and with the SLVT that the repairs use. The sign-off
+command takes each SRAM's fixed power from the limits, 3.375 and 4.5 mW at
+the new clock, so the partitions' macro column grows by an eighth. By class,
+from ``scripts/power_breakdown.py`` on the sign-off runs, at TT on the
+``workload`` run:
+
+.. list-table:: Power by class in mW (R29)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - ``zfp_lane_lp``
+     - 13.23
+     - 5.19
+     - 1.75
+     - 0.28
+     - 1.44
+     - 2.78
+     - 1.36
+     - 7.65
+   * - ``zfp_coord_lp``
+     - 10.12
+     - 1.48
+     - 0.38
+     - 0.26
+     - 0.53
+     - 1.06
+     - 0.09
+     - 8.45
+   * - ``zfp_top_compact``
+     - 66.67
+     - 2.78
+     - 0.85
+     - 0.01
+     - 1.19
+     - 2.20
+     - 0.24
+     - 63.03
+
+.. list-table:: Power by class in mW (R32)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - ``zfp_lane_fast``
+     - 14.77
+     - 5.80
+     - 1.93
+     - 0.29
+     - 1.68
+     - 3.11
+     - 1.50
+     - 8.48
+   * - ``zfp_coord_fast``
+     - 11.28
+     - 1.60
+     - 0.42
+     - 0.26
+     - 0.54
+     - 1.19
+     - 0.10
+     - 9.46
+   * - ``zfp_top_fast``
+     - 74.49
+     - 3.15
+     - 0.95
+     - 0.01
+     - 1.36
+     - 2.49
+     - 0.27
+     - 70.37
+
+The top's own cells (4.12 mW against 3.64 mW) grow by 13%, with the clock,
+and the partitions' leakage barely moves, although the repairs' SLVT is
+7.9% of the assembled cells against release 1.4's 6.1%. At the top the
+partitions count as macros: 70.37 mW against 63.03 mW.
+

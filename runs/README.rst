@@ -341,5 +341,38 @@ clock tree and routing.
      - \-
      - \-
      - \-
+   * - R31
+     - ``4693638`` to ``2f18f3e``
+     - measure-first and trial layouts of the speed grade on R29's build,
+       fifteen assemblies to flat timing, sign-off of the partitions and top
+     - fast lane / coord / top
+     - +11.9 / +11.1 / +18.2 (flat +0.5)
+     - 0
+     - +10.7 / +11.1 / +14.6 (flat +10.9 at FF)
+     - 0
+     - 0
+     - 3,332 / 1,141 / 1,567
+   * - R32
+     - ``2f18f3e`` (``06c2a49``)
+     - clean ``make signoff`` of release 1.5: the speed grade open on its
+       bench's ``halt_count`` and the items that need it, the older levels
+       as R29's
+     - fast lane / coord / top
+     - +11.9 / +11.1 / +18.2 (flat +0.5)
+     - 0
+     - +10.7 / +11.1 / +14.6 (flat +10.9 at FF)
+     - 0
+     - 0
+     - 3,332 / 1,141 / 1,567
+   * - R33
+     - ``74f8822``
+     - release runs and ``make handoff`` of release 1.5
+     - fast lane / coord / top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Each run has a short record in this folder under its number.
