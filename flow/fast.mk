@@ -357,7 +357,9 @@ fast_top_image = BLOCK=zfp_top_compact BUILD_DIR=$(1) LANE_VIEWS=$(FAST_LANE_VIE
 	> $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
 
 # Floorplan, scan and placement
-$(TOP_FAST_BASE)/floorplan.sha: $(FAST_TOP_NETLIST) fast-top-partitions FORCE
+# The partitions' views come first, also under make -j
+$(TOP_FAST_BASE)/floorplan.sha: $(FAST_TOP_NETLIST) fast-top-partitions \
+		$(foreach level,$(FAST_PARTITIONS),$(fast_dir_$(level))/views/FF.done) FORCE
 	$(call content_stamp,$(FAST_TOP_NETLIST) flow/zfp_top_compact/floorplan.tcl flow/zfp_top/floorplan.tcl \
 		flow/lib/floorplan.tcl flow/lib/run_compact_floorplan.tcl $(fast_top_scripts),$(PNR_THREADS))
 
