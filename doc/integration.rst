@@ -290,10 +290,10 @@ clock.
      - Minimum width
    * - ``rst_n``
      - ``clk``
-     - 40 ns, four ``ring_clk`` periods
+     - four ``ring_clk`` periods (40 ns at 100 MHz)
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 20 ns, two ``ring_clk`` periods
+     - two ``ring_clk`` periods (20 ns at 100 MHz)
 
 ``rst_n`` must last four ``ring_clk`` periods so that the ring side of
 every station sees it through its synchronizer. The outcome of a shorter
@@ -1894,12 +1894,14 @@ Every SRAM wrapper holds its macro's read and write enables off while
 as they are. In run R07 a shift through both chains changed none of the
 top's 768 macro words. The lanes with the read-back change also hold the
 enables off while their main reset is asserted. A scan dump must end in
-this order, so that the first functional edge cannot act on the shifted
-enable registers:
+this order, so that the first functional edges act on neither the shifted
+enable registers nor a shifted ring request:
 
 #. ``rst_n`` is driven low while ``scan_en`` is still high.
 #. ``scan_en`` falls.
 #. ``rst_n`` stays low for at least two ``clk`` edges with ``scan_en`` low.
+#. ``ring_rst_n`` is driven low with ``rst_n`` and stays low for at least two
+   ``ring_clk`` edges with ``scan_en`` low, before the first ring update.
 #. ``rst_n`` rises, and ``test_mode`` may fall.
 
 This keeps the lanes' channel and residual stores, which can then be read

@@ -10,8 +10,10 @@ bit-exact against it.
 Conventions
 -----------
 
-- ``clk`` is the main clock (983.04 MHz). ``ring_clk`` is the ring clock
-  (100 MHz), asynchronous to ``clk``.
+- ``clk`` is the main clock (983.04 MHz). ``ring_clk`` is the ring clock,
+  asynchronous to ``clk``, and may run at any rate up to 100 MHz.
+- ``ring_clk`` may be stopped while no ring access is in flight. The main
+  function needs neither it nor ``ring_rst_n``.
 - A transfer on a valid/ready stream happens at a rising edge of ``clk`` at
   which valid and ready are both high and ``rst_n`` is high. Valid, once
   raised, is held with its data until the transfer.
@@ -123,7 +125,7 @@ is raised only for scan shift, with ``test_mode`` high, and a shift ends
 with the exit sequence of the specification (section "Read-back of the
 stores"). While ``scan_en`` is high, every flop on a chain takes its chain
 neighbour's value at each edge of its clock, in every level, so the state
-and the outputs of the block are not defined until the reset of that exit
+and the outputs of the block are not defined until the resets of that exit
 sequence. The stores keep their words, because their enables are held off,
 and what they return after the reset comes from reads made after it. The
 RTL has no chains, so in RTL simulation a raised ``scan_en`` only blocks the
@@ -144,6 +146,10 @@ One RB is 128 beats in layer-major order. ``ch_last`` closes the RB.
   beats are accepted and dropped up to and including the next beat with
   ``ch_last``. ``STATUS.frame_late`` is set and ``FRAME_ERRORS`` counts one.
 - Every ``ch_last`` gives exactly one weight set, in order.
+
+``STATUS.frame_early``, ``STATUS.frame_late`` and ``FRAME_ERRORS`` count when
+the loader takes the beat from the input FIFO, so beats that a halt holds in
+the FIFO count after the release.
 
 ``ch_ready`` is low while the channel bank that the next beat goes to still
 holds an RB that is computing or that the halt holds (see "Halt").
@@ -177,9 +183,9 @@ Resets
        contents, and the lanes hold their stores' enables off. The ring keeps
        shifting. A ring access to any register during this reset returns
        ``NAK`` (see "Ring frame"). The pulse must last at least four
-       ``ring_clk`` periods (40 ns), so that the ring side of every station
-       sees it through its synchronizer. The outcome of a shorter pulse is
-       not specified.
+       ``ring_clk`` periods (40 ns at 100 MHz), so that the ring side of every
+       station sees it through its synchronizer. The outcome of a shorter
+       pulse is not specified.
    * - ``rst_n`` rises
      - ``ch_ready`` rises after the third and no later than the fifth rising
        ``clk`` edge. The next channel beat is beat 0 of a new RB.
@@ -188,8 +194,8 @@ Resets
        have no reset and keep shifting with ``ring_en``. ``ring_upd`` is
        ignored. No main-domain register changes. An access already passed to
        the main domain completes there or not at all. The pulse must last at
-       least two ``ring_clk`` periods (20 ns). The outcome of a shorter pulse
-       is not specified.
+       least two ``ring_clk`` periods (20 ns at 100 MHz). The outcome of a
+       shorter pulse is not specified.
    * - ``ring_rst_n`` rises
      - ``ring_upd`` sampled at the first two rising ``ring_clk`` edges after
        the rise is ignored. From the third edge on it is performed.
@@ -457,7 +463,8 @@ Ring frame
      - Write data, or read data after the access
    * - 80
      - ``done``
-     - The access was performed
+     - The access was performed. It is 1 with every ``err`` answer too, and 0
+       only with ``nak``.
    * - 81
      - ``err``
      - The address is not decoded, the op is reserved, a write went to a
@@ -484,7 +491,7 @@ shifts again. A frame that is shifted earlier holds an undefined mix.
 For op 0 the frame is left unchanged. For every other op the station writes
 ``done``, ``err`` and ``nak`` and clears bit 83. A read that succeeds returns
 the register value in ``data``. A read of an undecoded address returns 0 with
-``err``. A write leaves ``data`` unchanged.
+``err``. A write or op 3 leaves ``data`` unchanged.
 
 Registers
 ~~~~~~~~~
@@ -617,6 +624,8 @@ base count. The scheduler then stops before it issues a command when:
 While stopped it issues no step, norm transfer, reciprocal norm or gather.
 ``STATUS.halted`` reads 1 once the work in flight has finished. Writing mode 0
 resumes, and so does writing any mode whose condition no longer holds.
+Mode 3 uses ``HALT_COUNT`` as it stands, so a ``HALT_COUNT`` write that makes
+its condition false resumes, as a ``CONTROL`` write does.
 An RB's channel bank is released only when the next RB issues its first step,
 so while halted the channel bank of the last computed RB and its residual
 bank keep ``H(n)`` and ``W(n)`` together, and ``ch_ready`` falls once the
@@ -881,6 +890,10 @@ Requests that meet
      - Returns ``nak``; no register changes.
    * - Ring update and shift in one cycle
      - The shift wins; no access.
+   * - W1C write and the event that sets the same bit, in one cycle
+     - The event wins and the bit stays 1 (every station).
+   * - ``FRAME_ERRORS`` write and a framing error in one cycle
+     - The write wins and the error is not counted.
    * - Halt against steps in flight
      - Steps already issued finish and write back. ``halted`` rises after
        the last write-back and the last gather read.
@@ -914,11 +927,14 @@ Each case is numbered for the testbench. "Halted" is the lane's view, one
        ``READBACK_DATA`` read returns ``err`` until then.
    * - D3
      - ``READBACK_DATA`` read in the same ring update as the coordinator's
-       ``STATUS`` read that first shows ``halted``, or as the ``CONTROL``
-       write that releases the halt
-     - The order is free. The read returns either the word, fetched during
-       this halt, with ``READBACK_ADDR`` advanced, or ``err`` with data 0
-       and ``READBACK_ADDR`` unchanged.
+       ``STATUS`` read that first shows ``halted``, or as a ``CONTROL``
+       write that arms or releases the halt
+     - A ``READBACK_DATA`` read in the same update as the ``CONTROL`` write
+       that arms the halt returns ``err`` with data 0 and ``READBACK_ADDR``
+       unchanged. With the ``STATUS`` read and with the releasing write the
+       order is free. The read returns either the word, fetched during this
+       halt, with ``READBACK_ADDR`` advanced, or ``err`` with data 0 and
+       ``READBACK_ADDR`` unchanged.
    * - D4
      - Release while a fetch is in flight
      - The fetch is dropped. Its last store read comes at least four
@@ -997,11 +1013,11 @@ Each case is numbered for the testbench. "Halted" is the lane's view, one
    * - D17
      - Scan shift during a halt
      - The stores' enables are held off while ``scan_en`` is high, so their
-       words stay. The read-back registers are not on a chain and keep their
-       values. The shift must
-       end with ``rst_n`` low before ``scan_en`` falls, held for at least two
-       ``clk`` edges with ``scan_en`` low, because the lane holds the
-       enables off while its reset is asserted (specification, section
-       "Read-back of the stores"). After that reset and a new halt the
-       read-back returns the stores' words, unless the loader has written
-       them since. A shift that ends otherwise may write the stores.
+       words stay. The shift must end with ``rst_n`` low before ``scan_en``
+       falls, held for at least two ``clk`` edges with ``scan_en`` low,
+       because the lane holds the enables off while its reset is asserted
+       (specification, section "Read-back of the stores"). The read-back
+       registers are on chain 0, and the exit's reset returns them to their
+       reset values. After that reset and a new halt the read-back returns
+       the stores' words, unless the loader has written them since. A shift
+       that ends otherwise may write the stores.

@@ -369,9 +369,12 @@ Latency and slot time
 The fill before the first step is about 60 cycles: 16 beats of layer 0, the
 norm transfer, the reciprocal and its broadcast. The drain after the last step
 is about 240: the last write-back, the gather of the last columns at 16
-cycles each, and 128 output beats. The first RB's latency is therefore about
-1,840 cycles, and a 273-RB slot about ``1,840 + 272 * 1,536 = 419,632``
-cycles against the 419,758 allowed. The testbench measures both.
+cycles each, and 128 output beats. The first RB's latency, from the transfer
+of its first channel beat to that of its last weight beat with both streams
+at full rate, is 1,831 to 1,838 cycles, by the phase of the first beat
+against the step slot, with either value of ``halt_on_error``. A 273-RB slot
+therefore takes at most ``1,838 + 272 * 1,536 = 419,630`` cycles against the
+419,758 allowed. The testbench measures both.
 
 Register ring
 -------------
@@ -774,9 +777,9 @@ bits shifted and 16 waited). A dump needs at least 130 updates:
 
 A last shift of 504 bits brings out the answers to the last reads. A dump of
 all four lanes therefore takes at least 130 x 520 + 504 = 68,104
-``ring_clk`` cycles, about 0.68 ms. A halt at the end of an RB or after a
-count adds the updates spent reading ``STATUS`` until it shows ``halted``,
-and a mode-1 halt adds one update for ``READBACK_POSITION``.
+``ring_clk`` cycles, about 0.68 ms at 100 MHz. A halt at the end of an RB or
+after a count adds the updates spent reading ``STATUS`` until it shows
+``halted``, and a mode-1 halt adds one update for ``READBACK_POSITION``.
 
 Position
 ~~~~~~~~
@@ -947,7 +950,13 @@ therefore ends in this order:
 #. ``scan_en`` falls.
 #. ``rst_n`` stays low for at least two ``clk`` edges with ``scan_en`` low.
    Every enable register resets at these edges while the wrappers hold.
+#. ``ring_rst_n`` is driven low with ``rst_n`` and stays low for at least two
+   ``ring_clk`` edges with ``scan_en`` low, before the first ring update.
 #. ``rst_n`` rises, and ``test_mode`` may fall.
+
+The ring stations' ring-side control takes only the ring reset, so after a
+shift it holds shifted values and can raise a request with a shifted op and
+address. The ring reset of step 4 clears it.
 
 The coordinator's output buffers keep only the hold during shift, so this
 exit may still write them. They are refilled by the next gather and are not
@@ -1121,12 +1130,12 @@ issued in the step slot right after the last step of the RB before. It waits
 one step slot, to ``S + 16``, when ``hold`` already stands if that last step
 saturated.
 
-The wait costs one step slot between back-to-back RBs. With the bit at 1
-the interval is 1,544 cycles and the first RB's latency 1,833, so 427 us
-holds 271 RBs of a slot (``1,833 + 270 * 1,544 = 418,713`` cycles against
+The wait costs one step slot between back-to-back RBs and does not touch the
+first RB. With the bit at 1 the interval is 1,544 cycles, so 427 us holds
+271 RBs of a slot (``1,838 + 270 * 1,544 = 418,718`` cycles against
 419,758), not 273. The slot target of "Latency and slot time" is for the bit
-at 0, where the interval stays 1,536. These figures are from the bench's
-``halt_error`` run, and the bit-0 figures from its ``workload`` and ``slot``
+at 0, where the interval stays 1,536. These intervals are from the bench's
+``halt_error`` run, and the bit-0 interval from its ``workload`` and ``slot``
 runs, on the sources of release 1.2 (run R18).
 
 No channel set was found whose first saturated error falls in an RB's last
@@ -1240,8 +1249,8 @@ Release 1.5 clocks release 1.4's hand-off set at 1,105.92 MHz, 9 x the
 122.88 MHz sample clock (904.22 ps). The function, the cycle timing of every
 table above, the ports, pins, outlines, macro places, registers and ``ID``
 values are release 1.4's. An RB still takes 1,536 cycles, now 1.389 us, and
-273 RBs take 419,624 cycles, 379.4 us of each 0.5 ms slot. The levels are
-``zfp_lane_fast``, ``zfp_coord_fast`` and ``zfp_top_fast``. They read
+273 RBs take at most 419,630 cycles, 379.4 us of each 0.5 ms slot. The levels
+are ``zfp_lane_fast``, ``zfp_coord_fast`` and ``zfp_top_fast``. They read
 release 1.3's sources through a fourth copy, which takes the patches in
 ``fast/`` (there are none), and each level has its own constraints in
 ``constraints/fast/``: the level's file with only the ``clk`` period changed
