@@ -196,12 +196,17 @@ fast-place-$(1): $(fast_dir_$(1))/base/3_place.def fast-macros-$(1)
 
 $(fast_dir_$(1))/base/cts.sha: $(fast_dir_$(1))/base/3_place.def FORCE
 	$$(call content_stamp,$(fast_dir_$(1))/base/3_place.def flow/lib/clock_tree.tcl flow/lib/run_cts.tcl \
-		$$(call fast_scripts,$(fast_block_$(1))),$(FAST_TREE_TARGET) $(LP_MACRO_GATE_CELL))
+		flow/lib/run_macro_clock_trim.tcl $$(call fast_scripts,$(fast_block_$(1))),$(FAST_TREE_TARGET) \
+		$(LP_MACRO_GATE_CELL))
 
 # The macros' clock gates are hung on the register tree as in release 1.3.
+# A gate that the tree stage leaves more than the tolerance before the flops'
+# mean then gets a delay cell, because the partition's skew window holds the
+# macros' gated clock pins too.
 $(fast_dir_$(1))/base/4_cts.odb: $(fast_dir_$(1))/base/cts.sha
 	$$(call fast_step,$(1),$(fast_dir_$(1))/base,run_cts,4_cts,SDC_SCAN_FREE=1 TREE_TARGET=$(FAST_TREE_TARGET) \
 		MACRO_GATE_CELL=$(LP_MACRO_GATE_CELL))
+	$$(call fast_step,$(1),$(fast_dir_$(1))/base,run_macro_clock_trim,4_cts_trim,SDC_SCAN_FREE=1)
 
 $(fast_dir_$(1))/base/grt.sha: $(fast_dir_$(1))/base/4_cts.odb FORCE
 	$$(call content_stamp,$(fast_dir_$(1))/base/4_cts.odb flow/lib/run_grt.tcl,)
