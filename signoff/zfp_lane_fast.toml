@@ -35,14 +35,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL declares the ports only"
 
+# The macros' models come from the speed grade's copy, whose bench patch
+# adds their enable pins' setup and hold window.
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+model = ["build/fast/src/rtl/macro_models/fakeregfile_64x64.sv"]
 
 # The bench runs the whole top, so the other partition's memory needs its model too.
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macro_models/fakeram7_128x64.sv"]
+model = ["build/fast/src/rtl/macro_models/fakeram7_128x64.sv"]
 
 # RESETS
 [[crossing]]

@@ -69,13 +69,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while their clock is low, one ahead of every partition's chain so that skew between the levels cannot break hold while shifting"
 
+# The macros' models come from the speed grade's copy, whose bench patch
+# adds their enable pins' setup and hold window.
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+model = ["build/fast/src/rtl/macro_models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macro_models/fakeram7_128x64.sv"]
+model = ["build/fast/src/rtl/macro_models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "zfp_lane"
