@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second pass over the plan added cases
 S1 to S3, and a reading of the first full pass added F1 to F4. The read-back
-plan of the late change had the same review, which added E1 to E7, and E8
-records a read-back case that the bench had not reached. The plan of
+plan of the late change had the same review, which added E1 to E7, E8
+records a read-back case that the bench had not reached, and E9 and E10
+two faults of the read-back change that release 1.5.1 mends. The plan of
 release 1.1 (spare cells at every level, and the read-back flops on the
 chains) had one review pass, which added P1 to P6. The plan of release 1.2
 (halt on error as a metal-only change of the coordinator) came with H1 to
@@ -193,8 +194,8 @@ covering run is kept in the README's results table.
        edge with ``scan_en`` low acts on the shifted enable flops before
        their reset has cleared them.
      - medium
-     - The lane also holds its stores' enables off while its main reset is
-       asserted. A shift ends with ``rst_n`` low before ``scan_en`` falls,
+     - In test mode the lane also holds its stores' enables off while
+       ``rst_n`` is low. A shift ends with ``rst_n`` low before ``scan_en`` falls,
        held for at least two ``clk`` edges with ``scan_en`` low.
      - own check ``scan-shift --exit`` on the changed lane and the top with
        it: every lane store unchanged after the exit (run R08)
@@ -233,6 +234,30 @@ covering run is kept in the README's results table.
        copy there fails the run.
      - bench ``halt_count`` (cover line ``COVER refused read at the
        halt``)
+   * - E9
+     - An RB closed early by ``ch_last`` counted in ``RB_IN`` about 128
+       cycles before the loader had written the bank's last zero word. A
+       read-back of bank ``1-b`` fetched in that window kept the old word,
+       although ``RB_IN`` already read ``n + 2``.
+     - medium
+     - ``RB_IN`` counts an RB once its channel bank holds the whole set: at
+       ``ch_last`` on beat 127, at the last zero word after an early
+       ``ch_last``, and at ``ch_last`` after dropped beats (release 1.5.1).
+     - bench ``halt_rb``, eight one-beat RBs at idle halts (cover line
+       ``COVER RB_IN ahead of a read``); fails on release 1.5's RTL
+   * - E10
+     - The lane held its stores' enables with its synchronized reset, which
+       asserts asynchronously, so a ``rst_n`` falling between ``clk`` edges
+       moved the register files' enable pins inside their 50 ps setup and
+       hold window. Timing treats ``rst_n`` as synchronous and the
+       simulations have no delays, so neither saw it.
+     - high
+     - The hold takes ``scan_en``, or ``test_mode`` with a low ``rst_n``, so
+       in functional mode only the enable registers move the pins (release
+       1.5.1). The coordinator's RAMs take ``scan_en`` alone.
+     - bench ``reset_main``, ``rst_n`` falling 20 ps before three ``clk``
+       edges, against the setup and hold window that both macro models
+       check; fails on release 1.5's RTL
    * - P1
      - The scan twins add 16 to 22 ps of data setup at SS to all 90
        read-back flops. In the ECO's sign-off the worst setup endpoints

@@ -1893,7 +1893,7 @@ Every SRAM wrapper holds its macro's read and write enables off while
 ``scan_en`` is high (design review case F1), so a shift leaves the stores
 as they are. In run R07 a shift through both chains changed none of the
 top's 768 macro words. The lanes with the read-back change also hold the
-enables off while their main reset is asserted. A scan dump must end in
+enables off in test mode while ``rst_n`` is low. A scan dump must end in
 this order, so that the first functional edges act on neither the shifted
 enable registers nor a shifted ring request:
 
@@ -1988,7 +1988,7 @@ We hand off the lane, the coordinator and the top with ``make handoff``,
 which collects the views of each level in ``build/handoff/<level>/``. The
 target reads the routed layouts as they stand and rebuilds none of them.
 The layouts must therefore be finished first (``make fast-assembly``
-for release 1.5). The target hands off release 1.5: the lane from
+for release 1.5.1). The target hands off release 1.5.1: the lane from
 ``build/zfp_lane_fast``, the coordinator from ``build/zfp_coord_fast`` and
 the top from ``build/zfp_top_fast``, with the constraints and budgets in
 ``constraints/fast/``. ``HANDOFF_RELEASE=1.4`` takes the lane from

@@ -180,12 +180,14 @@ Resets
        ``wt_last`` are low, no transfer happens, every RB accepted but not yet
        delivered is discarded, the halt control, counters and sticky status
        of every station return to their reset values. The SRAMs keep their
-       contents, and the lanes hold their stores' enables off. The ring keeps
-       shifting. A ring access to any register during this reset returns
-       ``NAK`` (see "Ring frame"). The pulse must last at least four
-       ``ring_clk`` periods (40 ns at 100 MHz), so that the ring side of every
-       station sees it through its synchronizer. The outcome of a shorter
-       pulse is not specified.
+       contents, and the lanes' store enables are off. The store enables
+       change only at ``clk`` edges, also when ``rst_n`` falls between edges,
+       so each write completes or does not and every word stays defined. The
+       ring keeps shifting. A ring access to any register during this reset
+       returns ``NAK`` (see "Ring frame"). The pulse must last at least four
+       ``ring_clk`` periods (40 ns at 100 MHz), so that the ring side of
+       every station sees it through its synchronizer. The outcome of a
+       shorter pulse is not specified.
    * - ``rst_n`` rises
      - ``ch_ready`` rises after the third and no later than the fifth rising
        ``clk`` edge. The next channel beat is beat 0 of a new RB.
@@ -548,7 +550,9 @@ Top station:
      - ``RB_IN``
      - RO
      - 0
-     - bits 31:0, RBs closed by ``ch_last``, wrapping
+     - bits 31:0, RBs closed by ``ch_last``, wrapping. An RB counts once its
+       channel bank holds the whole set, the zero words of an early
+       ``ch_last`` included.
    * - 0x0013
      - ``RB_OUT``
      - RO
@@ -855,11 +859,12 @@ writes neither store.
 
 A channel bank that the loader is still filling changes during the dump. The
 host therefore reads the top station's ``RB_IN`` and ``STATUS`` before it
-takes channel bank ``1-b`` as ``H(n+1)``. ``RB_IN`` counts every RB closed
-by ``ch_last``, so bank ``1-b`` holds the whole of ``H(n+1)`` once
-``RB_IN`` reads ``n + 2`` or more, and it does not change again during the
-halt. An early ``ch_last`` (``STATUS.frame_early``) pads the rest of the
-bank with zero words within 128 ``clk`` cycles, well inside one ring update.
+takes channel bank ``1-b`` as ``H(n+1)``. ``RB_IN`` counts an RB once its
+channel bank holds the whole set, the zero words of an early ``ch_last``
+included, so bank ``1-b`` holds the whole of ``H(n+1)`` once ``RB_IN`` reads
+``n + 2`` or more, and it does not change again during the halt. An early
+``ch_last`` (``STATUS.frame_early``) pads the rest of the bank with zero
+words within 128 ``clk`` cycles.
 Until ``RB_IN`` reaches ``n + 2``, each word of bank ``1-b`` is the new word
 or the older one. In the same way channel bank ``b`` is whole in a mode-1
 halt once ``RB_IN`` reads ``n + 1`` or more.
@@ -1015,8 +1020,8 @@ Each case is numbered for the testbench. "Halted" is the lane's view, one
      - The stores' enables are held off while ``scan_en`` is high, so their
        words stay. The shift must end with ``rst_n`` low before ``scan_en``
        falls, held for at least two ``clk`` edges with ``scan_en`` low,
-       because the lane holds the enables off while its reset is asserted
-       (specification, section "Read-back of the stores"). The read-back
+       because in test mode the lane holds the enables off while ``rst_n``
+       is low (specification, section "Read-back of the stores"). The read-back
        registers are on chain 0, and the exit's reset returns them to their
        reset values. After that reset and a new halt the read-back returns
        the stores' words, unless the loader has written them since. A shift

@@ -937,14 +937,17 @@ returns the halt control to mode 0 and frees both channel banks, so the
 loader may overwrite the channel store as soon as input arrives. The minimum
 widths of both resets are given in the interface note (section "Resets").
 
-The lane holds its stores' read and write enables off while its main reset is
-asserted, as well as during scan shift. It drives the wrappers' scan-enable
-input with ``scan_en`` or the lane's synchronized reset, so the common
-wrappers keep their ports and the coordinator stays as frozen. In test mode
-the reset synchronizer passes ``rst_n`` through, so a low ``rst_n`` holds the
-enables. Without this, the first ``clk`` edge with ``scan_en`` low would let
-the macros act on the shifted state of the enable registers. A scan shift
-therefore ends in this order:
+The lane holds its stores' read and write enables off during scan shift,
+and in test mode while ``rst_n`` is low. It drives the wrappers' scan-enable
+input with ``scan_en``, or with ``test_mode`` and a low ``rst_n``, so the
+common wrappers keep their ports and the coordinator stays as frozen.
+Without the test-mode term, the first ``clk`` edge with ``scan_en`` low
+would let the macros act on the shifted state of the enable registers. In
+functional mode the hold is ``scan_en`` alone, so only ``clk`` edges move the
+enables at the macro pins. The main reset asserts asynchronously and reaches
+the pins only through the enable registers, which clear at its first edge, so
+a write at that edge completes or does not. A scan shift therefore ends in
+this order:
 
 #. ``rst_n`` is driven low while ``scan_en`` is still high.
 #. ``scan_en`` falls.
@@ -1248,11 +1251,14 @@ Speed grade
 Release 1.5 clocks release 1.4's hand-off set at 1,105.92 MHz, 9 x the
 122.88 MHz sample clock (904.22 ps). The function, the cycle timing of every
 table above, the ports, pins, outlines, macro places, registers and ``ID``
-values are release 1.4's. An RB still takes 1,536 cycles, now 1.389 us, and
+values are release 1.4's, with two corrections of the read-back change from
+release 1.5.1 on. ``RB_IN`` counts an RB once its channel bank holds the
+whole set (interface note, ``RB_IN``), and the lane's store hold takes a
+low ``rst_n`` in test mode only (section "Resets and scan"). An RB still takes 1,536 cycles, now 1.389 us, and
 273 RBs take at most 419,630 cycles, 379.4 us of each 0.5 ms slot. The levels
 are ``zfp_lane_fast``, ``zfp_coord_fast`` and ``zfp_top_fast``. They read
 release 1.3's sources through a fourth copy, which takes the patches in
-``fast/`` (there are none), and each level has its own constraints in
+``fast/``, and each level has its own constraints in
 ``constraints/fast/``: the level's file with only the ``clk`` period changed
 (``scripts/speed_grade_sdc.py``), its own port budgets, and at the top the
 neighbours' leads of its own tree. Every target of the requirements holds
@@ -1353,8 +1359,8 @@ and 3 in the compact top (-21.7 ps).
    * - MAC multipliers, inner-product adder tree, error scaling and gain,
        norm accumulation, reciprocal unit, the lane's tag path
      - VT and sizing: the repair after placement moves these paths to SLVT
-       and sizes them up. No class needed retiming, so ``fast/`` holds no
-       patch. Later repairs give back SLVT where slack allows.
+       and sizes them up. No class needed retiming, so no patch in ``fast/``
+       moves logic. Later repairs give back SLVT where slack allows.
    * - Loop crossings
      - Port budgets derived for 904.22 ps, first from release 1.4's flat
        timing and then from the speed grade's own (integration notes,
