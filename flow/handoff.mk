@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
-# make handoff hands off release 1.5, the speed grade's top and partitions,
-# and HANDOFF_RELEASE=1.4, 1.3, 1.2 or 1.1 the set of an earlier release. For the frozen assembly give HANDOFF_RELEASE=1.1
-# HANDOFF_SPARES= and the frozen folders as HANDOFF_LANE_DIR,
-# HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
+# make handoff hands off release 1.5.1, the speed grade's top and partitions,
+# and HANDOFF_RELEASE=1.4, 1.3, 1.2 or 1.1 the set of an earlier release.
+# Release 1.5's own set is made at its release commit. For the frozen
+# assembly give HANDOFF_RELEASE=1.1 HANDOFF_SPARES= and the frozen folders as
+# HANDOFF_LANE_DIR, HANDOFF_COORD_DIR and HANDOFF_TOP_DIR.
 # The levels' layouts are read as they stand and never rebuilt here.
 
 ifndef pnr_step
@@ -12,7 +13,7 @@ ifndef content_stamp
 include flow/rtl_files.mk flow/synth.mk
 endif
 
-HANDOFF_RELEASE   ?= 1.5
+HANDOFF_RELEASE   ?= 1.5.1
 handoff_lane_1.1  := build/zfp_lane_eco
 handoff_coord_1.1 := build/zfp_coord_eco
 handoff_top_1.1   := build/zfp_top_eco
@@ -25,17 +26,17 @@ handoff_top_1.3   := build/zfp_top_lp
 handoff_lane_1.4  := build/zfp_lane_lp
 handoff_coord_1.4 := build/zfp_coord_lp
 handoff_top_1.4   := build/zfp_top_compact
-handoff_lane_1.5  := build/zfp_lane_fast
-handoff_coord_1.5 := build/zfp_coord_fast
-handoff_top_1.5   := build/zfp_top_fast
+handoff_lane_1.5.1  := build/zfp_lane_fast
+handoff_coord_1.5.1 := build/zfp_coord_fast
+handoff_top_1.5.1   := build/zfp_top_fast
 ifeq ($(handoff_coord_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.5, 1.4, 1.3, 1.2 or 1.1)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): give 1.5.1, 1.4, 1.3, 1.2 or 1.1)
 endif
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_LANE_DIR  ?= $(handoff_lane_$(HANDOFF_RELEASE))
 # The lane's database goes with the views, for a later change in metal.
-HANDOFF_LANE_ODB  ?= $(if $(filter 1.5,$(HANDOFF_RELEASE)),zfp_lane_fast.odb,$(if $(filter 1.3 1.4,$(HANDOFF_RELEASE)),\
+HANDOFF_LANE_ODB  ?= $(if $(filter 1.5.1,$(HANDOFF_RELEASE)),zfp_lane_fast.odb,$(if $(filter 1.3 1.4,$(HANDOFF_RELEASE)),\
 	zfp_lane_lp.odb,zfp_lane_eco.odb))
 HANDOFF_COORD_DIR ?= $(handoff_coord_$(HANDOFF_RELEASE))
 HANDOFF_TOP_DIR   ?= $(handoff_top_$(HANDOFF_RELEASE))
@@ -82,12 +83,12 @@ handoff_needs    = $(if $(filter zfp_top,$(1)),$(handoff_partition_views))
 handoff_scripts  = flow/lib/platform.tcl flow/lib/common.tcl flow/lib/handoff.tcl flow/$(1)/setup.tcl $(PNR_HOOKS) \
 	tools/tools.mk flow/handoff.mk
 # The compact top of release 1.4 has constraints of its own, and every level
-# of release 1.5 its own copy at the new period, with its own budgets.
+# of release 1.5.1 its own copy at the new period, with its own budgets.
 handoff_sdc_1.4 = $(if $(filter zfp_top,$(1)),constraints/zfp_top_compact.sdc constraints/zfp_top.sdc,$(call constraints,$(1)))
-handoff_sdc_1.5 = $(if $(filter zfp_top,$(1)),constraints/fast/zfp_top_fast.sdc constraints/fast/zfp_top.sdc \
+handoff_sdc_1.5.1 = $(if $(filter zfp_top,$(1)),constraints/fast/zfp_top_fast.sdc constraints/fast/zfp_top.sdc \
 	constraints/fast/zfp_top_leads.sdc,constraints/fast/$(1).sdc)
-handoff_level_sdc = $(if $(filter 1.4 1.5,$(HANDOFF_RELEASE)),$(call handoff_sdc_$(HANDOFF_RELEASE),$(1)),$(call constraints,$(1)))
-handoff_budgets = $(if $(filter 1.5,$(HANDOFF_RELEASE)),constraints/fast/$(1)_budgets.sdc,constraints/$(1)_budgets.sdc)
+handoff_level_sdc = $(if $(filter 1.4 1.5.1,$(HANDOFF_RELEASE)),$(call handoff_sdc_$(HANDOFF_RELEASE),$(1)),$(call constraints,$(1)))
+handoff_budgets = $(if $(filter 1.5.1,$(HANDOFF_RELEASE)),constraints/fast/$(1)_budgets.sdc,constraints/$(1)_budgets.sdc)
 handoff_constraints = $(call handoff_level_sdc,$(1)) $(wildcard $(call handoff_budgets,$(1))) $(HANDOFF_SDC_HELPER)
 handoff_level_sources = $(call handoff_odb,$(handoff_src_$(1))) $(addprefix $(handoff_src_$(1))/,final.gds final.v) \
 	$(if $(filter $(1),$(PNR_PARTITIONS)),$(call handoff_views,$(handoff_src_$(1))/views,$(1))) $(call handoff_constraints,$(1)) \
