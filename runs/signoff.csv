@@ -44,19 +44,19 @@ zfp_coord_fast,bench_slot_cycles_halt_on_error,418712
 zfp_coord_fast,bench_slot_rbs_halt_on_error,271
 zfp_coord_fast,bench_stream_end_ns,28368
 zfp_coord_fast,bench_stream_start_ns,57
-zfp_coord_fast,cell_area_um2,1140.68
+zfp_coord_fast,cell_area_um2,1133.61
 zfp_coord_fast,core_area_um2,2711.18
 zfp_coord_fast,die_area_um2,2945.86
 zfp_coord_fast,excepted_endpoints,2044
 zfp_coord_fast,exceptions,8
-zfp_coord_fast,hold_slack_ns,0.011054
+zfp_coord_fast,hold_slack_ns,0.010243
 zfp_coord_fast,max_delays_ns,14.7207
 zfp_coord_fast,period_ns,0.90422
-zfp_coord_fast,power_mw,11.278
-zfp_coord_fast,setup_slack_ns,0.011117
-zfp_coord_fast,synth_cells,6202
+zfp_coord_fast,power_mw,11.3
+zfp_coord_fast,setup_slack_ns,0.012756
+zfp_coord_fast,synth_cells,6179
 zfp_coord_fast,timed_endpoints,6600
-zfp_coord_fast,wire_length_um,39904.8
+zfp_coord_fast,wire_length_um,40113.8
 zfp_coord_lp,bench_first_rb_cycles,1832
 zfp_coord_lp,bench_first_rb_cycles_halt_on_error,1833
 zfp_coord_lp,bench_rb_cycles,1536
@@ -142,19 +142,19 @@ zfp_lane_fast,bench_rb_cycles,1536
 zfp_lane_fast,bench_slot_cycles,419624
 zfp_lane_fast,bench_stream_end_ns,28368
 zfp_lane_fast,bench_stream_start_ns,57
-zfp_lane_fast,cell_area_um2,3332.03
+zfp_lane_fast,cell_area_um2,3332.45
 zfp_lane_fast,core_area_um2,6058.75
 zfp_lane_fast,die_area_um2,6404.94
-zfp_lane_fast,excepted_endpoints,2024
+zfp_lane_fast,excepted_endpoints,2020
 zfp_lane_fast,exceptions,8
-zfp_lane_fast,hold_slack_ns,0.010748
+zfp_lane_fast,hold_slack_ns,0.009425
 zfp_lane_fast,max_delays_ns,14.7207
 zfp_lane_fast,period_ns,0.90422
-zfp_lane_fast,power_mw,14.7743
-zfp_lane_fast,setup_slack_ns,0.0119
-zfp_lane_fast,synth_cells,20039
-zfp_lane_fast,timed_endpoints,14672
-zfp_lane_fast,wire_length_um,102321
+zfp_lane_fast,power_mw,14.8794
+zfp_lane_fast,setup_slack_ns,0.012583
+zfp_lane_fast,synth_cells,20028
+zfp_lane_fast,timed_endpoints,14670
+zfp_lane_fast,wire_length_um,103883
 zfp_lane_lp,bench_first_rb_cycles,1832
 zfp_lane_lp,bench_rb_cycles,1536
 zfp_lane_lp,bench_slot_cycles,419624
@@ -240,19 +240,19 @@ zfp_top_fast,bench_slot_cycles_halt_on_error,418712
 zfp_top_fast,bench_slot_rbs_halt_on_error,271
 zfp_top_fast,bench_stream_end_ns,28368
 zfp_top_fast,bench_stream_start_ns,57
-zfp_top_fast,cell_area_um2,1566.8
+zfp_top_fast,cell_area_um2,1564.7
 zfp_top_fast,core_area_um2,6606.96
 zfp_top_fast,die_area_um2,42225.5
 zfp_top_fast,excepted_endpoints,2842
 zfp_top_fast,exceptions,8
-zfp_top_fast,hold_slack_ns,0.014619
+zfp_top_fast,hold_slack_ns,0.015261
 zfp_top_fast,max_delays_ns,10.9042
 zfp_top_fast,period_ns,0.90422
-zfp_top_fast,power_mw,74.4939
-zfp_top_fast,setup_slack_ns,0.018163
-zfp_top_fast,synth_cells,6489
+zfp_top_fast,power_mw,74.9617
+zfp_top_fast,setup_slack_ns,0.017234
+zfp_top_fast,synth_cells,6485
 zfp_top_fast,timed_endpoints,9800
-zfp_top_fast,wire_length_um,99273.5
+zfp_top_fast,wire_length_um,99662
 zfp_top_lp,bench_first_rb_cycles,1832
 zfp_top_lp,bench_first_rb_cycles_halt_on_error,1833
 zfp_top_lp,bench_rb_cycles,1536
