@@ -374,5 +374,28 @@ clock tree and routing.
      - \-
      - \-
      - \-
+   * - R34
+     - ``73af4e0`` to ``0ff3f27``
+     - ``make`` and every sign-off run of release 1.5.1 on one empty build
+       folder: the speed grade laid out again with the RB_IN and store-hold
+       corrections, open on its bench's ``halt_count`` and the items that
+       need it, the older levels as R32's
+     - fast lane / coord / top
+     - +12.6 / +12.8 / +17.2 (flat +8.5)
+     - 0
+     - +9.4 / +10.2 / +15.3 (flat +10.3 at FF)
+     - 0
+     - 0
+     - 3,332.5 / 1,133.6 / 1,564.7
+   * - R35
+     - ``0ff3f27``
+     - release runs and ``make handoff`` of release 1.5.1
+     - fast lane / coord / top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Each run has a short record in this folder under its number.
